@@ -1,0 +1,24 @@
+// Reset synchronizer: asynchronous assertion, release after two edges.
+module lltlb_reset_sync (
+    input  wire clk,
+    input  wire rst_async_n,
+    output wire rst_sync_n
+);
+
+    reg stage1;
+    reg stage2;
+
+    // these two flops stay out of the scan chains
+    always @(posedge clk or negedge rst_async_n) begin
+        if (!rst_async_n) begin
+            stage1 <= 1'b0;
+            stage2 <= 1'b0;
+        end else begin
+            stage1 <= 1'b1;
+            stage2 <= stage1;
+        end
+    end
+
+    assign rst_sync_n = stage2;
+
+endmodule
