@@ -290,7 +290,7 @@ so that each runs at one transfer a cycle.
      - loop, cycles
      - entries
    * - top arbiter to slice input buffer
-     - 4 (grant, slice input register, credit register, counter)
+     - 6 (grant, buffer write, SRAM read, way data, resolve at edge 5 frees the entry, counter)
      - 8
    * - slice output register to column return FIFO
      - 4 (write, pop, credit register, slice counter)
@@ -343,8 +343,8 @@ or the order is stated to be free.
      - the lookup is replayed behind the fill and hits; no second walk
    * - a fill for a page that is already cached
      - the existing way is rewritten; a page never sits in two ways
-   * - lookups accepted before an invalidation reaches the slice
-     - may return the old translation, always before the invalidation's completion
+   * - lookups accepted before an invalidation
+     - may return the old translation, but only before the invalidation's completion; one still waiting in its slice's input buffer when the invalidation arrives is answered after the sweep, and may be answered after the completion
    * - a lookup sent after an invalidation and before its completion
      - may return the old or the new translation; the order is free
    * - a lookup accepted after an invalidation's completion
