@@ -280,8 +280,10 @@ first high, are ignored.
 Loops and buffer depths
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Every credited hop has at least as many entries as cycles in its credit loop,
-so that each runs at one transfer a cycle.
+The lookup and response hops have at least as many entries as cycles in their
+credit loops, so each runs at one transfer a cycle. The walk and fill hops run
+at half rate or less. That is enough because walks come only from misses and a
+slice spends two slots on each fill.
 
 .. list-table::
    :header-rows: 1
@@ -290,20 +292,20 @@ so that each runs at one transfer a cycle.
      - loop, cycles
      - entries
    * - top arbiter to slice input buffer
-     - 6 (grant, buffer write, SRAM read, way data, resolve at edge 5 frees the entry, counter)
+     - 6 (grant, buffer write, SRAM read, way data, the entry is freed when its lookup resolves, counter)
      - 8
    * - slice output register to column return FIFO
-     - 4 (write, pop, credit register, slice counter)
+     - 4 (write, pop, credit, slice counter)
      - 4
    * - core egress register to core response buffer
      - 3 with a core that returns a credit in the cycle after a response
      - core's own, 3 or more for full rate
-   * - fill return stage to slice fill buffer
+   * - walk stage to walk stage, slice to walk stage, last stage to the walker port
      - 4
-     - 2 (fills take two slots, so half rate is enough)
-   * - slice to walk chain stage
-     - 4
-     - 2 per slice
+     - 2, so at most one walk every two cycles at the east end
+   * - fill port at the east end to a slice's fill buffer
+     - 4 for column 3, up to 7 for column 0
+     - 2; a fill takes two slice slots, and the walker rate is bounded by the walk chain
 
 Hit latency
 ~~~~~~~~~~~
