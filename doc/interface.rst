@@ -17,7 +17,7 @@ Parameters
      - value
      - meaning
    * - ``MMT_ENTRIES``
-     - 16 (8 to 24 allowed)
+     - 21
      - miss-merge table entries per slice, so outstanding walks per slice
    * - ``MMT_WAITERS``
      - 8
@@ -400,7 +400,7 @@ and a write then has no effect.
      - ``CONFIG``
      - fabric
      - RO
-     - 0x00040810
+     - 0x00040815
      - 23:16 ways (4), 15:8 slices (8), 7:0 ``MMT_ENTRIES``
    * - 0x008
      - ``CTRL``

@@ -150,7 +150,10 @@ read and written in flops, with a bypass for back-to-back hits to one set.
 Miss-merge table
 ~~~~~~~~~~~~~~~~
 
-Each slice has ``MMT_ENTRIES`` entries (16 planned, 8 to 24 allowed). An entry
+Each slice has ``MMT_ENTRIES`` = 21 entries. The specification planned 16 and
+allows 8 to 24, chosen from the first synthesis to bring the slice nearest its
+planned 26,000 instances: 22,622 cells at 16 entries and 27,739 at 24, about
+640 cells an entry, so 21 entries give about 25,800. An entry
 holds the page key (VPN, ASID, VMID), a state (free, walking, no-install) and up
 to eight waiters (core, request ID, access type), about 180 flops. A miss
 compares its key with every entry in one cycle. On a match it joins the entry,

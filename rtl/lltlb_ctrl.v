@@ -1,6 +1,6 @@
 // AHB-Lite registers, their clock crossing and BIST control.
 module lltlb_ctrl #(
-    parameter MMT_ENTRIES = 16
+    parameter MMT_ENTRIES = 21
 ) (
     input  wire        fabric_clk,
     input  wire        fabric_rst_n,

@@ -1,6 +1,6 @@
 // AHB-Lite slave and the fabric half of the register crossing.
 module lltlb_ctrl_fabric #(
-    parameter MMT_ENTRIES = 16
+    parameter MMT_ENTRIES = 21
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -1,6 +1,6 @@
 // One slice of the last-level TLB: four ways of 256 sets and a miss-merge table.
 module lltlb_slice #(
-    parameter MMT_ENTRIES = 16
+    parameter MMT_ENTRIES = 21
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -47,6 +47,15 @@ module lltlb_slice #(
     localparam MMT_WAITERS    = 8;
     localparam BUFFER_CREDITS = 4'd8;
     localparam FILL_CREDITS   = 2'd2;
+
+    // SLICE NUMBER
+    // Held in a register at the pin like every other input, so the tie at the
+    // top does not reach the fill check through a port path.
+    reg [2:0] slice_id_q;
+
+    always @(posedge clk) begin
+        slice_id_q <= slice_id;
+    end
 
     // SCAN
     // The chains are stitched by the flow, so the scan ports carry nothing here.
@@ -289,7 +298,7 @@ module lltlb_slice #(
     lltlb_slice_walk u_walk (
         .clk            (clk),
         .rst_n          (rst_n),
-        .slice_id       (slice_id),
+        .slice_id       (slice_id_q),
         .request        (walk_request),
         .request_index  (walk_index),
         .request_key    (walk_key),
@@ -305,7 +314,7 @@ module lltlb_slice #(
         .clk              (clk),
         .rst_n            (rst_n),
         .scan_en          (scan_en),
-        .slice_id         (slice_id),
+        .slice_id         (slice_id_q),
         .fill_valid       (fill_valid),
         .fill_data        (fill_data),
         .inject_valid     (inject_valid),

@@ -1,0 +1,45 @@
+Runs
+====
+
+One row for each run that decided something. Figures are at the slow corner
+(SS) unless a column says otherwise. Slack in ns, area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cells
+     - area
+     - record
+   * - r01a
+     - 9f78078
+     - slice
+     - synthesis, 16 entries
+     - -0.090 (estimate)
+     -
+     -
+     -
+     -
+     - 22,622
+     - 9,111
+     - r01_synth_mmt_sizing
+   * - r01b
+     - 9f78078 with 24 entries
+     - slice
+     - synthesis, 24 entries
+     - -0.126 (estimate)
+     -
+     -
+     -
+     -
+     - 27,739
+     - 9,942
+     - r01_synth_mmt_sizing
