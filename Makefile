@@ -1,0 +1,195 @@
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eu -o pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+-include tools/sim.mk
+
+B     := build
+SLICE := lltlb_slice
+TOP   := lltlb_top
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+NLDM         := $(PLATFORM_DIR)/lib/NLDM
+VTS          := RVT LVT SLVT
+kit_libs      = $(foreach vt,$(VTS), \
+                  $(NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                  $(NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+CELL_LIBS    := $(call kit_libs,SS)
+CORNERS      := SS TT FF
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEF     := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+SRAM_LIB     := $(NLDM)/fakeram_256x128.lib
+
+# SOURCES
+WRAPPERS      := rtl/lltlb_sram.v rtl/lltlb_clock_gate.v rtl/lltlb_clock_mux.v \
+                 rtl/lltlb_sync2.v rtl/lltlb_reset_sync.v
+SLICE_SOURCES ?= $(sort $(wildcard rtl/lltlb_slice*.v))
+ALL_SOURCES   ?= $(sort $(wildcard rtl/*.v))
+SLICE_SDC     ?= constraints/$(SLICE)/flow.sdc
+TOP_SDC       ?= constraints/$(TOP)/flow.sdc
+SETTINGS_$(SLICE) ?= flow/settings/$(SLICE).tcl
+SETTINGS_$(TOP)   ?= flow/settings/$(TOP).tcl
+SLICE_VIEWS_SDC ?= constraints/$(SLICE)/views.sdc
+SDC_HELPER_DIR := /opt/signoff
+
+# Pictures about 1,600 pixels wide.
+IMAGE_RESOLUTION_$(SLICE) := 0.1
+IMAGE_RESOLUTION_$(TOP)   := 0.2
+
+SLICE_VIEWS   := $(B)/$(SLICE)/views/$(SLICE).lef $(foreach corner,$(CORNERS),$(B)/$(SLICE)/views/$(SLICE)_$(corner).lib)
+
+# LEVELS
+$(B)/$(SLICE)/%: LEVEL            = $(SLICE)
+$(B)/$(SLICE)/%: LEVEL_RTL        = $(SLICE_SOURCES) $(WRAPPERS)
+$(B)/$(SLICE)/%: LEVEL_SDC        = $(SLICE_SDC)
+$(B)/$(SLICE)/%: LEVEL_MACRO_LIBS = $(SRAM_LIB)
+$(B)/$(SLICE)/%: LEVEL_MACRO_LEFS = $(SRAM_LEF)
+$(B)/$(SLICE)/%: LEVEL_BLACKBOXES =
+$(B)/$(SLICE)/%: LEVEL_CLOCKS     = clk
+$(B)/$(SLICE)/%: LEVEL_CONSTANTS  = scan_en=0
+$(B)/$(SLICE)/%: LEVEL_REMOVED_PORTS = scan_out
+
+$(B)/$(TOP)/%: LEVEL              = $(TOP)
+$(B)/$(TOP)/%: LEVEL_RTL          = $(ALL_SOURCES)
+$(B)/$(TOP)/%: LEVEL_SDC          = $(TOP_SDC)
+# The top is synthesized with the slice as a black box, or with
+# TOP_SLICE_VIEW=liberty on the slice's timing view.
+TOP_SLICE_VIEW ?= blackbox
+ifeq ($(TOP_SLICE_VIEW),liberty)
+$(B)/$(TOP)/%: LEVEL_MACRO_LIBS   = $(B)/$(SLICE)/views/$(SLICE)_SS.lib
+$(B)/$(TOP)/%: LEVEL_MACRO_LEFS   = $(B)/$(SLICE)/views/$(SLICE).lef
+$(B)/$(TOP)/%: LEVEL_BLACKBOXES   =
+TOP_SYNTH_NEEDS := $(SLICE_VIEWS)
+else
+$(B)/$(TOP)/%: LEVEL_MACRO_LIBS   =
+$(B)/$(TOP)/%: LEVEL_MACRO_LEFS   =
+$(B)/$(TOP)/%: LEVEL_BLACKBOXES   = $(SLICE)
+TOP_SYNTH_NEEDS :=
+endif
+
+# Layout stages read these.
+$(B)/%: export FLOW_PLATFORM  = $(PLATFORM_DIR)
+$(B)/%: export FLOW_DESIGN    = $(LEVEL)
+$(B)/%: export FLOW_SETTINGS  = $(SETTINGS_$(LEVEL))
+$(B)/%: export FLOW_SDC       = $(LEVEL_SDC)
+$(B)/%: export FLOW_STAGE_DIR = $(@D)
+$(B)/$(SLICE)/%: export FLOW_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
+$(B)/$(SLICE)/%: export FLOW_LIBS = $(CELL_LIBS) $(SRAM_LIB)
+$(B)/$(TOP)/%: export FLOW_LEFS   = $(TECH_LEF) $(CELL_LEFS) $(B)/$(SLICE)/views/$(SLICE).lef
+$(B)/$(TOP)/%: export FLOW_LIBS   = $(CELL_LIBS) $(B)/$(SLICE)/views/$(SLICE)_SS.lib
+
+FLOW_COMMON := flow/common.tcl
+FLOW_SLICE_FLOORPLAN := flow/floorplan_slice.tcl flow/pins_slice.tcl flow/grid_slice.tcl
+FLOW_TOP_FLOORPLAN   := flow/floorplan_top.tcl flow/pins_top.tcl flow/grid_top.tcl flow/regions_top.tcl
+FLOW_PLACE           := flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl
+
+# STAGES
+# Each stage has a stamp of its inputs' content. The stamp is rewritten only
+# when that content changes, and the stage's results depend on the stamp.
+define LEVEL_STAGES
+$(B)/$(1)/synth/inputs.stamp: $(4) FORCE
+	@scripts/flow_stamp $$@ $$(LEVEL_RTL) $$(LEVEL_SDC) $$(CELL_LIBS) $$(LEVEL_MACRO_LIBS) \
+	    $$(TECH_LEF) $$(CELL_LEFS) $$(LEVEL_MACRO_LEFS) $$(SYNTH_WORDS)
+
+$(B)/$(1)/synth/$(1).v: $(B)/$(1)/synth/inputs.stamp
+	@echo "synthesis of $(1)"
+	@rm -rf $$(@D)/stages
+	@$$(RUN_SYNTH)
+
+$(B)/$(1)/floorplan/inputs.stamp: $(B)/$(1)/synth/$(1).v $(3) FORCE
+	@scripts/flow_stamp $$@ $$< $$(LEVEL_SDC) $$(FLOW_LEFS) $$(FLOW_LIBS) $(FLOW_COMMON) \
+	    $(2) flow/scan_swap.tcl $$(SETTINGS_$(1)) $$(LAYOUT_WORDS)
+
+$(B)/$(1)/floorplan/$(1).odb: export FLOW_NETLIST = $(B)/$(1)/synth/$(1).v
+$(B)/$(1)/floorplan/$(1).odb: $(B)/$(1)/floorplan/inputs.stamp
+	@echo "floorplan of $(1)"
+	@$$(call RUN_LAYOUT,$$(firstword $(2)),floorplan)
+
+$(B)/$(1)/place/inputs.stamp: $(B)/$(1)/floorplan/$(1).odb FORCE
+	@scripts/flow_stamp $$@ $$< $$(LEVEL_SDC) $$(FLOW_LEFS) $$(FLOW_LIBS) $(FLOW_COMMON) \
+	    $(FLOW_PLACE) $$(SETTINGS_$(1)) $$(LAYOUT_WORDS)
+
+$(B)/$(1)/place/$(1).odb: export FLOW_INPUT_DB = $(B)/$(1)/floorplan/$(1).odb
+$(B)/$(1)/place/$(1).odb: $(B)/$(1)/place/inputs.stamp
+	@echo "placement of $(1)"
+	@$$(call RUN_LAYOUT,flow/place.tcl,place)
+
+$(B)/$(1)/place/$(1).png: $(B)/$(1)/place/$(1).odb flow/image.tcl $$(SETTINGS_$(1))
+	@echo "picture of the placed $(1)"
+	@FLOW_DEF=$(B)/$(1)/place/$(1).def FLOW_IMAGE=$$(abspath $$@) FLOW_IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$(1)) \
+	    FLOW_CONGESTION_IMAGE=$$(abspath $$(@:.png=_congestion.png)) \
+	    QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $$(@D)/image.log 2>&1
+endef
+
+$(eval $(call LEVEL_STAGES,$(SLICE),$(FLOW_SLICE_FLOORPLAN),,))
+$(eval $(call LEVEL_STAGES,$(TOP),$(FLOW_TOP_FLOORPLAN),$(SLICE_VIEWS),$(TOP_SYNTH_NEEDS)))
+
+# SLICE VIEWS
+# The top is planned on views of the placed slice: its abstract and a timing
+# model of each corner with estimated wires, until the routed slice replaces
+# them. Each corner has a session of its own, since a session with several
+# would give every view the slow corner's clock to output.
+$(B)/$(SLICE)/views/inputs.stamp: $(B)/$(SLICE)/place/$(SLICE).odb FORCE
+	@scripts/flow_stamp $@ $< $(SLICE_VIEWS_SDC) $(FLOW_COMMON) flow/views.tcl \
+	    $(SETTINGS_$(SLICE)) $(foreach corner,$(CORNERS),$(call kit_libs,$(corner))) $(LAYOUT_WORDS)
+
+$(SLICE_VIEWS) &: export FLOW_INPUT_DB = $(B)/$(SLICE)/place/$(SLICE).odb
+$(SLICE_VIEWS) &: export FLOW_VIEWS_SDC = $(SLICE_VIEWS_SDC)
+$(SLICE_VIEWS) &: $(B)/$(SLICE)/views/inputs.stamp
+	@echo "views of $(SLICE)"
+	@$(foreach corner,$(CORNERS),FLOW_VIEW_CORNER=$(corner) \
+	    FLOW_LIBS="$(call kit_libs,$(corner)) $(SRAM_LIB)" $(call RUN_LAYOUT,flow/views.tcl,views_$(corner));)
+
+# TARGETS
+.PHONY: all synth-slice floorplan-slice place-slice views-slice synth-top floorplan-top \
+        place-top images ci-flow ci equiv-slice model FORCE
+
+all: place-slice place-top images
+
+synth-slice:     $(B)/$(SLICE)/synth/$(SLICE).v
+floorplan-slice: $(B)/$(SLICE)/floorplan/$(SLICE).odb
+place-slice:     $(B)/$(SLICE)/place/$(SLICE).odb
+views-slice:     $(SLICE_VIEWS)
+synth-top:       $(B)/$(TOP)/synth/$(TOP).v
+floorplan-top:   $(B)/$(TOP)/floorplan/$(TOP).odb
+place-top:       $(B)/$(TOP)/place/$(TOP).odb
+images:          $(B)/$(SLICE)/place/$(SLICE).png $(B)/$(TOP)/place/$(TOP).png
+
+# CI FLOW
+# The slice through placement, then the checks that fail the landing. They
+# run every time, since a failed check leaves no result behind.
+$(B)/$(SLICE)/checks/checks.txt: export FLOW_INPUT_DB = $(B)/$(SLICE)/place/$(SLICE).odb
+$(B)/$(SLICE)/checks/checks.txt: $(B)/$(SLICE)/place/$(SLICE).odb FORCE
+	@echo "checks of the placed $(SLICE)"
+	@mkdir -p $(@D)
+	@$(call RUN_LAYOUT,flow/checks.tcl,checks)
+
+ci-flow: $(B)/$(SLICE)/checks/checks.txt
+
+# What CI runs: the slice's flow and its proof, and the top's synthesis.
+ci: ci-flow equiv-slice synth-top
+
+# EQUIVALENCE
+# The placed slice, the last netlist of the CI flow, against its RTL.
+$(B)/$(SLICE)/equiv/inputs.stamp: $(B)/$(SLICE)/place/$(SLICE).odb FORCE
+	@scripts/flow_stamp $@ $(B)/$(SLICE)/place/$(SLICE).v $(SLICE_SOURCES) $(WRAPPERS) \
+	    $(CELL_LIBS) $(SRAM_LIB) $(EQUIV_WORDS)
+
+$(B)/$(SLICE)/equiv/proved.txt: $(B)/$(SLICE)/equiv/inputs.stamp
+	@echo "equivalence of the placed $(SLICE) with its RTL"
+	@$(call RUN_EQUIV,$(B)/$(SLICE)/place/$(SLICE).v,$(B)/$(SLICE)/synth/stages)
+	@cp $(@D)/report.json $@
+
+equiv-slice: $(B)/$(SLICE)/equiv/proved.txt
+
+model:
+	$(MAKE) -f model/model.mk
+
+FORCE:

@@ -1,0 +1,94 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M8 OFFSET
+# The M8 straps lie right over the slices' M6 supply pins. Their offset comes
+# from the lowest full-width VSS pin of the slice and the south row's place.
+set slice_master [[lindex $slices 0 1] getMaster]
+set vss_bottom ""
+foreach mpin [[$slice_master findMTerm VSS] getMPins] {
+    foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M6" && [$box xMax] - [$box xMin] == [$slice_master getWidth]} {
+            set bottom [$box yMin]
+            if {$vss_bottom eq "" || $bottom < $vss_bottom} {
+                set vss_bottom $bottom
+                set vss_height [expr {[$box yMax] - [$box yMin]}]
+            }
+        }
+    }
+}
+set core_bottom [[$block getCoreArea] yMin]
+set m8_center [expr {([lindex $slice_y 0] * $dbu + $vss_bottom + $vss_height / 2.0 - $core_bottom) / $dbu}]
+set m8_pitch [dict get $m8_strap -pitch]
+set m8_offset [expr {fmod($m8_center, $m8_pitch)}]
+
+# TOP GRID
+# M7 carries no straps, only the landings of the stacks from M6 and M5 up
+# to M8, so that it stays free for the buses over the south slices. The
+# strip and the channels have their own M1 to M6 grid; its straps stop at
+# the slices, whose own grid ends on M6.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M5 {*}$m5_strap
+add_pdn_stripe -grid top -layer M6 {*}$m6_strap
+add_pdn_stripe -grid top -layer M8 {*}$m8_strap -offset $m8_offset
+add_pdn_stripe -grid top -layer M9 {*}$m9_strap
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M8 M9}
+
+# SLICE GRID
+# Each M6 pin joins the M8 strap above it, and takes a stack from every M9
+# strap that crosses it.
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells $slice_cell \
+    -halo [list $halo_x $halo_y $halo_x $halo_y]
+add_pdn_connect -grid slice -layers {M6 M8}
+add_pdn_connect -grid slice -layers {M6 M9}
+
+pdngen
+
+# BUMPS
+# VDD and VSS bumps alternate in a checkerboard at the bump pitch. Each bump
+# feeds the M9 straps of its own net that lie under its pad, and those feed
+# points, found on the built straps, are the grid's sources for IR analysis.
+set strap_centers [dict create VDD {} VSS {}]
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+                dict lappend strap_centers $net_name [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+            }
+        }
+    }
+}
+lassign $bump_origin bump_x0 bump_y0
+set sources [dict create VDD {} VSS {}]
+for {set column 0} {$bump_x0 + $column * $bump_pitch < $die_width} {incr column} {
+    for {set row 0} {$bump_y0 + $row * $bump_pitch < $die_height} {incr row} {
+        set x [expr {$bump_x0 + $column * $bump_pitch}]
+        set y [expr {$bump_y0 + $row * $bump_pitch}]
+        set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+        set fed 0
+        foreach center [lsort -real -unique [dict get $strap_centers $net_name]] {
+            if {abs($center - $x) <= $bump_pad / 2.0} {
+                dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $center $y]
+                incr fed
+            }
+        }
+        if {$fed == 0} {
+            error "bump at ($x, $y) of $net_name has no M9 strap under its pad"
+        }
+    }
+}
+set file [open $stage_dir/$design.bumps.toml w]
+foreach net_name {VDD VSS} {
+    puts $file "sources.$net_name = \[[join [dict get $sources $net_name] {, }]\]"
+}
+close $file
+puts "bumps: [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS feed points"

@@ -1,0 +1,84 @@
+# FLOORPLAN
+# A 2:1 outline of 12310 sites by 1231 rows. The core keeps one row height
+# free at the south and north edges, so that the outer rails keep their vias.
+set die_area          {0 0 664.74 332.37}
+set core_area         {0 0.27 664.74 332.1}
+set slice_cell        lltlb_slice
+# Slice s stands in column s mod 4, slices 0 to 3 south and 4 to 7 north.
+# Columns repeat every 166.32 um (a 10.26 um channel), a multiple of 0.432 um
+# so that the slices' M5 pins stay on the top's M5 tracks. The rows are
+# 135.0 um apart (an 11.61 um channel), 25 pitches of the slices' M6 supply
+# pins, so that one set of M8 straps lies over both rows. The south row's
+# bottom edge (73.71 um) is the top of the strip.
+set slice_x0          4.752
+set slice_pitch_x     166.32
+set slice_y           {73.71 208.71}
+set slice_halo        {1.08 1.08}
+set routing_signal    M2-M7
+set routing_clock     M4-M7
+
+# PINS
+set pin_south_layer   M5
+set pin_west_layer    M4
+set pin_edge_margin   4.0
+set walker_pins       {walk_req_valid walk_req_ready walk_req_data* walk_fill_valid walk_fill_ready walk_fill_data*}
+set walker_span       40.0
+set west_pin_order {
+    ahb           {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready ahb_hreadyout ahb_hresp ahb_hrdata*}
+    clock_reset   {clk_core clk_fabric rst_core_n rst_fabric_n}
+    test          {test_mode scan_en bist_start bist_done bist_fail}
+    scan          {scan_in* scan_out*}
+}
+set west_pin_span     {2.0 72.0}
+
+# GRID
+set tap_cell          TAPCELL_ASAP7_75t_R
+set tap_distance      25
+set rail_width        0.018
+set m5_strap          {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0}
+set m6_strap          {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.213}
+set m8_strap          {-width 0.288 -spacing 0.096 -pitch 5.4}
+set m9_strap          {-width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0}
+
+# BUMPS
+set bump_pitch        50.0
+set bump_origin       {25.0 25.0}
+set bump_pad          16.0
+
+# SCAN
+set scan_cell         SDFHx1_ASAP7_75t
+set scan_from_cell    DFFHQNx1_ASAP7_75t
+set scan_enable_port  scan_en
+set scan_in_port      scan_in
+set scan_out_port     scan_out
+set scan_chain_limit  600
+# The Johnson counter makes the shift clocks and stays out of the chains.
+set scan_exclude      {*u_test_ctrl.johnson*}
+set scan_band         2.16
+# Group g shifts on the mux of group g; the fabric flops shift with group 0.
+# Each group has four chains of the top's own, 96 + 4g to 99 + 4g.
+set scan_groups {
+    0 {96 97 98 99}
+    1 {100 101 102 103}
+    2 {104 105 106 107}
+    3 {108 109 110 111}
+}
+set scan_group_roots {
+    0 {*group?0?.u_clock_mux/* *u_fabric_clock_mux/*}
+    1 {*group?1?.u_clock_mux/*}
+    2 {*group?2?.u_clock_mux/*}
+    3 {*group?3?.u_clock_mux/*}
+}
+set scan_last_excluded {*sync/stage1*}
+
+# PLACEMENT
+set place_density     0.60
+set port_buffer       BUFx2_ASAP7_75t_R
+set max_fanout        24
+
+# REGIONS
+# The controllers take the west end of the strip's north half; core 0's
+# ingress and egress keep its south half under their pins.
+set controller_cells  {u_ctrl.* u_ctrl/* u_sequencer.* u_sequencer/* u_order_fifo.* u_idle_monitor.*
+                       u_test_ctrl.johnson* u_test_ctrl.u_*}
+set controller_box    {0 37.0 100.0 73.71}
