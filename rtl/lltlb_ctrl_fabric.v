@@ -82,13 +82,14 @@ module lltlb_ctrl_fabric #(
         end else begin
             case (state)
                 IDLE, ERROR_LAST: begin
+                    ahb_hrdata <= 32'd0;
                     if (!transfer) begin
                         state <= IDLE;
                     end else if (!size_ok || !address_listed) begin
                         state <= ERROR_FIRST;
                     end else if (fabric_register) begin
                         state      <= IDLE;
-                        ahb_hrdata <= fabric_value;
+                        ahb_hrdata <= ahb_hwrite ? 32'd0 : fabric_value;
                     end else if (!core_up) begin
                         state <= ERROR_FIRST;
                     end else begin
@@ -110,7 +111,7 @@ module lltlb_ctrl_fabric #(
                     end else if (acknowledge_sync) begin
                         state      <= IDLE;
                         request    <= 1'b0;
-                        ahb_hrdata <= core_rdata;
+                        ahb_hrdata <= held_write ? 32'd0 : core_rdata;
                     end
                 end
                 ERROR_FIRST: begin

@@ -1,0 +1,185 @@
+include = ["signoff/lltlb_top.limits.toml", "signoff/lltlb_top.power$power_variant.toml"]
+name = "lltlb_top$power_variant"
+design = "design.json"
+
+# The shift-mode IR run is the variant "-shift", after the slice's own:
+#   signoff run signoff/lltlb_top.toml -D power_variant=-shift
+# An early run on the placed top takes the slice's placed views:
+#   -D slice_views=build/lltlb_slice/views
+[vars]
+power_variant = ""
+slice_views = "build/lltlb_slice/final"
+
+[files]
+synth = "build/lltlb_top/synth/lltlb_top.v"
+def = "build/lltlb_top/final/lltlb_top.def"
+gds = "build/lltlb_top/final/lltlb_top.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/lltlb_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lltlb_top/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/lltlb_top/bist.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "lltlb_slice"
+lef = "$slice_views/lltlb_slice.lef"
+gds = "build/lltlb_slice/final/lltlb_slice.gds"
+lib = { slow = "$slice_views/lltlb_slice_SS.lib", typical = "$slice_views/lltlb_slice_TT.lib", fast = "$slice_views/lltlb_slice_FF.lib" }
+report = "build/signoff/lltlb_slice$power_variant/report.json"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and bursts are not supported"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]",
+    "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]",
+    "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]",
+    "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]",
+    "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]",
+    "ahb_hwdata[30]", "ahb_hwdata[31]"
+]
+reason = "the writable register fields use write data bits 6:4 and 1:0 only"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "walk_fill_data[101]", "walk_fill_data[102]", "walk_fill_data[103]", "walk_fill_data[104]",
+    "walk_fill_data[105]", "walk_fill_data[106]", "walk_fill_data[107]", "walk_fill_data[108]",
+    "walk_fill_data[109]", "walk_fill_data[110]", "walk_fill_data[111]", "walk_fill_data[112]",
+    "walk_fill_data[113]", "walk_fill_data[114]", "walk_fill_data[115]", "walk_fill_data[116]",
+    "walk_fill_data[117]", "walk_fill_data[118]", "walk_fill_data[119]", "walk_fill_data[120]",
+    "walk_fill_data[121]", "walk_fill_data[122]", "walk_fill_data[123]", "walk_fill_data[124]",
+    "walk_fill_data[125]", "walk_fill_data[126]", "walk_fill_data[127]"
+]
+reason = "fill word bits 127:101 are zero by the interface"
+
+[[allow]]
+what = "constant_output"
+names = ["walk_req_data[78]", "walk_req_data[79]"]
+reason = "walk request bits 79:78 are zero by the interface"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched after the first placement and the slices' chains inside each slice; scan_out[111:96] is tied low in the RTL"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously and released through a two-flop reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["shift"]
+reason = "test mode holds both synchronized resets released, and the raw resets still reach only the unscanned synchronizers"
+
+# TEST PINS
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+reason = "an outside pin with no clock, taken through two flops on clk_core before its rising edge is detected"
+
+# REGISTER CROSSING
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_fabric.request*"]
+reason = "the fabric half's request, taken through two flops on the core side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_fabric.held_*"]
+reason = "write, index and write data held while request is high, captured only on the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_receive.acknowledge*"]
+reason = "the core half's acknowledge, taken through two flops on the fabric side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_receive.read_data*"]
+reason = "read data held from the access until the request falls, taken on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_test_ctrl.u_core_reset_sync*"]
+reason = "the synchronized core reset, taken through two flops on the fabric side so that transfers to core-side registers answer ERROR during a core reset"
+
+# POWER
+# The VDD and VSS bumps alternate at a 50 um pitch over the die. Each feeds
+# the M9 straps of its own net under its 16 um pad, at the pad's centre line.
+[power]
+sources.VDD = [
+    ["M9", 17.000, 25.000], ["M9", 27.000, 25.000], ["M9", 17.000, 125.000], ["M9", 27.000, 125.000],
+    ["M9", 17.000, 225.000], ["M9", 27.000, 225.000], ["M9", 17.000, 325.000], ["M9", 27.000, 325.000],
+    ["M9", 67.000, 75.000], ["M9", 77.000, 75.000], ["M9", 67.000, 175.000], ["M9", 77.000, 175.000],
+    ["M9", 67.000, 275.000], ["M9", 77.000, 275.000], ["M9", 117.000, 25.000], ["M9", 127.000, 25.000],
+    ["M9", 117.000, 125.000], ["M9", 127.000, 125.000], ["M9", 117.000, 225.000], ["M9", 127.000, 225.000],
+    ["M9", 117.000, 325.000], ["M9", 127.000, 325.000], ["M9", 167.000, 75.000], ["M9", 177.000, 75.000],
+    ["M9", 167.000, 175.000], ["M9", 177.000, 175.000], ["M9", 167.000, 275.000], ["M9", 177.000, 275.000],
+    ["M9", 217.000, 25.000], ["M9", 227.000, 25.000], ["M9", 217.000, 125.000], ["M9", 227.000, 125.000],
+    ["M9", 217.000, 225.000], ["M9", 227.000, 225.000], ["M9", 217.000, 325.000], ["M9", 227.000, 325.000],
+    ["M9", 267.000, 75.000], ["M9", 277.000, 75.000], ["M9", 267.000, 175.000], ["M9", 277.000, 175.000],
+    ["M9", 267.000, 275.000], ["M9", 277.000, 275.000], ["M9", 317.000, 25.000], ["M9", 327.000, 25.000],
+    ["M9", 329.156, 25.000], ["M9", 317.000, 125.000], ["M9", 327.000, 125.000], ["M9", 329.156, 125.000],
+    ["M9", 317.000, 225.000], ["M9", 327.000, 225.000], ["M9", 329.156, 225.000], ["M9", 317.000, 325.000],
+    ["M9", 327.000, 325.000], ["M9", 329.156, 325.000], ["M9", 367.000, 75.000], ["M9", 377.000, 75.000],
+    ["M9", 367.000, 175.000], ["M9", 377.000, 175.000], ["M9", 367.000, 275.000], ["M9", 377.000, 275.000],
+    ["M9", 417.000, 25.000], ["M9", 427.000, 25.000], ["M9", 417.000, 125.000], ["M9", 427.000, 125.000],
+    ["M9", 417.000, 225.000], ["M9", 427.000, 225.000], ["M9", 417.000, 325.000], ["M9", 427.000, 325.000],
+    ["M9", 467.000, 75.000], ["M9", 477.000, 75.000], ["M9", 467.000, 175.000], ["M9", 477.000, 175.000],
+    ["M9", 467.000, 275.000], ["M9", 477.000, 275.000], ["M9", 517.000, 25.000], ["M9", 527.000, 25.000],
+    ["M9", 517.000, 125.000], ["M9", 527.000, 125.000], ["M9", 517.000, 225.000], ["M9", 527.000, 225.000],
+    ["M9", 517.000, 325.000], ["M9", 527.000, 325.000], ["M9", 567.000, 75.000], ["M9", 577.000, 75.000],
+    ["M9", 567.000, 175.000], ["M9", 577.000, 175.000], ["M9", 567.000, 275.000], ["M9", 577.000, 275.000],
+    ["M9", 617.000, 25.000], ["M9", 627.000, 25.000], ["M9", 617.000, 125.000], ["M9", 627.000, 125.000],
+    ["M9", 617.000, 225.000], ["M9", 627.000, 225.000], ["M9", 617.000, 325.000], ["M9", 627.000, 325.000]
+]
+sources.VSS = [
+    ["M9", 22.000, 75.000], ["M9", 32.000, 75.000], ["M9", 22.000, 175.000], ["M9", 32.000, 175.000],
+    ["M9", 22.000, 275.000], ["M9", 32.000, 275.000], ["M9", 72.000, 25.000], ["M9", 82.000, 25.000],
+    ["M9", 72.000, 125.000], ["M9", 82.000, 125.000], ["M9", 72.000, 225.000], ["M9", 82.000, 225.000],
+    ["M9", 72.000, 325.000], ["M9", 82.000, 325.000], ["M9", 122.000, 75.000], ["M9", 132.000, 75.000],
+    ["M9", 122.000, 175.000], ["M9", 132.000, 175.000], ["M9", 122.000, 275.000], ["M9", 132.000, 275.000],
+    ["M9", 172.000, 25.000], ["M9", 182.000, 25.000], ["M9", 172.000, 125.000], ["M9", 182.000, 125.000],
+    ["M9", 172.000, 225.000], ["M9", 182.000, 225.000], ["M9", 172.000, 325.000], ["M9", 182.000, 325.000],
+    ["M9", 222.000, 75.000], ["M9", 232.000, 75.000], ["M9", 222.000, 175.000], ["M9", 232.000, 175.000],
+    ["M9", 222.000, 275.000], ["M9", 232.000, 275.000], ["M9", 272.000, 25.000], ["M9", 282.000, 25.000],
+    ["M9", 272.000, 125.000], ["M9", 282.000, 125.000], ["M9", 272.000, 225.000], ["M9", 282.000, 225.000],
+    ["M9", 272.000, 325.000], ["M9", 282.000, 325.000], ["M9", 322.000, 75.000], ["M9", 332.000, 75.000],
+    ["M9", 322.000, 175.000], ["M9", 332.000, 175.000], ["M9", 322.000, 275.000], ["M9", 332.000, 275.000],
+    ["M9", 372.000, 25.000], ["M9", 382.000, 25.000], ["M9", 372.000, 125.000], ["M9", 382.000, 125.000],
+    ["M9", 372.000, 225.000], ["M9", 382.000, 225.000], ["M9", 372.000, 325.000], ["M9", 382.000, 325.000],
+    ["M9", 422.000, 75.000], ["M9", 432.000, 75.000], ["M9", 422.000, 175.000], ["M9", 432.000, 175.000],
+    ["M9", 422.000, 275.000], ["M9", 432.000, 275.000], ["M9", 472.000, 25.000], ["M9", 482.000, 25.000],
+    ["M9", 472.000, 125.000], ["M9", 482.000, 125.000], ["M9", 472.000, 225.000], ["M9", 482.000, 225.000],
+    ["M9", 472.000, 325.000], ["M9", 482.000, 325.000], ["M9", 522.000, 75.000], ["M9", 532.000, 75.000],
+    ["M9", 522.000, 175.000], ["M9", 532.000, 175.000], ["M9", 522.000, 275.000], ["M9", 532.000, 275.000],
+    ["M9", 572.000, 25.000], ["M9", 582.000, 25.000], ["M9", 572.000, 125.000], ["M9", 582.000, 125.000],
+    ["M9", 572.000, 225.000], ["M9", 582.000, 225.000], ["M9", 572.000, 325.000], ["M9", 582.000, 325.000],
+    ["M9", 622.000, 75.000], ["M9", 632.000, 75.000], ["M9", 622.000, 175.000], ["M9", 632.000, 175.000],
+    ["M9", 622.000, 275.000], ["M9", 632.000, 275.000]
+]
