@@ -33,4 +33,16 @@ source $sdc_dir/ahb.sdc
 source $sdc_dir/test_ports.sdc
 source $sdc_dir/async_inputs.sdc
 
+# The chains shift on the phases, so their pins are timed on those here
+# as in shift mode, in place of the functional budget above.
+set budget [expr {0.2 * 5000}]
+foreach group {0 1 2 3} {
+    set shift_outside($group) [at_mean_arrival clk_shift$group]
+}
+source $sdc_dir/scan_chains.sdc
+
+# test_mode changes only while the tester holds clk_core still, so no path
+# from it is timed in the flow. The sign-off modes hold it by case analysis.
+set_false_path -from [get_ports test_mode]
+
 source $sdc_dir/crossings.sdc
