@@ -38,6 +38,6 @@ Clocks and resets
 Test
 ----
 
-- Full scan: 112 chains of at most 600 flops. ``scan_in[12S+11:12S]`` and ``scan_out[12S+11:12S]`` are the chains of slice S, and ``scan_in[111:96]`` the top's own. The scan definition lists every chain's cells in order with its group.
+- Full scan: 132 chains of at most 600 flops. ``scan_in[14S+13:14S]`` and ``scan_out[14S+13:14S]`` are the chains of slice S, and ``scan_in[131:112]`` the top's own, five per group. The scan definition lists every chain's cells in order with its group.
 - Chains of group G shift on phase G. The tester must load each chain against its group's phase, and the first shift edge after capture is phase 0's.
 - Memory BIST starts on a rising edge of ``bist_start`` or from the AHB-Lite ``CTRL`` register. ``bist_done`` and ``bist_fail`` hold the result until the next start or a core reset.

@@ -23,14 +23,14 @@ Parameters
      - 8
      - requests that one table entry can answer
    * - ``SLICE_CHAINS``
-     - 12
+     - 14
      - scan chains inside one slice
    * - ``TOP_CHAINS``
-     - 16
-     - scan chains of the top's own flops, four per group
+     - 20
+     - scan chains of the top's own flops, five per group
    * - ``SCAN_CHAINS``
-     - 112
-     - scan chains at the top pins (8 x 12 + 16)
+     - 132
+     - scan chains at the top pins (8 x 14 + 20)
 
 Ports
 -----
@@ -295,16 +295,19 @@ slice spends two slots on each fill.
      - 6 (grant, buffer write, SRAM read, way data, the entry is freed when its lookup resolves, counter)
      - 8
    * - slice output register to column return FIFO
-     - 4 (write, pop, credit, slice counter)
-     - 4
+     - 5 (write, pop, credit, slice pin register, slice counter)
+     - 5
    * - core egress register to core response buffer
      - 3 with a core that returns a credit in the cycle after a response
      - core's own, 3 or more for full rate
-   * - walk stage to walk stage, slice to walk stage, last stage to the walker port
+   * - walk stage to walk stage, last stage to the walker port
      - 4
      - 2, so at most one walk every two cycles at the east end
+   * - slice to walk stage
+     - 5 (the slice registers the credit at its pin)
+     - 2
    * - fill port at the east end to a slice's fill buffer
-     - 4 for column 3, up to 7 for column 0
+     - 5 for column 3, up to 8 for column 0
      - 2; a fill takes two slice slots, and the walker rate is bounded by the walk chain
 
 Hit latency
@@ -486,8 +489,8 @@ Test
 With ``test_mode`` high the block derives four 200 MHz shift phases from
 ``clk_core`` (800 MHz from the tester), rising 1.25 ns apart. Scan group G
 (0 to 3) holds slices G and G + 4 and the top's flops of column G, and shifts on
-phase G. Scan chains 12S to 12S + 11 are the chains of slice S, in group S mod 4,
-and chains 96 + 4G to 99 + 4G are the top's chains of group G. No chain leaves
+phase G. Scan chains 14S to 14S + 13 are the chains of slice S, in group S mod 4,
+and chains 112 + 5G to 116 + 5G are the top's chains of group G. No chain leaves
 its group, so no lockup latch is needed. The first shift edge after capture is
 phase 0's. The chain order, lengths and cell names are given in the scan
 definition that the flow writes with the layout.

@@ -8,9 +8,9 @@ module lltlb_slice #(
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire         test_mode,
     input  wire         scan_en,
-    input  wire [11:0]  scan_in,
+    input  wire [13:0]  scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [11:0]  scan_out,
+    output wire [13:0]  scan_out,
 
     input  wire         req_valid,
     input  wire [80:0]  req_data,
@@ -25,7 +25,9 @@ module lltlb_slice #(
     input  wire         walk_credit,
 
     input  wire         fill_valid,
-    input  wire [127:0] fill_data,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [127:0] fill_data,      // bits 127:101 are zero
+    /* verilator lint_on UNUSEDSIGNAL */
     output reg          fill_credit,
 
     input  wire         inv_valid,
@@ -48,31 +50,49 @@ module lltlb_slice #(
     localparam BUFFER_CREDITS = 4'd8;
     localparam FILL_CREDITS   = 2'd2;
 
-    // SLICE NUMBER
-    // Held in a register at the pin like every other input, so the tie at the
-    // top does not reach the fill check through a port path.
-    reg [2:0] slice_id_q;
+    // PIN REGISTERS
+    // Every input except the request goes through one plain register at its pin before
+    // any logic. The request is registered inside the input buffer, which also lets an
+    // arriving lookup bypass to the SRAM pin registers. These registers need no reset,
+    // because the pins are low while the slice's own reset is held. Every reset in the
+    // slice comes from reset_n, so the slice leaves reset one cycle after its pin.
+    reg         reset_n;
+    reg [2:0]   slice_id_q;
+    reg         rsp_credit_q;
+    reg         walk_credit_q;
+    reg         fill_valid_q;
+    reg [100:0] fill_data_q;
+    reg         inv_valid_q;
+    reg [69:0]  inv_data_q;
+    reg         inject_valid_q;
+    reg [1:0]   inject_kind_q;
+    reg         bist_run_q;
 
     always @(posedge clk) begin
-        slice_id_q <= slice_id;
+        reset_n        <= rst_n;
+        slice_id_q     <= slice_id;
+        rsp_credit_q   <= rsp_credit;
+        walk_credit_q  <= walk_credit;
+        fill_valid_q   <= fill_valid;
+        fill_data_q    <= fill_data[100:0];
+        inv_valid_q    <= inv_valid;
+        inv_data_q     <= inv_data;
+        inject_valid_q <= inject_valid;
+        inject_kind_q  <= inject_kind;
+        bist_run_q     <= bist_run;
     end
 
     // SCAN
     // The chains are stitched by the flow, so the scan ports carry nothing here.
-    assign scan_out = 12'd0;
+    assign scan_out = 14'd0;
 
-    // INPUT REGISTERS
-    // The credit pulses go straight into their counters, which keeps each credit loop at
-    // four cycles.
-    reg bist_run_q;
+    // BIST REQUEST EDGE
     reg bist_run_last;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            bist_run_q    <= 1'b0;
+        if (!reset_n) begin
             bist_run_last <= 1'b0;
         end else begin
-            bist_run_q    <= bist_run;
             bist_run_last <= bist_run_q;
         end
     end
@@ -120,12 +140,9 @@ module lltlb_slice #(
     wire         fill_drop;
     wire         fill_release;
     wire [4:0]   active_index;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [3:0]   answer_slot;     // bit 3 only ends the answers
-    /* verilator lint_on UNUSEDSIGNAL */
     wire         active_noinstall;
     wire [3:0]   active_count;
-    wire [12:0]  answer_waiter;
+    wire [103:0] active_waiters;
     wire         fill_read_request;
     wire [7:0]   fill_set;
     wire         fill_read_issued;
@@ -169,28 +186,31 @@ module lltlb_slice #(
 
     // INPUT BUFFER
     lltlb_slice_input_buffer u_input_buffer (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .scan_en    (scan_en),
-        .push       (req_valid),
-        .push_data  (req_data),
-        .issue      (issue),
-        .commit     (commit),
-        .rewind     (rewind),
-        .head_valid (head_valid),
-        .head_data  (head_data),
-        .empty      (buffer_empty)
+        .clk           (clk),
+        .rst_n         (reset_n),
+        .scan_en       (scan_en),
+        .arrival_valid (req_valid),
+        .arrival_data  (req_data),
+        .issue         (issue),
+        .commit        (commit),
+        .rewind        (rewind),
+        .head_valid    (head_valid),
+        .head_data     (head_data),
+        .empty         (buffer_empty)
     );
 
     // PIPELINE
+    // An invalidation still in its pin register already holds back the lookups behind it.
     lltlb_slice_pipe u_pipe (
         .clk               (clk),
-        .rst_n             (rst_n),
+        .rst_n             (reset_n),
         .init_active       (init_active),
         .init_set          (init_set),
         .bist_active       (bist_select),
         .head_valid        (head_valid),
         .head_data         (head_data),
+        .arrival_valid     (req_valid),
+        .arrival_data      (req_data),
         .issue             (issue),
         .commit            (commit),
         .rewind            (rewind),
@@ -219,7 +239,7 @@ module lltlb_slice #(
         .fill_answering    (fill_answering),
         .answer_data       (answer_data),
         .answer_fire       (answer_fire),
-        .inv_busy          (inv_busy),
+        .inv_busy          (inv_busy | inv_valid_q),
         .inv_read_request  (inv_read_request),
         .inv_read_set      (inv_read_set),
         .inv_read_issued   (inv_read_issued),
@@ -241,7 +261,7 @@ module lltlb_slice #(
         for (w = 0; w < 4; w = w + 1) begin : g_way
             lltlb_slice_way u_way (
                 .clk             (clk),
-                .rst_n           (rst_n),
+                .rst_n           (reset_n),
                 .scan_en         (scan_en),
                 .func_ce         (way_ce[w]),
                 .func_we         (way_we[w]),
@@ -263,7 +283,7 @@ module lltlb_slice #(
         .WAITERS (MMT_WAITERS)
     ) u_mmt (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (reset_n),
         .scan_en          (scan_en),
         .lookup_key       (lookup_key),
         .lookup_waiter    (lookup_waiter),
@@ -282,10 +302,9 @@ module lltlb_slice #(
         .check_key        (check_key),
         .accept           (fill_accept),
         .active_index     (active_index),
-        .answer_slot      (answer_slot[2:0]),
         .active_noinstall (active_noinstall),
         .active_count     (active_count),
-        .answer_waiter    (answer_waiter),
+        .active_waiters   (active_waiters),
         .free             (fill_free),
         .mark             (inv_mark),
         .mark_kind        (inv_kind),
@@ -297,13 +316,13 @@ module lltlb_slice #(
     // WALK REQUESTS
     lltlb_slice_walk u_walk (
         .clk            (clk),
-        .rst_n          (rst_n),
+        .rst_n          (reset_n),
         .slice_id       (slice_id_q),
         .request        (walk_request),
         .request_index  (walk_index),
         .request_key    (walk_key),
         .request_access (walk_access),
-        .credit         (walk_credit),
+        .credit         (walk_credit_q),
         .sent           (walk_sent),
         .walk_valid     (walk_valid),
         .walk_data      (walk_data)
@@ -312,13 +331,13 @@ module lltlb_slice #(
     // FILLS
     lltlb_slice_fill u_fill (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (reset_n),
         .scan_en          (scan_en),
         .slice_id         (slice_id_q),
-        .fill_valid       (fill_valid),
-        .fill_data        (fill_data),
-        .inject_valid     (inject_valid),
-        .inject_kind      (inject_kind),
+        .fill_valid       (fill_valid_q),
+        .fill_data        (fill_data_q),
+        .inject_valid     (inject_valid_q),
+        .inject_kind      (inject_kind_q),
         .admit            (~inv_hold_accept & ~init_active & ~bist_select),
         .allow_read       (~inv_hold_read),
         .check_index      (check_index),
@@ -328,10 +347,9 @@ module lltlb_slice #(
         .dropped          (fill_drop),
         .buffer_release   (fill_release),
         .active_index     (active_index),
-        .answer_slot      (answer_slot),
         .active_noinstall (active_noinstall),
         .active_count     (active_count),
-        .answer_waiter    (answer_waiter),
+        .active_waiters   (active_waiters),
         .read_request     (fill_read_request),
         .read_set         (fill_set),
         .read_issued      (fill_read_issued),
@@ -353,9 +371,9 @@ module lltlb_slice #(
     // INVALIDATIONS
     lltlb_slice_inv u_inv (
         .clk                (clk),
-        .rst_n              (rst_n),
-        .inv_valid          (inv_valid),
-        .inv_data           (inv_data),
+        .rst_n              (reset_n),
+        .inv_valid          (inv_valid_q),
+        .inv_data           (inv_data_q),
         .lookups_drained    (lookups_drained),
         .fill_between_slots (fill_between_slots),
         .sweep_in_flight    (sweep_in_flight),
@@ -377,12 +395,12 @@ module lltlb_slice #(
     // RESPONSES
     lltlb_slice_response u_response (
         .clk        (clk),
-        .rst_n      (rst_n),
+        .rst_n      (reset_n),
         .scan_en    (scan_en),
         .capture    (response_capture),
         .write      (response_write),
         .write_data (response_data),
-        .credit     (rsp_credit),
+        .credit     (rsp_credit_q),
         .rsp_valid  (rsp_valid),
         .rsp_data   (rsp_data),
         .count      (response_count),
@@ -395,7 +413,7 @@ module lltlb_slice #(
 
     lltlb_slice_bist u_bist (
         .clk        (clk),
-        .rst_n      (rst_n),
+        .rst_n      (reset_n),
         .start      (bist_run_q & ~bist_run_last & ~bist_busy),
         .read_data  (way_read_data),
         .select     (bist_select),
@@ -408,7 +426,7 @@ module lltlb_slice #(
     );
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             bist_busy   <= 1'b0;
             bist_reinit <= 1'b0;
             bist_done   <= 1'b0;
@@ -434,7 +452,7 @@ module lltlb_slice #(
     reg [1:0] fill_credits;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             init_active    <= 1'b1;
             init_set       <= 8'd0;
             buffer_credits <= 4'd0;
@@ -468,7 +486,7 @@ module lltlb_slice #(
     assign parity_sum = {1'b0, parity_pending} + {2'd0, parity_count} - {4'd0, parity_pending != 4'd0};
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             req_credit     <= 1'b0;
             fill_credit    <= 1'b0;
             fill_dropped   <= 1'b0;
@@ -485,12 +503,12 @@ module lltlb_slice #(
 
     // IDLE
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             idle <= 1'b0;
         end else begin
-            idle <= buffer_empty & pipe_empty & ~mmt_busy & ~walk_valid & fill_buffer_empty & ~fill_active &
-                    response_empty & ~inv_busy & ~init_active & ~bist_busy & (buffer_credits == 4'd0) &
-                    (fill_credits == 2'd0) & (parity_pending == 4'd0);
+            idle <= buffer_empty & pipe_empty & ~mmt_busy & ~walk_valid & ~fill_valid_q & fill_buffer_empty &
+                    ~fill_active & response_empty & ~inv_valid_q & ~inv_busy & ~init_active & ~bist_busy &
+                    (buffer_credits == 4'd0) & (fill_credits == 2'd0) & (parity_pending == 4'd0);
         end
     end
 

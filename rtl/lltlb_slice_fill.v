@@ -6,9 +6,7 @@ module lltlb_slice_fill (
     input  wire [2:0]   slice_id,
 
     input  wire         fill_valid,
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [127:0] fill_data,      // bits 127:101 are zero
-    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [100:0] fill_data,
     input  wire         inject_valid,
     input  wire [1:0]   inject_kind,    // {entry, tag}
     input  wire         admit,
@@ -22,10 +20,9 @@ module lltlb_slice_fill (
     output wire         buffer_release,
 
     output reg  [4:0]   active_index,
-    output reg  [3:0]   answer_slot,
     input  wire         active_noinstall,
     input  wire [3:0]   active_count,
-    input  wire [12:0]  answer_waiter,
+    input  wire [103:0] active_waiters,
 
     output wire         read_request,
     output wire [7:0]   read_set,
@@ -68,6 +65,10 @@ module lltlb_slice_fill (
     reg  [1:0]   settle;
     reg          inject_tag;
     reg          inject_entry;
+    reg          loaded;
+    reg  [3:0]   answer_slot;
+    reg  [3:0]   answer_count;
+    reg  [103:0] answer_waiters;
 
     wire [2:0]   waiter_core;
     wire [7:0]   waiter_id;
@@ -93,7 +94,7 @@ module lltlb_slice_fill (
             );
 
             always @(posedge entry_clk) begin
-                data <= fill_data[100:0];
+                data <= fill_data;
             end
 
             assign stored[101*i +: 101] = data;
@@ -150,6 +151,7 @@ module lltlb_slice_fill (
             read_done   <= 1'b0;
             written     <= 1'b0;
             settle      <= 2'd0;
+            loaded      <= 1'b0;
             answer_slot <= 4'd0;
         end else if (accept) begin
             active      <= 1'b1;
@@ -157,11 +159,13 @@ module lltlb_slice_fill (
             read_done   <= 1'b0;
             written     <= 1'b0;
             settle      <= 2'd0;
+            loaded      <= 1'b0;
             answer_slot <= 4'd0;
         end else if (active) begin
             if (free) begin
                 active <= 1'b0;
             end
+            loaded <= 1'b1;
             if (need_write & ~read_done & active_noinstall) begin
                 need_write <= 1'b0;
             end
@@ -182,8 +186,8 @@ module lltlb_slice_fill (
 
     assign read_request  = active & need_write & ~read_done & ~active_noinstall & allow_read;
     assign between_slots = active & read_done & ~written;
-    assign answering     = active & (answer_slot != active_count);
-    assign free          = active & ~answering & (~need_write | (written & (settle == 2'd0)));
+    assign answering     = active & loaded & (answer_slot != answer_count);
+    assign free          = active & loaded & ~answering & (~need_write | (written & (settle == 2'd0)));
 
     // WRITE WORD
     assign key_tag    = vpn[35:11];
@@ -211,10 +215,24 @@ module lltlb_slice_fill (
         end
     end
 
+    // WAITER COPY
+    // The entry's waiters are copied one cycle after the accept, when no lookup can join
+    // any more, so that the answers are taken from local registers and not through the
+    // table's entry select.
+    always @(posedge clk) begin
+        if (active & ~loaded) begin
+            answer_count   <= active_count;
+            answer_waiters <= active_waiters;
+        end
+    end
+
     // ANSWER
-    assign waiter_core   = answer_waiter[12:10];
-    assign waiter_id     = answer_waiter[9:2];
-    assign waiter_access = answer_waiter[1:0];
+    wire [12:0] waiter;
+
+    assign waiter        = answer_waiters[13*answer_slot[2:0] +: 13];
+    assign waiter_core   = waiter[12:10];
+    assign waiter_id     = waiter[9:2];
+    assign waiter_access = waiter[1:0];
 
     always @(*) begin
         case (waiter_access)

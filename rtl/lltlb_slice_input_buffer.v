@@ -3,8 +3,8 @@ module lltlb_slice_input_buffer (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
-    input  wire        push,
-    input  wire [80:0] push_data,
+    input  wire        arrival_valid,
+    input  wire [80:0] arrival_data,
     input  wire        issue,
     input  wire        commit,
     input  wire        rewind,
@@ -13,12 +13,20 @@ module lltlb_slice_input_buffer (
     output wire        empty
 );
 
-    reg [3:0] write_pointer;
-    reg [3:0] issue_pointer;
-    reg [3:0] commit_pointer;
+    reg        arrived;
+    reg [80:0] arrived_data;
+    reg [3:0]  write_pointer;
+    reg [3:0]  issue_pointer;
+    reg [3:0]  commit_pointer;
 
     wire [81*8-1:0] stored;
-    wire            waiting;
+    wire [3:0]      last_pointer;
+
+    // PIN REGISTER
+    always @(posedge clk) begin
+        arrived      <= arrival_valid;
+        arrived_data <= arrival_data;
+    end
 
     // ENTRIES
     genvar i;
@@ -29,13 +37,13 @@ module lltlb_slice_input_buffer (
 
             lltlb_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (push & (write_pointer[2:0] == i)),
+                .enable      (arrived & (write_pointer[2:0] == i)),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );
 
             always @(posedge entry_clk) begin
-                data <= push_data;
+                data <= arrived_data;
             end
 
             assign stored[81*i +: 81] = data;
@@ -43,11 +51,13 @@ module lltlb_slice_input_buffer (
     endgenerate
 
     // HEAD
-    // With nothing older waiting, the arriving request goes to the issue register in its own cycle.
-    assign waiting    = issue_pointer != write_pointer;
-    assign head_valid = waiting | push;
-    assign head_data  = waiting ? stored[81*issue_pointer[2:0] +: 81] : push_data;
-    assign empty      = write_pointer == commit_pointer;
+    // The pin register counts as the youngest entry until it is written. A lookup that
+    // finds nothing waiting is issued straight from the pins by the slot arbiter, and
+    // the issue pointer then runs one ahead of the write pointer for a cycle.
+    assign last_pointer = write_pointer + {3'd0, arrived};
+    assign head_valid   = issue_pointer != last_pointer;
+    assign head_data    = (issue_pointer == write_pointer) ? arrived_data : stored[81*issue_pointer[2:0] +: 81];
+    assign empty        = (write_pointer == commit_pointer) & ~arrived;
 
     // POINTERS
     always @(posedge clk) begin
@@ -56,7 +66,7 @@ module lltlb_slice_input_buffer (
             issue_pointer  <= 4'd0;
             commit_pointer <= 4'd0;
         end else begin
-            if (push) begin
+            if (arrived) begin
                 write_pointer <= write_pointer + 4'd1;
             end
             if (rewind) begin

@@ -27,10 +27,9 @@ module lltlb_slice_mmt #(
     input  wire        accept,
 
     input  wire [4:0]  active_index,
-    input  wire [2:0]  answer_slot,
     output reg         active_noinstall,
     output reg  [3:0]  active_count,
-    output reg  [12:0] answer_waiter,
+    output reg  [13*WAITERS-1:0] active_waiters,
     input  wire        free,
 
     input  wire        mark,
@@ -141,7 +140,7 @@ module lltlb_slice_mmt #(
         check_key        = 68'd0;
         active_noinstall = 1'b0;
         active_count     = 4'd0;
-        answer_waiter    = 13'd0;
+        active_waiters   = {13*WAITERS{1'b0}};
         for (m = 0; m < ENTRIES; m = m + 1) begin
             if (check_index == m[4:0]) begin
                 check_walking = (walking[m] | noinstall[m]) & ~filling[m];
@@ -150,7 +149,7 @@ module lltlb_slice_mmt #(
             if (active_index == m[4:0]) begin
                 active_noinstall = noinstall[m];
                 active_count     = count[m];
-                answer_waiter    = waiters[m][13*answer_slot +: 13];
+                active_waiters   = waiters[m];
             end
         end
     end

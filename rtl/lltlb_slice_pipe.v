@@ -9,6 +9,8 @@ module lltlb_slice_pipe (
 
     input  wire         head_valid,
     input  wire [80:0]  head_data,
+    input  wire         arrival_valid,
+    input  wire [80:0]  arrival_data,
     output wire         issue,
     output wire         commit,
     output wire         rewind,
@@ -82,7 +84,8 @@ module lltlb_slice_pipe (
     reg [80:0] read_request;
     reg [2:0]  compare_op;     // edge 4, way data registers
     reg [7:0]  compare_set;
-    reg [80:0] compare_request;
+    reg [80:0] compare_request;   // key fields hold the fill or invalidation key for those reads
+    reg [2:0]  compare_need;      // {execute, write, read} permission of a lookup
     reg        replay;
     reg        replay_wait;
 
@@ -109,9 +112,9 @@ module lltlb_slice_pipe (
     assign compare_inv    = compare_op == OP_INV_READ;
     assign compare_read   = compare_lookup | compare_fill | compare_inv;
 
-    assign key_tag  = compare_fill ? fill_tag  : (compare_inv ? inv_key[35:11]  : compare_request[48:24]);
-    assign key_asid = compare_fill ? fill_asid : (compare_inv ? inv_key[51:36]  : compare_request[64:49]);
-    assign key_vmid = compare_fill ? fill_vmid : (compare_inv ? inv_key[67:52]  : compare_request[80:65]);
+    assign key_tag  = compare_request[48:24];
+    assign key_asid = compare_request[64:49];
+    assign key_vmid = compare_request[80:65];
 
     // WAY COMPARE
     wire [3:0] parity_error;
@@ -141,33 +144,36 @@ module lltlb_slice_pipe (
     endgenerate
 
     // HIT SELECT
+    // Each way's permission is checked beside its tag compare, so the select after the
+    // compare is one level of AND-OR. Only a permitted hit passes its entry word.
     wire        hit_any;
     wire [1:0]  hit_way;
+    wire [3:0]  hit_first;
+    wire [3:0]  allowed;
+    wire [3:0]  granted;
     wire [53:0] hit_entry;
-    wire [1:0]  access;
-    reg         permitted;
+    wire [1:0]  hit_status;
     wire [63:0] hit_response;
 
-    assign hit_any = |hit;
-    assign hit_way = hit[0] ? 2'd0 : (hit[1] ? 2'd1 : (hit[2] ? 2'd2 : 2'd3));
+    assign hit_any   = |hit;
+    assign hit_way   = hit[0] ? 2'd0 : (hit[1] ? 2'd1 : (hit[2] ? 2'd2 : 2'd3));
+    assign hit_first = {hit[3] & ~|hit[2:0], hit[2] & ~|hit[1:0], hit[1] & ~hit[0], hit[0]};
 
-    assign hit_entry = ({54{hit[0]}} & way_read_data[117:64]) |
-                       ({54{hit[1] & ~hit[0]}} & way_read_data[245:192]) |
-                       ({54{hit[2] & ~|hit[1:0]}} & way_read_data[373:320]) |
-                       ({54{hit[3] & ~|hit[2:0]}} & way_read_data[501:448]);
+    generate
+        for (w = 0; w < 4; w = w + 1) begin : g_allow
+            assign allowed[w] = |(way_read_data[128*w+104 +: 3] & compare_need);
+        end
+    endgenerate
 
-    assign access = compare_request[4:3];
+    assign granted = hit_first & allowed;
 
-    always @(*) begin
-        case (access)
-            2'd1:    permitted = hit_entry[41];
-            2'd2:    permitted = hit_entry[42];
-            default: permitted = hit_entry[40];
-        endcase
-    end
+    assign hit_entry = ({54{granted[0]}} & way_read_data[117:64]) |
+                       ({54{granted[1]}} & way_read_data[245:192]) |
+                       ({54{granted[2]}} & way_read_data[373:320]) |
+                       ({54{granted[3]}} & way_read_data[501:448]);
 
-    assign hit_response = permitted ? {hit_entry[53:0], 2'd0, compare_request[12:5]} :
-                                      {54'd0, 2'd3, compare_request[12:5]};
+    assign hit_status   = {2{~|granted}};
+    assign hit_response = {hit_entry, hit_status, compare_request[12:5]};
 
     // MISS DECISION
     wire replay_now;
@@ -253,18 +259,29 @@ module lltlb_slice_pipe (
 
     // PARITY
     // A set already waiting for its clear is not counted again by the lookups that read it
-    // before the clear is written.
+    // before the clear is written. The ways found are registered before they are counted,
+    // which keeps the parity tree and the adders out of one cycle.
     wire       clear_busy;
     wire [3:0] counted_error;
     wire [3:0] new_error;
+    reg  [3:0] found_error;
 
     assign clear_busy    = clear_pending | (issue_op == OP_CLEAR) | (read_op == OP_CLEAR) |
                            (compare_op == OP_CLEAR);
     assign counted_error = parity_error & {4{compare_read}} &
                            ~(((clear_busy & (clear_set == compare_set)) ? clear_mask : 4'd0));
     assign new_error     = counted_error & {4{compare_lookup}};
-    assign parity_count  = {2'd0, counted_error[0]} + {2'd0, counted_error[1]} +
-                           {2'd0, counted_error[2]} + {2'd0, counted_error[3]};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            found_error <= 4'd0;
+        end else begin
+            found_error <= counted_error;
+        end
+    end
+
+    assign parity_count = {2'd0, found_error[0]} + {2'd0, found_error[1]} +
+                          {2'd0, found_error[2]} + {2'd0, found_error[3]};
 
     // SLOT ARBITER
     // A read for a fill or an invalidation takes the slot three cycles later for its write,
@@ -272,18 +289,22 @@ module lltlb_slice_pipe (
     wire        functional;
     wire [3:0]  lookups_in_flight;
     wire        queue_room;
-    wire        lookup_ready;
+    wire        lookup_slot;
     wire        select_init;
     wire        select_fill_write;
     wire        select_inv_write;
     wire        select_clear;
     wire        select_inv_read;
     wire        select_fill_read;
+    wire        select_head;
+    wire        bypass_ready;
+    wire        select_bypass;
     wire        select_lookup;
-    wire        select_read;
     wire [3:0]  write_mask;
-    reg  [2:0]  next_op;
-    reg  [7:0]  next_set;
+    reg  [2:0]  slot_op;
+    reg  [7:0]  slot_set;
+    wire [2:0]  next_op;
+    wire [7:0]  next_set;
 
     assign functional        = ~init_active & ~bist_active;
     assign lookups_in_flight = {3'd0, issue_op == OP_LOOKUP} + {3'd0, read_op == OP_LOOKUP} +
@@ -291,8 +312,9 @@ module lltlb_slice_pipe (
     assign queue_room        = (response_count + lookups_in_flight) <= {1'b0, QUEUE_LIMIT};
 
     // During fill answers every other slot is left free for them.
-    assign lookup_ready = head_valid & ~inv_busy & ~replay_wait & queue_room &
-                          ~(fill_answering & (issue_op == OP_LOOKUP));
+    assign lookup_slot = functional & ~compare_fill & ~compare_inv & ~clear_pending & ~inv_read_request &
+                         ~fill_read_request & ~inv_busy & ~replay_wait & queue_room &
+                         ~(fill_answering & (issue_op == OP_LOOKUP));
 
     assign select_init       = init_active;
     assign select_fill_write = functional & compare_fill;
@@ -301,37 +323,46 @@ module lltlb_slice_pipe (
     assign select_inv_read   = functional & ~compare_fill & ~compare_inv & ~clear_pending & inv_read_request;
     assign select_fill_read  = functional & ~compare_fill & ~compare_inv & ~clear_pending & ~inv_read_request &
                                fill_read_request;
-    assign select_lookup     = functional & ~compare_fill & ~compare_inv & ~clear_pending & ~inv_read_request &
-                               ~fill_read_request & lookup_ready;
-    assign select_read       = select_inv_read | select_fill_read | select_lookup;
+    assign select_head       = lookup_slot & head_valid;
+
+    // PIN BYPASS
+    // With nothing waiting in the input buffer, a lookup at the pins goes to the SRAM pin
+    // registers in its own cycle. Every select here comes from registers, so a request
+    // pin passes at most one gate and one mux on its way.
+    assign bypass_ready  = lookup_slot & ~head_valid;
+    assign select_bypass = bypass_ready & arrival_valid;
+    assign select_lookup = select_head | select_bypass;
 
     always @(*) begin
         if (select_init) begin
-            next_op  = OP_INIT;
-            next_set = init_set;
+            slot_op  = OP_INIT;
+            slot_set = init_set;
         end else if (select_fill_write) begin
-            next_op  = OP_FILL_WRITE;
-            next_set = compare_set;
+            slot_op  = OP_FILL_WRITE;
+            slot_set = compare_set;
         end else if (select_inv_write) begin
-            next_op  = OP_INV_WRITE;
-            next_set = compare_set;
+            slot_op  = OP_INV_WRITE;
+            slot_set = compare_set;
         end else if (select_clear) begin
-            next_op  = OP_CLEAR;
-            next_set = clear_set;
+            slot_op  = OP_CLEAR;
+            slot_set = clear_set;
         end else if (select_inv_read) begin
-            next_op  = OP_INV_READ;
-            next_set = inv_read_set;
+            slot_op  = OP_INV_READ;
+            slot_set = inv_read_set;
         end else if (select_fill_read) begin
-            next_op  = OP_FILL_READ;
-            next_set = fill_set;
-        end else if (select_lookup) begin
-            next_op  = OP_LOOKUP;
-            next_set = head_data[23:16];
+            slot_op  = OP_FILL_READ;
+            slot_set = fill_set;
+        end else if (select_head) begin
+            slot_op  = OP_LOOKUP;
+            slot_set = head_data[23:16];
         end else begin
-            next_op  = OP_NONE;
-            next_set = issue_set;
+            slot_op  = OP_NONE;
+            slot_set = issue_set;
         end
     end
+
+    assign next_op  = select_bypass ? OP_LOOKUP : slot_op;
+    assign next_set = bypass_ready ? arrival_data[23:16] : slot_set;
 
     assign issue             = select_lookup;
     assign fill_read_issued  = select_fill_read;
@@ -339,7 +370,10 @@ module lltlb_slice_pipe (
     assign inv_read_issued   = select_inv_read;
 
     // SRAM PIN VALUES
+    wire slot_read;
+
     assign write_mask = select_fill_write ? fill_mask : (select_inv_write ? inv_mask : clear_mask);
+    assign slot_read  = select_inv_read | select_fill_read | select_head;
 
     assign way_address = next_set;
 
@@ -347,7 +381,7 @@ module lltlb_slice_pipe (
         for (w = 0; w < 4; w = w + 1) begin : g_pin
             assign way_we[w] = select_init |
                                ((select_fill_write | select_inv_write | select_clear) & write_mask[w]);
-            assign way_ce[w] = select_read | way_we[w];
+            assign way_ce[w] = slot_read | way_we[w] | select_bypass;
             assign way_write_data[128*w +: 128] = {128{select_fill_write & chosen[w]}} & fill_word;
         end
     endgenerate
@@ -367,15 +401,35 @@ module lltlb_slice_pipe (
         end
     end
 
+    // The compare key and the permission of a lookup are prepared at edge 4, so the compare
+    // stage starts from registers alongside the way data.
+    wire read_fill;
+    wire read_inv;
+
+    assign read_fill = read_op == OP_FILL_READ;
+    assign read_inv  = read_op == OP_INV_READ;
+
     always @(posedge clk) begin
-        issue_set       <= next_set;
-        read_set        <= issue_set;
-        compare_set     <= read_set;
-        read_request    <= issue_request;
-        compare_request <= read_request;
-        if (select_lookup) begin
-            issue_request <= head_data;
+        issue_set    <= next_set;
+        read_set     <= issue_set;
+        compare_set  <= read_set;
+        read_request <= issue_request;
+        if (select_head | bypass_ready) begin
+            issue_request <= bypass_ready ? arrival_data : head_data;
         end
+    end
+
+    always @(posedge clk) begin
+        if (read_fill) begin
+            compare_request[80:24] <= {fill_vmid, fill_asid, fill_tag};
+        end else if (read_inv) begin
+            compare_request[80:24] <= inv_key[67:11];
+        end else begin
+            compare_request[80:24] <= read_request[80:24];
+        end
+        compare_request[23:0] <= read_request[23:0];
+        compare_need          <= {read_request[4:3] == 2'd2, read_request[4:3] == 2'd1,
+                                  (read_request[4:3] == 2'd0) | (read_request[4:3] == 2'd3)};
     end
 
     // PARITY CLEAR
@@ -407,6 +461,7 @@ module lltlb_slice_pipe (
     assign sweep_in_flight = (issue_op == OP_INV_READ) | (issue_op == OP_INV_WRITE) |
                              (read_op == OP_INV_READ) | (read_op == OP_INV_WRITE) |
                              (compare_op == OP_INV_READ) | (compare_op == OP_INV_WRITE);
-    assign empty           = (issue_op == OP_NONE) & (read_op == OP_NONE) & (compare_op == OP_NONE);
+    assign empty           = (issue_op == OP_NONE) & (read_op == OP_NONE) & (compare_op == OP_NONE) &
+                             (found_error == 4'd0);
 
 endmodule

@@ -13,7 +13,8 @@ module lltlb_slice_response (
     output wire        empty
 );
 
-    localparam FIFO_CREDITS = 3'd4;
+    // One entry for each cycle of the credit loop, which has five with the pin register.
+    localparam FIFO_CREDITS = 3'd5;
 
     reg [2:0] write_pointer;
     reg [2:0] read_pointer;

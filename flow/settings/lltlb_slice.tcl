@@ -45,8 +45,8 @@ set scan_in_port      scan_in
 set scan_out_port     scan_out
 set scan_exclude      {}
 set scan_band         2.16
-# All twelve chains shift on clk, in the group of the slice's column.
-set scan_groups       {clk {0 1 2 3 4 5 6 7 8 9 10 11}}
+# All fourteen chains shift on clk, in the group of the slice's column.
+set scan_groups       {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13}}
 set scan_group_roots  {}
 set scan_last_excluded {}
 
