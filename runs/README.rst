@@ -43,3 +43,27 @@ One row for each run that decided something. Figures are at the slow corner
      - 27,739
      - 9,942
      - r01_synth_mmt_sizing
+   * - r02a
+     - 63a8247
+     - slice
+     - global route
+     - -0.072
+     - -15.8
+     -
+     - 0
+     -
+     - 29,262
+     -
+     - r02_slice_place_timing
+   * - r02b
+     - ae16adb
+     - slice
+     - global route
+     - +0.059
+     - 0
+     - +0.013 (ideal clocks)
+     - 0
+     -
+     -
+     -
+     - r02_slice_place_timing
