@@ -41,7 +41,7 @@ First round
    * - R5
      - One column return register and a seven-cycle request credit loop let a slice send one response in four cycles.
      - medium
-     - Every credited hop is buffered at least as deep as its credit loop: 4 entries at each column return, 8 at each slice input. The loops are counted in the interface note.
+     - Every credited hop is buffered at least as deep as its credit loop: 4 entries at each column return (5 as built, since the slice registers the credit at its pin), 8 at each slice input. The loops are counted in the interface note.
      - ``throughput``, ``credits``
    * - R6
      - The sequencer's completion response had no input at the core response arbiter.

@@ -240,8 +240,8 @@ Chains
 
 Chains hold at most 600 flops and are stitched by placement. A slice has 8,145
 flops at 21 table entries, so its fourteen chains (8,400 places) stay in the
-slice, between its own scan pins. The top has 9,702 flops, 2,620 in its
-largest group, so its twenty chains (five per group) stay in their group. No chain leaves its group, so no lockup
+slice, between its own scan pins. The top has up to 2,893 flops in one
+group, so its twenty chains (five per group) stay in their group. No chain leaves its group, so no lockup
 latch is needed. Scan flops are SDFHx1 and have no asynchronous reset, so all
 logic resets synchronously and the resets are held released in test mode.
 Clock gates are ICGx1 with SE on ``scan_en``.

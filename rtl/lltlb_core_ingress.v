@@ -4,7 +4,7 @@ module lltlb_core_ingress (
     input  wire        rst_n,
     input  wire        core_rst_n,
     input  wire        scan_en,
-    input  wire        ports_enabled,    // no hold and every slice initialized
+    input  wire        ports_enabled,    // registered in the column: no hold, every slice initialized
     input  wire        req_valid,
     output wire        req_ready,
     input  wire [79:0] req_data,
@@ -22,6 +22,9 @@ module lltlb_core_ingress (
     reg        ready_q;
     reg        ready_seen_q;
     reg        inv_accept_q;
+    reg  [7:0] head_request_q;
+    reg  [7:0] last_push_request;
+    wire [7:0] push_request;
     wire       accept;
     wire       is_lookup;
     wire       lookup_push;
@@ -60,7 +63,27 @@ module lltlb_core_ingress (
         .count      (lookup_count)
     );
 
-    assign lookup_request = lookup_valid ? (8'd1 << lookup_data[12:10]) : 8'd0;
+    // REGISTERED HEAD REQUEST
+    // The head's one-hot slice is a flop of its own, so the round trip through
+    // the request arbiters starts at a register. With two entries the one
+    // behind the head is always the last one pushed.
+    assign push_request = 8'd1 << req_data[14:12];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            head_request_q <= 8'd0;
+            last_push_request <= 8'd0;
+        end else begin
+            if (lookup_push)
+                last_push_request <= push_request;
+            if (lookup_pop && lookup_count == 2'd2)
+                head_request_q <= last_push_request;
+            else if (lookup_pop || lookup_count == 2'd0)
+                head_request_q <= lookup_push ? push_request : 8'd0;
+        end
+    end
+
+    assign lookup_request = head_request_q;
 
     // INVALIDATION QUEUE
     lltlb_two_entry_fifo #(

@@ -4,13 +4,18 @@ module lltlb_ctrl_counter (
     input  wire        rst_n,
     input  wire [7:0]  events,
     input  wire        clear,
-    output reg  [31:0] count
+    output wire [31:0] count
 );
 
     reg  [7:0]  event_reg;
     reg  [3:0]  increment;
     reg  [3:0]  event_total;
-    wire [32:0] sum;
+    reg  [15:0] low;
+    reg  [15:0] high;
+    reg  [15:0] high_plus_one;
+    reg         high_full;        // high is 0xFFFF
+    wire [16:0] low_sum;
+    wire        carry;
     integer     i;
 
     // EVENTS IN ONE CYCLE
@@ -21,27 +26,44 @@ module lltlb_ctrl_counter (
         end
     end
 
-    assign sum = {1'b0, count} + {29'd0, increment};
+    // CARRY SELECT
+    // The upper half and its successor are both held in registers, so the
+    // carry out of the lower half only selects between them.
+    assign low_sum = {1'b0, low} + {13'd0, increment};
+    assign carry = low_sum[16];
 
     // COUNT
     // A clear keeps the increment of its own cycle, so no pulse is lost
     // on either side of it.
     always @(posedge clk) begin
         if (!rst_n) begin
-            event_reg <= 8'd0;
-            increment <= 4'd0;
-            count     <= 32'd0;
+            event_reg     <= 8'd0;
+            increment     <= 4'd0;
+            low           <= 16'd0;
+            high          <= 16'd0;
+            high_plus_one <= 16'd1;
+            high_full     <= 1'b0;
         end else begin
             event_reg <= events;
             increment <= event_total;
             if (clear) begin
-                count <= {28'd0, increment};
-            end else if (sum[32]) begin
-                count <= 32'hFFFF_FFFF;
+                low           <= {12'd0, increment};
+                high          <= 16'd0;
+                high_plus_one <= 16'd1;
+                high_full     <= 1'b0;
+            end else if (carry && high_full) begin
+                low           <= 16'hFFFF;
+            end else if (carry) begin
+                low           <= low_sum[15:0];
+                high          <= high_plus_one;
+                high_plus_one <= high_plus_one + 16'd1;
+                high_full     <= (high_plus_one == 16'hFFFF);
             end else begin
-                count <= sum[31:0];
+                low           <= low_sum[15:0];
             end
         end
     end
+
+    assign count = {high, low};
 
 endmodule

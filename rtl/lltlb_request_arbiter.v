@@ -6,6 +6,7 @@ module lltlb_request_arbiter (
     input  wire       slice_credit,
     input  wire       slice_init_busy,
     output wire [7:0] grant,
+    output wire       credit_ready,
     output wire       slice_live
 );
 
@@ -20,10 +21,11 @@ module lltlb_request_arbiter (
         .clk     (clk),
         .rst_n   (rst_n),
         .request (request),
-        .enable  (credit_count != 4'd0),
+        .enable  (credit_ready),
         .grant   (grant)
     );
 
+    assign credit_ready = (credit_count != 4'd0);
     assign granted = (grant != 8'd0);
 
     // INPUT CREDIT

@@ -3,6 +3,8 @@ module lltlb_request_mux (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
+    input  wire [7:0]   request,       // this slice's requests, ahead of arbitration
+    input  wire         credit_ready,
     input  wire [7:0]   grant,
     input  wire [623:0] lookup_data,   // 78 bits per core
     output wire         req_valid,
@@ -27,7 +29,9 @@ module lltlb_request_mux (
     assign core[0] = grant[1] | grant[3] | grant[5] | grant[7];
     assign core[1] = grant[2] | grant[3] | grant[6] | grant[7];
     assign core[2] = grant[4] | grant[5] | grant[6] | grant[7];
-    assign granted = (grant != 8'd0);
+    // The arbiter grants exactly when some core requests and a credit is in
+    // hand, so the clock gate and valid take that form and skip the arbiter.
+    assign granted = (request != 8'd0) && credit_ready;
 
     // TRANSPORT REGISTER
     lltlb_clock_gate u_data_gate (

@@ -73,11 +73,11 @@ module lltlb_top (
     input  wire         rst_fabric_n,
     input  wire         test_mode,
     input  wire         scan_en,
-    // Chains 96 to 111 are the top's own and are stitched in layout.
+    // Chains 112 to 131 are the top's own and are stitched in layout.
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [111:0] scan_in,
+    input  wire [131:0] scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [111:0] scan_out,
+    output wire [131:0] scan_out,
     input  wire         bist_start,
     output wire         bist_done,
     output wire         bist_fail
@@ -89,7 +89,8 @@ module lltlb_top (
     wire         core_rst_n;
     wire         fabric_rst_n;
     wire [7:0]   slice_rst_n;
-    wire [3:0]   column_rst_n;
+    wire [3:0]   column_core_rst_n;  // per column, for the port handshakes
+    wire [3:0]   column_rst_n;       // per column, registered for the flops
 
     // CONTROL AND STATUS
     wire         inv_all_valid;
@@ -102,10 +103,19 @@ module lltlb_top (
     wire [7:0]   slice_parity_error;
     wire [7:0]   slice_fill_dropped;
     wire [7:0]   slice_inject_valid;
-    wire [1:0]   slice_inject_kind;
-    wire         slice_bist_run;
     wire [7:0]   slice_bist_done;
     wire [31:0]  slice_bist_fail;
+    wire [7:0]   ctrl_idle;
+    wire [7:0]   ctrl_init_busy;
+    wire [7:0]   ctrl_parity_error;
+    wire [7:0]   ctrl_fill_dropped;
+    wire [7:0]   ctrl_bist_done;
+    wire [31:0]  ctrl_bist_fail;
+    wire [7:0]   ctrl_inject_valid;
+    wire [1:0]   ctrl_inject_kind;
+    wire         ctrl_bist_run;
+    wire [7:0]   column_inject_kind;  // 2 bits per column
+    wire [3:0]   column_bist_run;
 
     // CORE INGRESS
     wire [63:0]  lookup_request;    // 8 bits per core, one-hot slice
@@ -118,13 +128,14 @@ module lltlb_top (
     wire [7:0]   queue_pop;
     wire [7:0]   ready_seen;
     wire [7:0]   ingress_idle;
-    wire         ports_enabled;
+    wire [3:0]   ports_enabled;      // registered in each column
 
     // REQUEST CROSSBAR
     wire [63:0]  arbiter_request;   // 8 bits per slice, one per core
     wire [63:0]  request_grant;     // 8 bits per slice, one per core
     wire [63:0]  core_grant;        // 8 bits per core, one per slice
     wire [7:0]   slice_live;
+    wire [7:0]   slice_credit_ready;
     wire [7:0]   slice_req_valid;
     wire [647:0] slice_req_data;
     wire [7:0]   slice_req_credit;
@@ -150,9 +161,12 @@ module lltlb_top (
     wire         order_pop;
     wire         order_idle;
     wire         inv_all_accept;
-    wire [7:0]   inv_valid;
-    wire [69:0]  inv_data;
+    wire [7:0]   sequencer_inv_valid;
+    wire [69:0]  sequencer_inv_data;
+    wire [7:0]   sequencer_inv_done;
     wire [7:0]   slice_inv_done;
+    wire [7:0]   slice_inv_valid;
+    wire [279:0] column_inv_data;    // 70 bits per column
     wire [7:0]   completion_valid;
     wire [7:0]   completion_id;
     wire [7:0]   completion_grant;
@@ -197,16 +211,27 @@ module lltlb_top (
         .slice_rst_n  (slice_rst_n)
     );
 
-    // COLUMN RESET REGISTERS
-    // Every top flop of a column takes its synchronous reset from here, one cycle
-    // after core_rst_n. The port handshakes see core_rst_n itself.
+    // COLUMN RESETS
+    // Each column has its own synchronizer, so the gating of its port
+    // handshakes stays local. Assertion is asynchronous everywhere, while
+    // release may differ by a cycle between columns. The column's flops take
+    // their synchronous reset from a register one cycle later.
     genvar g;
     generate
         for (g = 0; g < 4; g = g + 1) begin : column_reset
-            reg rst_q;
+            wire sync_n;
+            reg  rst_q;
+
+            lltlb_reset_sync u_core_reset_sync (
+                .clk         (group_clk[g]),
+                .rst_async_n (rst_core_n),
+                .rst_sync_n  (sync_n)
+            );
+
+            assign column_core_rst_n[g] = sync_n | test_mode;
 
             always @(posedge group_clk[g]) begin
-                rst_q <= core_rst_n;
+                rst_q <= column_core_rst_n[g];
             end
 
             assign column_rst_n[g] = rst_q;
@@ -234,29 +259,154 @@ module lltlb_top (
         .inv_all_done       (inv_all_done),
         .hold_ports         (hold_ports),
         .top_idle           (top_idle),
-        .slice_idle         (slice_idle),
-        .slice_init_busy    (slice_init_busy),
-        .slice_parity_error (slice_parity_error),
-        .slice_fill_dropped (slice_fill_dropped),
-        .slice_inject_valid (slice_inject_valid),
-        .slice_inject_kind  (slice_inject_kind),
-        .slice_bist_run     (slice_bist_run),
-        .slice_bist_done    (slice_bist_done),
-        .slice_bist_fail    (slice_bist_fail),
+        .slice_idle         (ctrl_idle),
+        .slice_init_busy    (ctrl_init_busy),
+        .slice_parity_error (ctrl_parity_error),
+        .slice_fill_dropped (ctrl_fill_dropped),
+        .slice_inject_valid (ctrl_inject_valid),
+        .slice_inject_kind  (ctrl_inject_kind),
+        .slice_bist_run     (ctrl_bist_run),
+        .slice_bist_done    (ctrl_bist_done),
+        .slice_bist_fail    (ctrl_bist_fail),
         .bist_start         (bist_start),
         .bist_done          (bist_done),
         .bist_fail          (bist_fail)
     );
 
+    // CONTROL AND STATUS CHAINS
+    // Control runs east and slice status west through one register per
+    // column. Column 0 is wired straight to the controller. The controller's
+    // BIST start waits for 15 quiet cycles, which covers the three cycles each
+    // way. The request arbiters and the fill port take init_busy straight
+    // from the slices, since it must not lag the credits that follow it.
+    wire [31:8]   status_idle;         // 8 bits per column, as for the five below
+    wire [31:8]   status_init_busy;
+    wire [31:8]   status_parity_error;
+    wire [31:8]   status_fill_dropped;
+    wire [31:8]   status_bist_done;
+    wire [127:32] status_bist_fail;    // 32 bits per column
+    // Bits for slices west of a stage are zero and unused.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0]   control_inject_valid;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign control_inject_valid[7:0] = ctrl_inject_valid;
+    assign column_inject_kind[1:0] = ctrl_inject_kind;
+    assign column_bist_run[0] = ctrl_bist_run;
+
+    assign ctrl_idle         = (slice_idle & 8'h11) | (status_idle[15:8] & ~8'h11);
+    assign ctrl_init_busy    = (slice_init_busy & 8'h11) | (status_init_busy[15:8] & ~8'h11);
+    assign ctrl_parity_error = (slice_parity_error & 8'h11) | (status_parity_error[15:8] & ~8'h11);
+    assign ctrl_fill_dropped = (slice_fill_dropped & 8'h11) | (status_fill_dropped[15:8] & ~8'h11);
+    assign ctrl_bist_done    = (slice_bist_done & 8'h11) | (status_bist_done[15:8] & ~8'h11);
+    assign ctrl_bist_fail    = (slice_bist_fail & 32'h000F_000F) | (status_bist_fail[63:32] & ~32'h000F_000F);
+
+    generate
+        for (g = 1; g < 4; g = g + 1) begin : control_stage
+            localparam [3:0] EAST_ROW = 4'hF << g;
+            localparam [7:0] EAST = {EAST_ROW, EAST_ROW};
+            localparam [7:0] OWN = 8'h11 << g;
+            localparam [31:0] OWN_FAIL = 32'h000F_000F << (4 * g);
+
+            reg [7:0]  inject_valid_q;
+            reg [1:0]  inject_kind_q;
+            reg        bist_run_q;
+            reg [7:0]  idle_q;
+            reg [7:0]  init_busy_q;
+            reg [7:0]  parity_error_q;
+            reg [7:0]  fill_dropped_q;
+            reg [7:0]  bist_done_q;
+            reg [31:0] bist_fail_q;
+            wire [7:0]  east_idle;
+            wire [7:0]  east_init_busy;
+            wire [7:0]  east_parity_error;
+            wire [7:0]  east_fill_dropped;
+            wire [7:0]  east_bist_done;
+            wire [31:0] east_bist_fail;
+
+            if (g == 3) begin : last
+                assign east_idle = 8'd0;
+                assign east_init_busy = 8'd0;
+                assign east_parity_error = 8'd0;
+                assign east_fill_dropped = 8'd0;
+                assign east_bist_done = 8'd0;
+                assign east_bist_fail = 32'd0;
+            end else begin : middle
+                assign east_idle = status_idle[8*(g+1) +: 8] & ~OWN;
+                assign east_init_busy = status_init_busy[8*(g+1) +: 8] & ~OWN;
+                assign east_parity_error = status_parity_error[8*(g+1) +: 8] & ~OWN;
+                assign east_fill_dropped = status_fill_dropped[8*(g+1) +: 8] & ~OWN;
+                assign east_bist_done = status_bist_done[8*(g+1) +: 8] & ~OWN;
+                assign east_bist_fail = status_bist_fail[32*(g+1) +: 32] & ~OWN_FAIL;
+            end
+
+            always @(posedge group_clk[g]) begin
+                if (!column_rst_n[g]) begin
+                    inject_valid_q <= 8'd0;
+                    inject_kind_q <= 2'd0;
+                    bist_run_q <= 1'b0;
+                    idle_q <= 8'd0;
+                    init_busy_q <= 8'd0;
+                    parity_error_q <= 8'd0;
+                    fill_dropped_q <= 8'd0;
+                    bist_done_q <= 8'd0;
+                    bist_fail_q <= 32'd0;
+                end else begin
+                    inject_valid_q <= control_inject_valid[8*(g-1) +: 8] & EAST;
+                    inject_kind_q <= column_inject_kind[2*(g-1) +: 2];
+                    bist_run_q <= column_bist_run[g-1];
+                    idle_q <= (slice_idle & OWN) | east_idle;
+                    init_busy_q <= (slice_init_busy & OWN) | east_init_busy;
+                    parity_error_q <= (slice_parity_error & OWN) | east_parity_error;
+                    fill_dropped_q <= (slice_fill_dropped & OWN) | east_fill_dropped;
+                    bist_done_q <= (slice_bist_done & OWN) | east_bist_done;
+                    bist_fail_q <= (slice_bist_fail & OWN_FAIL) | east_bist_fail;
+                end
+            end
+
+            assign control_inject_valid[8*g +: 8] = inject_valid_q;
+            assign column_inject_kind[2*g +: 2] = inject_kind_q;
+            assign column_bist_run[g] = bist_run_q;
+            assign status_idle[8*g +: 8] = idle_q;
+            assign status_init_busy[8*g +: 8] = init_busy_q;
+            assign status_parity_error[8*g +: 8] = parity_error_q;
+            assign status_fill_dropped[8*g +: 8] = fill_dropped_q;
+            assign status_bist_done[8*g +: 8] = bist_done_q;
+            assign status_bist_fail[32*g +: 32] = bist_fail_q;
+        end
+
+        for (g = 0; g < 4; g = g + 1) begin : control_select
+            assign slice_inject_valid[g] = control_inject_valid[8*g + g];
+            assign slice_inject_valid[g + 4] = control_inject_valid[8*g + g + 4];
+        end
+    endgenerate
+
+    // PORT ENABLE
+    // One register per column, so the hold and the slices' live flags reach
+    // each column's ready flops from a local flop.
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : port_enable
+            reg enabled_q;
+
+            always @(posedge group_clk[g]) begin
+                if (!column_rst_n[g])
+                    enabled_q <= 1'b0;
+                else
+                    enabled_q <= (slice_live == 8'hFF) && !hold_ports;
+            end
+
+            assign ports_enabled[g] = enabled_q;
+        end
+    endgenerate
+
     // CORE INGRESS
-    assign ports_enabled = (slice_live == 8'hFF) && !hold_ports;
 
     lltlb_core_ingress u_ingress0 (
         .clk            (group_clk[0]),
         .rst_n          (column_rst_n[0]),
-        .core_rst_n     (core_rst_n),
+        .core_rst_n     (column_core_rst_n[0]),
         .scan_en        (scan_en),
-        .ports_enabled  (ports_enabled),
+        .ports_enabled  (ports_enabled[0]),
         .req_valid      (core0_req_valid),
         .req_ready      (core0_req_ready),
         .req_data       (core0_req_data),
@@ -274,9 +424,9 @@ module lltlb_top (
     lltlb_core_ingress u_ingress1 (
         .clk            (group_clk[0]),
         .rst_n          (column_rst_n[0]),
-        .core_rst_n     (core_rst_n),
+        .core_rst_n     (column_core_rst_n[0]),
         .scan_en        (scan_en),
-        .ports_enabled  (ports_enabled),
+        .ports_enabled  (ports_enabled[0]),
         .req_valid      (core1_req_valid),
         .req_ready      (core1_req_ready),
         .req_data       (core1_req_data),
@@ -294,9 +444,9 @@ module lltlb_top (
     lltlb_core_ingress u_ingress2 (
         .clk            (group_clk[1]),
         .rst_n          (column_rst_n[1]),
-        .core_rst_n     (core_rst_n),
+        .core_rst_n     (column_core_rst_n[1]),
         .scan_en        (scan_en),
-        .ports_enabled  (ports_enabled),
+        .ports_enabled  (ports_enabled[1]),
         .req_valid      (core2_req_valid),
         .req_ready      (core2_req_ready),
         .req_data       (core2_req_data),
@@ -314,9 +464,9 @@ module lltlb_top (
     lltlb_core_ingress u_ingress3 (
         .clk            (group_clk[1]),
         .rst_n          (column_rst_n[1]),
-        .core_rst_n     (core_rst_n),
+        .core_rst_n     (column_core_rst_n[1]),
         .scan_en        (scan_en),
-        .ports_enabled  (ports_enabled),
+        .ports_enabled  (ports_enabled[1]),
         .req_valid      (core3_req_valid),
         .req_ready      (core3_req_ready),
         .req_data       (core3_req_data),
@@ -334,9 +484,9 @@ module lltlb_top (
     lltlb_core_ingress u_ingress4 (
         .clk            (group_clk[2]),
         .rst_n          (column_rst_n[2]),
-        .core_rst_n     (core_rst_n),
+        .core_rst_n     (column_core_rst_n[2]),
         .scan_en        (scan_en),
-        .ports_enabled  (ports_enabled),
+        .ports_enabled  (ports_enabled[2]),
         .req_valid      (core4_req_valid),
         .req_ready      (core4_req_ready),
         .req_data       (core4_req_data),
@@ -354,9 +504,9 @@ module lltlb_top (
     lltlb_core_ingress u_ingress5 (
         .clk            (group_clk[2]),
         .rst_n          (column_rst_n[2]),
-        .core_rst_n     (core_rst_n),
+        .core_rst_n     (column_core_rst_n[2]),
         .scan_en        (scan_en),
-        .ports_enabled  (ports_enabled),
+        .ports_enabled  (ports_enabled[2]),
         .req_valid      (core5_req_valid),
         .req_ready      (core5_req_ready),
         .req_data       (core5_req_data),
@@ -374,9 +524,9 @@ module lltlb_top (
     lltlb_core_ingress u_ingress6 (
         .clk            (group_clk[3]),
         .rst_n          (column_rst_n[3]),
-        .core_rst_n     (core_rst_n),
+        .core_rst_n     (column_core_rst_n[3]),
         .scan_en        (scan_en),
-        .ports_enabled  (ports_enabled),
+        .ports_enabled  (ports_enabled[3]),
         .req_valid      (core6_req_valid),
         .req_ready      (core6_req_ready),
         .req_data       (core6_req_data),
@@ -394,9 +544,9 @@ module lltlb_top (
     lltlb_core_ingress u_ingress7 (
         .clk            (group_clk[3]),
         .rst_n          (column_rst_n[3]),
-        .core_rst_n     (core_rst_n),
+        .core_rst_n     (column_core_rst_n[3]),
         .scan_en        (scan_en),
-        .ports_enabled  (ports_enabled),
+        .ports_enabled  (ports_enabled[3]),
         .req_valid      (core7_req_valid),
         .req_ready      (core7_req_ready),
         .req_data       (core7_req_data),
@@ -438,6 +588,7 @@ module lltlb_top (
         .slice_credit    (slice_req_credit[0]),
         .slice_init_busy (slice_init_busy[0]),
         .grant           (request_grant[7:0]),
+        .credit_ready    (slice_credit_ready[0]),
         .slice_live      (slice_live[0])
     );
 
@@ -448,6 +599,7 @@ module lltlb_top (
         .slice_credit    (slice_req_credit[1]),
         .slice_init_busy (slice_init_busy[1]),
         .grant           (request_grant[15:8]),
+        .credit_ready    (slice_credit_ready[1]),
         .slice_live      (slice_live[1])
     );
 
@@ -458,6 +610,7 @@ module lltlb_top (
         .slice_credit    (slice_req_credit[2]),
         .slice_init_busy (slice_init_busy[2]),
         .grant           (request_grant[23:16]),
+        .credit_ready    (slice_credit_ready[2]),
         .slice_live      (slice_live[2])
     );
 
@@ -468,6 +621,7 @@ module lltlb_top (
         .slice_credit    (slice_req_credit[3]),
         .slice_init_busy (slice_init_busy[3]),
         .grant           (request_grant[31:24]),
+        .credit_ready    (slice_credit_ready[3]),
         .slice_live      (slice_live[3])
     );
 
@@ -478,6 +632,7 @@ module lltlb_top (
         .slice_credit    (slice_req_credit[4]),
         .slice_init_busy (slice_init_busy[4]),
         .grant           (request_grant[39:32]),
+        .credit_ready    (slice_credit_ready[4]),
         .slice_live      (slice_live[4])
     );
 
@@ -488,6 +643,7 @@ module lltlb_top (
         .slice_credit    (slice_req_credit[5]),
         .slice_init_busy (slice_init_busy[5]),
         .grant           (request_grant[47:40]),
+        .credit_ready    (slice_credit_ready[5]),
         .slice_live      (slice_live[5])
     );
 
@@ -498,6 +654,7 @@ module lltlb_top (
         .slice_credit    (slice_req_credit[6]),
         .slice_init_busy (slice_init_busy[6]),
         .grant           (request_grant[55:48]),
+        .credit_ready    (slice_credit_ready[6]),
         .slice_live      (slice_live[6])
     );
 
@@ -508,88 +665,105 @@ module lltlb_top (
         .slice_credit    (slice_req_credit[7]),
         .slice_init_busy (slice_init_busy[7]),
         .grant           (request_grant[63:56]),
+        .credit_ready    (slice_credit_ready[7]),
         .slice_live      (slice_live[7])
     );
 
     // REQUEST MUXES
     lltlb_request_mux u_request_mux0 (
-        .clk         (group_clk[0]),
-        .rst_n       (column_rst_n[0]),
-        .scan_en     (scan_en),
-        .grant       (request_grant[7:0]),
-        .lookup_data (lookup_data),
-        .req_valid   (slice_req_valid[0]),
-        .req_data    (slice_req_data[80:0])
+        .clk          (group_clk[0]),
+        .rst_n        (column_rst_n[0]),
+        .scan_en      (scan_en),
+        .request      (arbiter_request[7:0]),
+        .credit_ready (slice_credit_ready[0]),
+        .grant        (request_grant[7:0]),
+        .lookup_data  (lookup_data),
+        .req_valid    (slice_req_valid[0]),
+        .req_data     (slice_req_data[80:0])
     );
 
     lltlb_request_mux u_request_mux1 (
-        .clk         (group_clk[1]),
-        .rst_n       (column_rst_n[1]),
-        .scan_en     (scan_en),
-        .grant       (request_grant[15:8]),
-        .lookup_data (lookup_data),
-        .req_valid   (slice_req_valid[1]),
-        .req_data    (slice_req_data[161:81])
+        .clk          (group_clk[1]),
+        .rst_n        (column_rst_n[1]),
+        .scan_en      (scan_en),
+        .request      (arbiter_request[15:8]),
+        .credit_ready (slice_credit_ready[1]),
+        .grant        (request_grant[15:8]),
+        .lookup_data  (lookup_data),
+        .req_valid    (slice_req_valid[1]),
+        .req_data     (slice_req_data[161:81])
     );
 
     lltlb_request_mux u_request_mux2 (
-        .clk         (group_clk[2]),
-        .rst_n       (column_rst_n[2]),
-        .scan_en     (scan_en),
-        .grant       (request_grant[23:16]),
-        .lookup_data (lookup_data),
-        .req_valid   (slice_req_valid[2]),
-        .req_data    (slice_req_data[242:162])
+        .clk          (group_clk[2]),
+        .rst_n        (column_rst_n[2]),
+        .scan_en      (scan_en),
+        .request      (arbiter_request[23:16]),
+        .credit_ready (slice_credit_ready[2]),
+        .grant        (request_grant[23:16]),
+        .lookup_data  (lookup_data),
+        .req_valid    (slice_req_valid[2]),
+        .req_data     (slice_req_data[242:162])
     );
 
     lltlb_request_mux u_request_mux3 (
-        .clk         (group_clk[3]),
-        .rst_n       (column_rst_n[3]),
-        .scan_en     (scan_en),
-        .grant       (request_grant[31:24]),
-        .lookup_data (lookup_data),
-        .req_valid   (slice_req_valid[3]),
-        .req_data    (slice_req_data[323:243])
+        .clk          (group_clk[3]),
+        .rst_n        (column_rst_n[3]),
+        .scan_en      (scan_en),
+        .request      (arbiter_request[31:24]),
+        .credit_ready (slice_credit_ready[3]),
+        .grant        (request_grant[31:24]),
+        .lookup_data  (lookup_data),
+        .req_valid    (slice_req_valid[3]),
+        .req_data     (slice_req_data[323:243])
     );
 
     lltlb_request_mux u_request_mux4 (
-        .clk         (group_clk[0]),
-        .rst_n       (column_rst_n[0]),
-        .scan_en     (scan_en),
-        .grant       (request_grant[39:32]),
-        .lookup_data (lookup_data),
-        .req_valid   (slice_req_valid[4]),
-        .req_data    (slice_req_data[404:324])
+        .clk          (group_clk[0]),
+        .rst_n        (column_rst_n[0]),
+        .scan_en      (scan_en),
+        .request      (arbiter_request[39:32]),
+        .credit_ready (slice_credit_ready[4]),
+        .grant        (request_grant[39:32]),
+        .lookup_data  (lookup_data),
+        .req_valid    (slice_req_valid[4]),
+        .req_data     (slice_req_data[404:324])
     );
 
     lltlb_request_mux u_request_mux5 (
-        .clk         (group_clk[1]),
-        .rst_n       (column_rst_n[1]),
-        .scan_en     (scan_en),
-        .grant       (request_grant[47:40]),
-        .lookup_data (lookup_data),
-        .req_valid   (slice_req_valid[5]),
-        .req_data    (slice_req_data[485:405])
+        .clk          (group_clk[1]),
+        .rst_n        (column_rst_n[1]),
+        .scan_en      (scan_en),
+        .request      (arbiter_request[47:40]),
+        .credit_ready (slice_credit_ready[5]),
+        .grant        (request_grant[47:40]),
+        .lookup_data  (lookup_data),
+        .req_valid    (slice_req_valid[5]),
+        .req_data     (slice_req_data[485:405])
     );
 
     lltlb_request_mux u_request_mux6 (
-        .clk         (group_clk[2]),
-        .rst_n       (column_rst_n[2]),
-        .scan_en     (scan_en),
-        .grant       (request_grant[55:48]),
-        .lookup_data (lookup_data),
-        .req_valid   (slice_req_valid[6]),
-        .req_data    (slice_req_data[566:486])
+        .clk          (group_clk[2]),
+        .rst_n        (column_rst_n[2]),
+        .scan_en      (scan_en),
+        .request      (arbiter_request[55:48]),
+        .credit_ready (slice_credit_ready[6]),
+        .grant        (request_grant[55:48]),
+        .lookup_data  (lookup_data),
+        .req_valid    (slice_req_valid[6]),
+        .req_data     (slice_req_data[566:486])
     );
 
     lltlb_request_mux u_request_mux7 (
-        .clk         (group_clk[3]),
-        .rst_n       (column_rst_n[3]),
-        .scan_en     (scan_en),
-        .grant       (request_grant[63:56]),
-        .lookup_data (lookup_data),
-        .req_valid   (slice_req_valid[7]),
-        .req_data    (slice_req_data[647:567])
+        .clk          (group_clk[3]),
+        .rst_n        (column_rst_n[3]),
+        .scan_en      (scan_en),
+        .request      (arbiter_request[63:56]),
+        .credit_ready (slice_credit_ready[7]),
+        .grant        (request_grant[63:56]),
+        .lookup_data  (lookup_data),
+        .req_valid    (slice_req_valid[7]),
+        .req_data     (slice_req_data[647:567])
     );
 
     // COLUMN RETURN FIFOS
@@ -790,7 +964,7 @@ module lltlb_top (
     lltlb_core_egress u_egress0 (
         .clk              (group_clk[0]),
         .rst_n            (column_rst_n[0]),
-        .core_rst_n       (core_rst_n),
+        .core_rst_n       (column_core_rst_n[0]),
         .grant            (response_grant[8:0]),
         .column_data      (column_data),
         .completion_id    (completion_id),
@@ -805,7 +979,7 @@ module lltlb_top (
     lltlb_core_egress u_egress1 (
         .clk              (group_clk[0]),
         .rst_n            (column_rst_n[0]),
-        .core_rst_n       (core_rst_n),
+        .core_rst_n       (column_core_rst_n[0]),
         .grant            (response_grant[17:9]),
         .column_data      (column_data),
         .completion_id    (completion_id),
@@ -820,7 +994,7 @@ module lltlb_top (
     lltlb_core_egress u_egress2 (
         .clk              (group_clk[1]),
         .rst_n            (column_rst_n[1]),
-        .core_rst_n       (core_rst_n),
+        .core_rst_n       (column_core_rst_n[1]),
         .grant            (response_grant[26:18]),
         .column_data      (column_data),
         .completion_id    (completion_id),
@@ -835,7 +1009,7 @@ module lltlb_top (
     lltlb_core_egress u_egress3 (
         .clk              (group_clk[1]),
         .rst_n            (column_rst_n[1]),
-        .core_rst_n       (core_rst_n),
+        .core_rst_n       (column_core_rst_n[1]),
         .grant            (response_grant[35:27]),
         .column_data      (column_data),
         .completion_id    (completion_id),
@@ -850,7 +1024,7 @@ module lltlb_top (
     lltlb_core_egress u_egress4 (
         .clk              (group_clk[2]),
         .rst_n            (column_rst_n[2]),
-        .core_rst_n       (core_rst_n),
+        .core_rst_n       (column_core_rst_n[2]),
         .grant            (response_grant[44:36]),
         .column_data      (column_data),
         .completion_id    (completion_id),
@@ -865,7 +1039,7 @@ module lltlb_top (
     lltlb_core_egress u_egress5 (
         .clk              (group_clk[2]),
         .rst_n            (column_rst_n[2]),
-        .core_rst_n       (core_rst_n),
+        .core_rst_n       (column_core_rst_n[2]),
         .grant            (response_grant[53:45]),
         .column_data      (column_data),
         .completion_id    (completion_id),
@@ -880,7 +1054,7 @@ module lltlb_top (
     lltlb_core_egress u_egress6 (
         .clk              (group_clk[3]),
         .rst_n            (column_rst_n[3]),
-        .core_rst_n       (core_rst_n),
+        .core_rst_n       (column_core_rst_n[3]),
         .grant            (response_grant[62:54]),
         .column_data      (column_data),
         .completion_id    (completion_id),
@@ -895,7 +1069,7 @@ module lltlb_top (
     lltlb_core_egress u_egress7 (
         .clk              (group_clk[3]),
         .rst_n            (column_rst_n[3]),
-        .core_rst_n       (core_rst_n),
+        .core_rst_n       (column_core_rst_n[3]),
         .grant            (response_grant[71:63]),
         .column_data      (column_data),
         .completion_id    (completion_id),
@@ -935,9 +1109,9 @@ module lltlb_top (
         .inv_all_ready    (inv_all_ready),
         .inv_all_accept   (inv_all_accept),
         .inv_all_done     (inv_all_done),
-        .inv_valid        (inv_valid),
-        .inv_data         (inv_data),
-        .inv_done         (slice_inv_done),
+        .inv_valid        (sequencer_inv_valid),
+        .inv_data         (sequencer_inv_data),
+        .inv_done         (sequencer_inv_done),
         .column_count     (column_count),
         .column_pop       (column_pop),
         .completion_valid (completion_valid),
@@ -945,6 +1119,76 @@ module lltlb_top (
         .completion_grant (completion_grant),
         .idle             (sequencer_idle)
     );
+
+    // SHOOTDOWN BROADCAST
+    // The broadcast runs east through one register per column, and each
+    // slice's done pulse comes back west the same way. Column 0 is served
+    // by the sequencer's own registers. Latency here only delays the
+    // completion, which waits for every done and then for the column drain.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0] inv_stage_valid;     // 8 bits per column, zero west of the stage
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [31:0] inv_stage_done;      // 8 bits per column
+
+    assign inv_stage_valid[7:0] = sequencer_inv_valid;
+    assign column_inv_data[69:0] = sequencer_inv_data;
+    assign inv_stage_done[7:0] = (slice_inv_done & 8'h11) | (inv_stage_done[15:8] & ~8'h11);
+    assign sequencer_inv_done = inv_stage_done[7:0];
+
+    generate
+        for (g = 1; g < 4; g = g + 1) begin : inv_stage
+            localparam [3:0] EAST_ROW = 4'hF << g;
+            localparam [7:0] EAST = {EAST_ROW, EAST_ROW};
+            localparam [7:0] OWN = 8'h11 << g;
+
+            reg  [7:0]  valid_q;
+            reg  [69:0] data_q;
+            reg  [7:0]  done_q;
+            wire        data_clk;
+            wire [7:0]  valid_in;
+            wire [7:0]  done_in;
+
+            assign valid_in = inv_stage_valid[8*(g-1) +: 8] & EAST;
+
+            lltlb_clock_gate u_data_gate (
+                .clk         (group_clk[g]),
+                .enable      (valid_in != 8'd0),
+                .test_enable (scan_en),
+                .gated_clk   (data_clk)
+            );
+
+            always @(posedge data_clk) begin
+                data_q <= column_inv_data[70*(g-1) +: 70];
+            end
+
+            if (g == 3) begin : last
+                assign done_in = slice_inv_done & OWN;
+            end else begin : middle
+                assign done_in = (slice_inv_done & OWN) | (inv_stage_done[8*(g+1) +: 8] & EAST & ~OWN);
+            end
+
+            always @(posedge group_clk[g]) begin
+                if (!column_rst_n[g]) begin
+                    valid_q <= 8'd0;
+                    done_q <= 8'd0;
+                end else begin
+                    valid_q <= valid_in;
+                    done_q <= done_in;
+                end
+            end
+
+            assign inv_stage_valid[8*g +: 8] = valid_q;
+            assign column_inv_data[70*g +: 70] = data_q;
+            assign inv_stage_done[8*g +: 8] = done_q;
+        end
+    endgenerate
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : inv_select
+            assign slice_inv_valid[g] = inv_stage_valid[8*g + g];
+            assign slice_inv_valid[g + 4] = inv_stage_valid[8*g + g + 4];
+        end
+    endgenerate
 
     // WALK CHAIN
     lltlb_walk_stage #(
@@ -1010,7 +1254,7 @@ module lltlb_top (
     lltlb_walk_port u_walk_port (
         .clk            (group_clk[3]),
         .rst_n          (column_rst_n[3]),
-        .core_rst_n     (core_rst_n),
+        .core_rst_n     (column_core_rst_n[3]),
         .scan_en        (scan_en),
         .chain_valid    (walk_stage_valid[3]),
         .chain_data     (walk_stage_data[311:234]),
@@ -1025,7 +1269,7 @@ module lltlb_top (
     lltlb_fill_port u_fill_port (
         .clk             (group_clk[3]),
         .rst_n           (column_rst_n[3]),
-        .core_rst_n      (core_rst_n),
+        .core_rst_n      (column_core_rst_n[3]),
         .scan_en         (scan_en),
         .walk_fill_valid (walk_fill_valid),
         .walk_fill_ready (walk_fill_ready),
@@ -1097,17 +1341,45 @@ module lltlb_top (
     assign slice_fill_valid[7] = fill_stage_valid[3] && fill_stage_data[305:303] == 3'd7;
 
     // DATAPATH IDLE
+    // Each column's idle terms are registered and passed west, one register
+    // per column, ahead of the quiet-cycle monitor.
+    wire [3:0] column_unit_idle;
+    wire [3:0] idle_chain;
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : idle_stage
+            reg idle_q;
+
+            assign column_unit_idle[g] = ingress_idle[2*g] && ingress_idle[2*g + 1]
+                                         && !slice_req_valid[g] && !slice_req_valid[g + 4]
+                                         && column_idle[g] && column_idle[g + 4]
+                                         && egress_idle[2*g] && egress_idle[2*g + 1]
+                                         && walk_stage_idle[g] && !fill_stage_valid[g]
+                                         && (g != 0 || (order_idle && sequencer_idle))
+                                         && (g != 3 || (walk_port_idle && fill_port_idle));
+
+            always @(posedge group_clk[g]) begin
+                if (!column_rst_n[g])
+                    idle_q <= 1'b0;
+                else if (g == 3)
+                    idle_q <= column_unit_idle[g];
+                else
+                    idle_q <= column_unit_idle[g] && idle_chain[(g + 1) % 4];
+            end
+
+            assign idle_chain[g] = idle_q;
+        end
+    endgenerate
+
     lltlb_idle_monitor u_idle_monitor (
         .clk       (group_clk[0]),
         .rst_n     (column_rst_n[0]),
-        .unit_idle (ingress_idle == 8'hFF && slice_req_valid == 8'd0 && column_idle == 8'hFF && egress_idle == 8'hFF
-                    && order_idle && sequencer_idle && walk_stage_idle == 4'hF && walk_port_idle
-                    && fill_port_idle && fill_stage_valid == 4'd0),
+        .unit_idle (idle_chain[0]),
         .top_idle  (top_idle)
     );
 
     // SLICES
-    assign scan_out[111:96] = 16'd0;
+    assign scan_out[131:112] = 20'd0;
 
     lltlb_slice u_slice0 (
         .clk          (group_clk[0]),
@@ -1115,8 +1387,8 @@ module lltlb_top (
         .slice_id     (3'd0),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
-        .scan_in      (scan_in[11:0]),
-        .scan_out     (scan_out[11:0]),
+        .scan_in      (scan_in[13:0]),
+        .scan_out     (scan_out[13:0]),
         .req_valid    (slice_req_valid[0]),
         .req_data     (slice_req_data[80:0]),
         .req_credit   (slice_req_credit[0]),
@@ -1129,16 +1401,16 @@ module lltlb_top (
         .fill_valid   (slice_fill_valid[0]),
         .fill_data    ({27'd0, fill_stage_data[100:0]}),
         .fill_credit  (slice_fill_credit[0]),
-        .inv_valid    (inv_valid[0]),
-        .inv_data     (inv_data),
+        .inv_valid    (slice_inv_valid[0]),
+        .inv_data     (column_inv_data[69:0]),
         .inv_done     (slice_inv_done[0]),
         .idle         (slice_idle[0]),
         .init_busy    (slice_init_busy[0]),
         .parity_error (slice_parity_error[0]),
         .fill_dropped (slice_fill_dropped[0]),
         .inject_valid (slice_inject_valid[0]),
-        .inject_kind  (slice_inject_kind),
-        .bist_run     (slice_bist_run),
+        .inject_kind  (column_inject_kind[1:0]),
+        .bist_run     (column_bist_run[0]),
         .bist_done    (slice_bist_done[0]),
         .bist_fail    (slice_bist_fail[3:0])
     );
@@ -1149,8 +1421,8 @@ module lltlb_top (
         .slice_id     (3'd1),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
-        .scan_in      (scan_in[23:12]),
-        .scan_out     (scan_out[23:12]),
+        .scan_in      (scan_in[27:14]),
+        .scan_out     (scan_out[27:14]),
         .req_valid    (slice_req_valid[1]),
         .req_data     (slice_req_data[161:81]),
         .req_credit   (slice_req_credit[1]),
@@ -1163,16 +1435,16 @@ module lltlb_top (
         .fill_valid   (slice_fill_valid[1]),
         .fill_data    ({27'd0, fill_stage_data[201:101]}),
         .fill_credit  (slice_fill_credit[1]),
-        .inv_valid    (inv_valid[1]),
-        .inv_data     (inv_data),
+        .inv_valid    (slice_inv_valid[1]),
+        .inv_data     (column_inv_data[139:70]),
         .inv_done     (slice_inv_done[1]),
         .idle         (slice_idle[1]),
         .init_busy    (slice_init_busy[1]),
         .parity_error (slice_parity_error[1]),
         .fill_dropped (slice_fill_dropped[1]),
         .inject_valid (slice_inject_valid[1]),
-        .inject_kind  (slice_inject_kind),
-        .bist_run     (slice_bist_run),
+        .inject_kind  (column_inject_kind[3:2]),
+        .bist_run     (column_bist_run[1]),
         .bist_done    (slice_bist_done[1]),
         .bist_fail    (slice_bist_fail[7:4])
     );
@@ -1183,8 +1455,8 @@ module lltlb_top (
         .slice_id     (3'd2),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
-        .scan_in      (scan_in[35:24]),
-        .scan_out     (scan_out[35:24]),
+        .scan_in      (scan_in[41:28]),
+        .scan_out     (scan_out[41:28]),
         .req_valid    (slice_req_valid[2]),
         .req_data     (slice_req_data[242:162]),
         .req_credit   (slice_req_credit[2]),
@@ -1197,16 +1469,16 @@ module lltlb_top (
         .fill_valid   (slice_fill_valid[2]),
         .fill_data    ({27'd0, fill_stage_data[302:202]}),
         .fill_credit  (slice_fill_credit[2]),
-        .inv_valid    (inv_valid[2]),
-        .inv_data     (inv_data),
+        .inv_valid    (slice_inv_valid[2]),
+        .inv_data     (column_inv_data[209:140]),
         .inv_done     (slice_inv_done[2]),
         .idle         (slice_idle[2]),
         .init_busy    (slice_init_busy[2]),
         .parity_error (slice_parity_error[2]),
         .fill_dropped (slice_fill_dropped[2]),
         .inject_valid (slice_inject_valid[2]),
-        .inject_kind  (slice_inject_kind),
-        .bist_run     (slice_bist_run),
+        .inject_kind  (column_inject_kind[5:4]),
+        .bist_run     (column_bist_run[2]),
         .bist_done    (slice_bist_done[2]),
         .bist_fail    (slice_bist_fail[11:8])
     );
@@ -1217,8 +1489,8 @@ module lltlb_top (
         .slice_id     (3'd3),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
-        .scan_in      (scan_in[47:36]),
-        .scan_out     (scan_out[47:36]),
+        .scan_in      (scan_in[55:42]),
+        .scan_out     (scan_out[55:42]),
         .req_valid    (slice_req_valid[3]),
         .req_data     (slice_req_data[323:243]),
         .req_credit   (slice_req_credit[3]),
@@ -1231,16 +1503,16 @@ module lltlb_top (
         .fill_valid   (slice_fill_valid[3]),
         .fill_data    ({27'd0, fill_stage_data[403:303]}),
         .fill_credit  (slice_fill_credit[3]),
-        .inv_valid    (inv_valid[3]),
-        .inv_data     (inv_data),
+        .inv_valid    (slice_inv_valid[3]),
+        .inv_data     (column_inv_data[279:210]),
         .inv_done     (slice_inv_done[3]),
         .idle         (slice_idle[3]),
         .init_busy    (slice_init_busy[3]),
         .parity_error (slice_parity_error[3]),
         .fill_dropped (slice_fill_dropped[3]),
         .inject_valid (slice_inject_valid[3]),
-        .inject_kind  (slice_inject_kind),
-        .bist_run     (slice_bist_run),
+        .inject_kind  (column_inject_kind[7:6]),
+        .bist_run     (column_bist_run[3]),
         .bist_done    (slice_bist_done[3]),
         .bist_fail    (slice_bist_fail[15:12])
     );
@@ -1251,8 +1523,8 @@ module lltlb_top (
         .slice_id     (3'd4),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
-        .scan_in      (scan_in[59:48]),
-        .scan_out     (scan_out[59:48]),
+        .scan_in      (scan_in[69:56]),
+        .scan_out     (scan_out[69:56]),
         .req_valid    (slice_req_valid[4]),
         .req_data     (slice_req_data[404:324]),
         .req_credit   (slice_req_credit[4]),
@@ -1265,16 +1537,16 @@ module lltlb_top (
         .fill_valid   (slice_fill_valid[4]),
         .fill_data    ({27'd0, fill_stage_data[100:0]}),
         .fill_credit  (slice_fill_credit[4]),
-        .inv_valid    (inv_valid[4]),
-        .inv_data     (inv_data),
+        .inv_valid    (slice_inv_valid[4]),
+        .inv_data     (column_inv_data[69:0]),
         .inv_done     (slice_inv_done[4]),
         .idle         (slice_idle[4]),
         .init_busy    (slice_init_busy[4]),
         .parity_error (slice_parity_error[4]),
         .fill_dropped (slice_fill_dropped[4]),
         .inject_valid (slice_inject_valid[4]),
-        .inject_kind  (slice_inject_kind),
-        .bist_run     (slice_bist_run),
+        .inject_kind  (column_inject_kind[1:0]),
+        .bist_run     (column_bist_run[0]),
         .bist_done    (slice_bist_done[4]),
         .bist_fail    (slice_bist_fail[19:16])
     );
@@ -1285,8 +1557,8 @@ module lltlb_top (
         .slice_id     (3'd5),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
-        .scan_in      (scan_in[71:60]),
-        .scan_out     (scan_out[71:60]),
+        .scan_in      (scan_in[83:70]),
+        .scan_out     (scan_out[83:70]),
         .req_valid    (slice_req_valid[5]),
         .req_data     (slice_req_data[485:405]),
         .req_credit   (slice_req_credit[5]),
@@ -1299,16 +1571,16 @@ module lltlb_top (
         .fill_valid   (slice_fill_valid[5]),
         .fill_data    ({27'd0, fill_stage_data[201:101]}),
         .fill_credit  (slice_fill_credit[5]),
-        .inv_valid    (inv_valid[5]),
-        .inv_data     (inv_data),
+        .inv_valid    (slice_inv_valid[5]),
+        .inv_data     (column_inv_data[139:70]),
         .inv_done     (slice_inv_done[5]),
         .idle         (slice_idle[5]),
         .init_busy    (slice_init_busy[5]),
         .parity_error (slice_parity_error[5]),
         .fill_dropped (slice_fill_dropped[5]),
         .inject_valid (slice_inject_valid[5]),
-        .inject_kind  (slice_inject_kind),
-        .bist_run     (slice_bist_run),
+        .inject_kind  (column_inject_kind[3:2]),
+        .bist_run     (column_bist_run[1]),
         .bist_done    (slice_bist_done[5]),
         .bist_fail    (slice_bist_fail[23:20])
     );
@@ -1319,8 +1591,8 @@ module lltlb_top (
         .slice_id     (3'd6),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
-        .scan_in      (scan_in[83:72]),
-        .scan_out     (scan_out[83:72]),
+        .scan_in      (scan_in[97:84]),
+        .scan_out     (scan_out[97:84]),
         .req_valid    (slice_req_valid[6]),
         .req_data     (slice_req_data[566:486]),
         .req_credit   (slice_req_credit[6]),
@@ -1333,16 +1605,16 @@ module lltlb_top (
         .fill_valid   (slice_fill_valid[6]),
         .fill_data    ({27'd0, fill_stage_data[302:202]}),
         .fill_credit  (slice_fill_credit[6]),
-        .inv_valid    (inv_valid[6]),
-        .inv_data     (inv_data),
+        .inv_valid    (slice_inv_valid[6]),
+        .inv_data     (column_inv_data[209:140]),
         .inv_done     (slice_inv_done[6]),
         .idle         (slice_idle[6]),
         .init_busy    (slice_init_busy[6]),
         .parity_error (slice_parity_error[6]),
         .fill_dropped (slice_fill_dropped[6]),
         .inject_valid (slice_inject_valid[6]),
-        .inject_kind  (slice_inject_kind),
-        .bist_run     (slice_bist_run),
+        .inject_kind  (column_inject_kind[5:4]),
+        .bist_run     (column_bist_run[2]),
         .bist_done    (slice_bist_done[6]),
         .bist_fail    (slice_bist_fail[27:24])
     );
@@ -1353,8 +1625,8 @@ module lltlb_top (
         .slice_id     (3'd7),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
-        .scan_in      (scan_in[95:84]),
-        .scan_out     (scan_out[95:84]),
+        .scan_in      (scan_in[111:98]),
+        .scan_out     (scan_out[111:98]),
         .req_valid    (slice_req_valid[7]),
         .req_data     (slice_req_data[647:567]),
         .req_credit   (slice_req_credit[7]),
@@ -1367,16 +1639,16 @@ module lltlb_top (
         .fill_valid   (slice_fill_valid[7]),
         .fill_data    ({27'd0, fill_stage_data[403:303]}),
         .fill_credit  (slice_fill_credit[7]),
-        .inv_valid    (inv_valid[7]),
-        .inv_data     (inv_data),
+        .inv_valid    (slice_inv_valid[7]),
+        .inv_data     (column_inv_data[279:210]),
         .inv_done     (slice_inv_done[7]),
         .idle         (slice_idle[7]),
         .init_busy    (slice_init_busy[7]),
         .parity_error (slice_parity_error[7]),
         .fill_dropped (slice_fill_dropped[7]),
         .inject_valid (slice_inject_valid[7]),
-        .inject_kind  (slice_inject_kind),
-        .bist_run     (slice_bist_run),
+        .inject_kind  (column_inject_kind[7:6]),
+        .bist_run     (column_bist_run[3]),
         .bist_done    (slice_bist_done[7]),
         .bist_fail    (slice_bist_fail[31:28])
     );

@@ -40,6 +40,8 @@ foreach group {0 1 2 3} {
     set shift_outside($group) [at_mean_arrival clk_shift$group]
 }
 source $sdc_dir/scan_chains.sdc
+set_input_delay {*}$shift_outside(0) -max $budget [get_ports scan_en]
+set_input_delay {*}$shift_outside(0) -min 0 [get_ports scan_en]
 
 # test_mode changes only while the tester holds clk_core still, so no path
 # from it is timed in the flow. The sign-off modes hold it by case analysis.

@@ -56,12 +56,12 @@ set scan_chain_limit  600
 set scan_exclude      {*u_test_ctrl.johnson*}
 set scan_band         2.16
 # Group g shifts on the mux of group g; the fabric flops shift with group 0.
-# Each group has four chains of the top's own, 96 + 4g to 99 + 4g.
+# Each group has five chains of the top's own, 112 + 5g to 116 + 5g.
 set scan_groups {
-    0 {96 97 98 99}
-    1 {100 101 102 103}
-    2 {104 105 106 107}
-    3 {108 109 110 111}
+    0 {112 113 114 115 116}
+    1 {117 118 119 120 121}
+    2 {122 123 124 125 126}
+    3 {127 128 129 130 131}
 }
 set scan_group_roots {
     0 {*group?0?.u_clock_mux/* *u_fabric_clock_mux/*}
