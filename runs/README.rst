@@ -67,3 +67,27 @@ One row for each run that decided something. Figures are at the slow corner
      -
      -
      - r02_slice_place_timing
+   * - r03a
+     - 63a8247
+     - top
+     - global route
+     - -0.354
+     - -86.1
+     -
+     - 0
+     -
+     - 25,742 own
+     -
+     - r03_top_place_timing
+   * - r03b
+     - f34da87
+     - top
+     - global route
+     - -0.073
+     - -0.142
+     -
+     - 0
+     -
+     - 27,667 own
+     -
+     - r03_top_place_timing
