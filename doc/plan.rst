@@ -186,10 +186,12 @@ invalidation but is not written.
 Completion means that no old translation can still be delivered. A slice
 reports done only when its sweep is finished, every entry that the
 invalidation marked has been answered and freed, and its response queue and
-output register hold nothing older. The sequencer then waits until the column
-return FIFO of every addressed slice has emptied before it sends the
-completion. Anything popped from those FIFOs is already in an egress register
-and leaves the block one cycle later, before any completion can.
+output register hold nothing older. The sequencer then waits until every
+response that stood in an addressed slice's column return FIFO, or on its way
+into it, when that slice reported done has been popped. A FIFO under steady
+traffic may never be empty, so the sequencer counts those entries down rather
+than waiting for empty. Anything popped is already in an egress register and
+leaves the block one cycle later, before the completion can.
 
 Top
 ---
