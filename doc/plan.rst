@@ -193,6 +193,17 @@ traffic may never be empty, so the sequencer counts those entries down rather
 than waiting for empty. Anything popped is already in an egress register and
 leaves the block one cycle later, before the completion can.
 
+Rules from the protocol models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The protocol models pass only with four rules that the first plan left out.
+The slice keeps each of them.
+
+- A fill's read waits while another fill is between its read and write, so two fills of one global page under two ASIDs cannot pick two different victims. The slice runs one fill at a time.
+- An entry whose fill has arrived but is still answering its waiters counts as walking when an invalidation marks entries, and the done waits for its answers.
+- A lookup enters the SRAM slot only if the response queue has room for every lookup in flight and one fill answer.
+- A miss is compared with fills in the pipeline by the hit rule (global pages match any ASID), not by the table key alone. The key alone would cost a second walk, never a wrong answer.
+
 Top
 ---
 
