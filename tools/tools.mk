@@ -48,3 +48,7 @@ EQUIV_WORDS   = $(EQUIV_SCRIPT) tools/eqcheck.yaml.in -- $(TOOL_VERSIONS) $(THRE
                 $(LEVEL_CLOCKS) $(LEVEL_CONSTANTS) $(LEVEL_REMOVED_PORTS)
 RUN_EQUIV = EQUIV_THREADS=$(THREADS) $(EQUIV_SCRIPT) $(@D) $(LEVEL) $(1) $(2) "$(LEVEL_CLOCKS)" \
     "$(LEVEL_CONSTANTS)" "$(LEVEL_REMOVED_PORTS)" "$(CELL_LIBS) $(LEVEL_MACRO_LIBS)" $(LEVEL_RTL)
+
+# LAYOUT HOOKS
+# Router commands outside OpenROAD's set, for the stages from routing on.
+LAYOUT_HOOKS := tools/layout_hooks.tcl
