@@ -44,6 +44,12 @@ IMAGE_RESOLUTION_$(SLICE) := 0.1
 IMAGE_RESOLUTION_$(TOP)   := 0.2
 
 SLICE_VIEWS   := $(B)/$(SLICE)/views/$(SLICE).lef $(foreach corner,$(CORNERS),$(B)/$(SLICE)/views/$(SLICE)_$(corner).lib)
+SLICE_FINAL_VIEWS := $(B)/$(SLICE)/final/$(SLICE).lef $(foreach corner,$(CORNERS),$(B)/$(SLICE)/final/$(SLICE)_$(corner).lib)
+# The top is laid out on the routed slice's views, or with
+# SLICE_VIEW_STAGE=views on those of the placed slice.
+SLICE_VIEW_STAGE ?= final
+SLICE_VIEW_DIR   := $(B)/$(SLICE)/$(SLICE_VIEW_STAGE)
+TOP_SLICE_VIEWS  := $(if $(filter final,$(SLICE_VIEW_STAGE)),$(SLICE_FINAL_VIEWS),$(SLICE_VIEWS))
 
 # LEVELS
 $(B)/$(SLICE)/%: LEVEL            = $(SLICE)
@@ -82,8 +88,11 @@ $(B)/%: export FLOW_SDC       = $(LEVEL_SDC)
 $(B)/%: export FLOW_STAGE_DIR = $(@D)
 $(B)/$(SLICE)/%: export FLOW_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
 $(B)/$(SLICE)/%: export FLOW_LIBS = $(CELL_LIBS) $(SRAM_LIB)
-$(B)/$(TOP)/%: export FLOW_LEFS   = $(TECH_LEF) $(CELL_LEFS) $(B)/$(SLICE)/views/$(SLICE).lef
-$(B)/$(TOP)/%: export FLOW_LIBS   = $(CELL_LIBS) $(B)/$(SLICE)/views/$(SLICE)_SS.lib
+$(B)/$(TOP)/%: export FLOW_LEFS   = $(TECH_LEF) $(CELL_LEFS) $(SLICE_VIEW_DIR)/$(SLICE).lef
+$(B)/$(TOP)/%: export FLOW_LIBS   = $(CELL_LIBS) $(SLICE_VIEW_DIR)/$(SLICE)_SS.lib
+$(B)/$(SLICE)/%: export FLOW_FAST_LIBS = $(call kit_libs,FF) $(SRAM_LIB)
+$(B)/$(TOP)/%: export FLOW_FAST_LIBS   = $(call kit_libs,FF) $(SLICE_VIEW_DIR)/$(SLICE)_FF.lib
+$(B)/%: export FLOW_HOOKS = $(LAYOUT_HOOKS)
 
 FLOW_COMMON := flow/common.tcl
 FLOW_SLICE_FLOORPLAN := flow/floorplan_slice.tcl flow/pins_slice.tcl flow/grid_slice.tcl
@@ -129,7 +138,7 @@ $(B)/$(1)/place/$(1).png: $(B)/$(1)/place/$(1).odb flow/image.tcl $$(SETTINGS_$(
 endef
 
 $(eval $(call LEVEL_STAGES,$(SLICE),$(FLOW_SLICE_FLOORPLAN),,))
-$(eval $(call LEVEL_STAGES,$(TOP),$(FLOW_TOP_FLOORPLAN),$(SLICE_VIEWS),$(TOP_SYNTH_NEEDS)))
+$(eval $(call LEVEL_STAGES,$(TOP),$(FLOW_TOP_FLOORPLAN),$(TOP_SLICE_VIEWS),$(TOP_SYNTH_NEEDS)))
 
 # SLICE VIEWS
 # The top is planned on views of the placed slice: its abstract and a timing
@@ -147,9 +156,101 @@ $(SLICE_VIEWS) &: $(B)/$(SLICE)/views/inputs.stamp
 	@$(foreach corner,$(CORNERS),FLOW_VIEW_CORNER=$(corner) \
 	    FLOW_LIBS="$(call kit_libs,$(corner)) $(SRAM_LIB)" $(call RUN_LAYOUT,flow/views.tcl,views_$(corner));)
 
+# STAGES AFTER PLACEMENT
+# Clock tree, routing, fill and GDS, and the ECO on the final database. Each
+# of them repairs at the slow and the fast corner, so the fast libraries are
+# among their inputs. A trial settings file sources the level's own, so both
+# are stamped.
+FLOW_LATE    := $(FLOW_COMMON) flow/corners.tcl flow/report_timing.tcl $(LAYOUT_HOOKS)
+FLOW_CTS_$(SLICE) := flow/cts_slice.tcl flow/cts_repair.tcl
+FLOW_CTS_$(TOP)   := flow/cts_top.tcl flow/cts_repair.tcl
+LATE_WORDS    = $$(LEVEL_SDC) $$(FLOW_LEFS) $$(FLOW_LIBS) $$(FLOW_FAST_LIBS) $(FLOW_LATE) \
+                $$(SETTINGS_$(1)) flow/settings/$(1).tcl
+
+PLATFORM_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+# The kit has no layout of the SRAM, so its cell stays empty in the GDS and
+# is read as a black box.
+GDS_ALLOW_EMPTY := fakeram_256x128
+GDS_CELLS_$(SLICE) := $(PLATFORM_GDS)
+GDS_CELLS_$(TOP)   := $(PLATFORM_GDS) $(B)/$(SLICE)/final/$(SLICE).gds
+GDS_MERGE = $(PYTHON_EXE) flow/merge_gds.py
+
+define LATE_STAGES
+$(B)/$(1)/cts/inputs.stamp: $(B)/$(1)/place/$(1).odb $(3) FORCE
+	@scripts/flow_stamp $$@ $$< $(LATE_WORDS) $(FLOW_CTS_$(1)) $(3) $$(LAYOUT_WORDS)
+
+$(B)/$(1)/cts/$(1).odb: export FLOW_INPUT_DB = $(B)/$(1)/place/$(1).odb
+$(B)/$(1)/cts/$(1).odb: $(B)/$(1)/cts/inputs.stamp
+	@echo "clock tree of $(1)"
+	@$$(call RUN_LAYOUT,$(firstword $(FLOW_CTS_$(1))),cts)
+
+$(B)/$(1)/route/inputs.stamp: $(B)/$(1)/cts/$(1).odb FORCE
+	@scripts/flow_stamp $$@ $$< $(LATE_WORDS) flow/route.tcl $$(LAYOUT_WORDS)
+
+$(B)/$(1)/route/$(1).odb: export FLOW_INPUT_DB = $(B)/$(1)/cts/$(1).odb
+$(B)/$(1)/route/$(1).odb: $(B)/$(1)/route/inputs.stamp
+	@echo "routing of $(1)"
+	@$$(call RUN_LAYOUT,flow/route.tcl,route)
+
+$(B)/$(1)/final/inputs.stamp: $(B)/$(1)/route/$(1).odb $(GDS_CELLS_$(1)) FORCE
+	@scripts/flow_stamp $$@ $$< $(LATE_WORDS) flow/final.tcl flow/merge_gds.py $(KLAYOUT_TECH) \
+	    $(GDS_CELLS_$(1)) $$(LAYOUT_WORDS) $(GDS_ALLOW_EMPTY)
+
+$(B)/$(1)/final/$(1).odb $(B)/$(1)/final/$(1).gds &: export FLOW_INPUT_DB = $(B)/$(1)/route/$(1).odb
+$(B)/$(1)/final/$(1).odb $(B)/$(1)/final/$(1).gds &: $(B)/$(1)/final/inputs.stamp
+	@echo "fill and GDS of $(1)"
+	@$$(call RUN_LAYOUT,flow/final.tcl,final)
+	@$$(GDS_MERGE) --def $(B)/$(1)/final/$(1).def --top $(1) --tech $(KLAYOUT_TECH) \
+	    --lef $$(FLOW_LEFS) --cells $(GDS_CELLS_$(1)) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	    --out $(B)/$(1)/final/$(1).gds > $(B)/$(1)/final/gds.log 2>&1 || { tail -20 $(B)/$(1)/final/gds.log; exit 1; }
+
+$(B)/$(1)/final/$(1).png: $(B)/$(1)/final/$(1).odb flow/image.tcl
+	@echo "picture of the routed $(1)"
+	@FLOW_DEF=$(B)/$(1)/final/$(1).def FLOW_IMAGE=$$(abspath $$@) FLOW_IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$(1)) \
+	    QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $$(@D)/image.log 2>&1
+
+$(B)/$(1)/eco/inputs.stamp: $(B)/$(1)/final/$(1).odb FORCE
+	@scripts/flow_stamp $$@ $$< $(LATE_WORDS) flow/eco.tcl flow/merge_gds.py $(KLAYOUT_TECH) \
+	    $(GDS_CELLS_$(1)) $$(LAYOUT_WORDS) $(GDS_ALLOW_EMPTY)
+
+$(B)/$(1)/eco/$(1).odb $(B)/$(1)/eco/$(1).gds &: export FLOW_INPUT_DB = $(B)/$(1)/final/$(1).odb
+$(B)/$(1)/eco/$(1).odb $(B)/$(1)/eco/$(1).gds &: $(B)/$(1)/eco/inputs.stamp
+	@echo "ECO of $(1)"
+	@$$(call RUN_LAYOUT,flow/eco.tcl,eco)
+	@$$(GDS_MERGE) --def $(B)/$(1)/eco/$(1).def --top $(1) --tech $(KLAYOUT_TECH) \
+	    --lef $$(FLOW_LEFS) --cells $(GDS_CELLS_$(1)) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	    --out $(B)/$(1)/eco/$(1).gds > $(B)/$(1)/eco/gds.log 2>&1 || { tail -20 $(B)/$(1)/eco/gds.log; exit 1; }
+endef
+
+$(eval $(call LATE_STAGES,$(SLICE),,))
+$(eval $(call LATE_STAGES,$(TOP),,$(TOP_SLICE_VIEWS)))
+
+# FINAL SLICE VIEWS
+# The abstract and timing views of the routed slice, on its extracted
+# wires, one corner a session. They go beside the final database, where the
+# top's flow and sign-off read them.
+$(B)/$(SLICE)/final/views.stamp: $(B)/$(SLICE)/final/$(SLICE).odb FORCE
+	@scripts/flow_stamp $@ $< $(B)/$(SLICE)/final/$(SLICE).spef $(SLICE_VIEWS_SDC) $(FLOW_COMMON) \
+	    flow/views_final.tcl $(SETTINGS_$(SLICE)) flow/settings/$(SLICE).tcl \
+	    $(foreach corner,$(CORNERS),$(call kit_libs,$(corner))) $(LAYOUT_WORDS)
+
+$(SLICE_FINAL_VIEWS) &: export FLOW_INPUT_DB = $(B)/$(SLICE)/final/$(SLICE).odb
+$(SLICE_FINAL_VIEWS) &: export FLOW_SPEF = $(B)/$(SLICE)/final/$(SLICE).spef
+$(SLICE_FINAL_VIEWS) &: export FLOW_VIEWS_SDC = $(SLICE_VIEWS_SDC)
+$(SLICE_FINAL_VIEWS) &: export FLOW_VIEW_DIR = $(B)/$(SLICE)/final
+$(SLICE_FINAL_VIEWS) &: export FLOW_STAGE_DIR = $(B)/$(SLICE)/final/views
+$(SLICE_FINAL_VIEWS) &: $(B)/$(SLICE)/final/views.stamp
+	@echo "final views of $(SLICE)"
+	@mkdir -p $(B)/$(SLICE)/final/views
+	@$(foreach corner,$(CORNERS),FLOW_VIEW_CORNER=$(corner) \
+	    FLOW_LIBS="$(call kit_libs,$(corner)) $(SRAM_LIB)" $(call RUN_LAYOUT,flow/views_final.tcl,views/views_$(corner));)
+
 # TARGETS
 .PHONY: all synth-slice floorplan-slice place-slice views-slice synth-top floorplan-top \
-        place-top images ci-flow ci equiv-slice model FORCE
+        place-top images ci-flow ci equiv-slice model FORCE \
+        cts-slice route-slice final-slice views-final-slice eco-slice \
+        cts-top route-top final-top eco-top final-images
 
 all: place-slice place-top images
 
@@ -161,6 +262,17 @@ synth-top:       $(B)/$(TOP)/synth/$(TOP).v
 floorplan-top:   $(B)/$(TOP)/floorplan/$(TOP).odb
 place-top:       $(B)/$(TOP)/place/$(TOP).odb
 images:          $(B)/$(SLICE)/place/$(SLICE).png $(B)/$(TOP)/place/$(TOP).png
+
+cts-slice:         $(B)/$(SLICE)/cts/$(SLICE).odb
+route-slice:       $(B)/$(SLICE)/route/$(SLICE).odb
+final-slice:       $(B)/$(SLICE)/final/$(SLICE).gds $(B)/$(SLICE)/final/$(SLICE).png
+views-final-slice: $(SLICE_FINAL_VIEWS)
+eco-slice:         $(B)/$(SLICE)/eco/$(SLICE).gds
+cts-top:           $(B)/$(TOP)/cts/$(TOP).odb
+route-top:         $(B)/$(TOP)/route/$(TOP).odb
+final-top:         $(B)/$(TOP)/final/$(TOP).gds $(B)/$(TOP)/final/$(TOP).png
+eco-top:           $(B)/$(TOP)/eco/$(TOP).gds
+final-images:      $(B)/$(SLICE)/final/$(SLICE).png $(B)/$(TOP)/final/$(TOP).png
 
 # CI FLOW
 # The slice through placement, then the checks that fail the landing. They

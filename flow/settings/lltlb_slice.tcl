@@ -54,3 +54,21 @@ set scan_last_excluded {}
 set place_density     0.62
 set port_buffer       BUFx2_ASAP7_75t_R
 set max_fanout        24
+
+# CLOCK TREE
+# The tree is built for 50 ps at the slow corner, under the 60 ps clock pin
+# limit at typical, and estimated on M5, where its trunks will run.
+set cts_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer   BUFx16f_ASAP7_75t_L
+set cts_wire_layer    M5
+set cts_max_slew      50
+set cts_max_skew      25
+set setup_margin      10
+# Flat timing reads hold inside the slice about 6 ps worse than the slice
+# alone, and routing takes a few more, so hold is repaired to 15 ps.
+set hold_margin       15
+
+# ROUTING
+set layer_adjustment  0.25
+# Each threshold flavour has its own implant, so each gets its own fillers.
+set fill_cells        {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

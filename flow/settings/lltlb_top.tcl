@@ -82,3 +82,17 @@ set max_fanout        24
 set controller_cells  {u_ctrl.* u_ctrl/* u_sequencer.* u_sequencer/* u_order_fifo.* u_idle_monitor.*
                        u_test_ctrl.johnson* u_test_ctrl.u_*}
 set controller_box    {0 37.0 100.0 73.71}
+
+# CLOCK TREE
+# As in the slice: built for 50 ps at the slow corner and estimated on M5.
+set cts_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer   BUFx16f_ASAP7_75t_L
+set cts_wire_layer    M5
+set cts_max_slew      50
+set cts_max_skew      25
+set setup_margin      10
+set hold_margin       15
+
+# ROUTING
+set layer_adjustment  0.25
+set fill_cells        {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

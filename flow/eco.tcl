@@ -1,0 +1,69 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] report_timing.tcl]
+
+read_kit_corners
+read_db [flow_env FLOW_INPUT_DB]
+read_constraints_built
+set_routing_layers -signal $routing_signal -clock $routing_clock
+set block [ord::get_db_block]
+set reports $stage_dir/reports
+
+proc extract_and_read {name} {
+    set spef $::stage_dir/$name.spef
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
+
+# STANDING VIOLATIONS
+extract_and_read before
+report_stage_timing eco_before
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+drt::check_drc -output_file $reports/drc_before.rpt
+set markers [llength [lsearch -all -regexp [split [read [set file [open $reports/drc_before.rpt]]][close $file] \n] {^\s*violation type:}]]
+puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d DRC markers" $setup_slack $hold_slack $markers]
+
+if {$setup_slack < 0 || $hold_slack < 0 || $markers > 0} {
+    # The cells that stand are locked, so that only new and resized cells
+    # move when the rows are legalized.
+    set standing [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set standing [$inst getName] [[$inst getMaster] getName]
+        }
+    }
+    remove_fillers
+    global_route -start_incremental
+    if {$setup_slack < 0} {
+        repair_timing -setup -setup_margin 0
+    }
+    if {$hold_slack < 0} {
+        repair_timing -hold -hold_margin 0
+    }
+    dict for {name master} $standing {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    dict for {name master} $standing {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+    filler_placement $fill_cells
+    global_connect
+}
+
+# RESULT
+drt::check_drc -output_file $reports/drc.rpt
+check_placement -verbose -report_file_name $reports/placement.txt
+save_stage
+extract_and_read $design
+report_stage_timing eco
