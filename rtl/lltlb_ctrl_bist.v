@@ -127,9 +127,14 @@ module lltlb_ctrl_bist (
 
             if (state == CAPTURE) begin
                 slice_bist_run <= 1'b0;
-                done_level     <= 1'b1;
-                fail_level     <= |slice_bist_fail;
                 result         <= slice_bist_fail;
+            end
+
+            // The result pins rise as busy falls, once the slices have
+            // initialized their tags again and the ports are free.
+            if (state == RELEASE && state_next == IDLE) begin
+                done_level <= 1'b1;
+                fail_level <= |result;
             end
         end
     end
