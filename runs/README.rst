@@ -91,3 +91,15 @@ One row for each run that decided something. Figures are at the slow corner
      - 27,667 own
      -
      - r03_top_place_timing
+   * - r04
+     - 30b52cf
+     - slice
+     - routed, whole sign-off
+     - +0.001
+     - 0
+     - +0.003
+     - 0
+     - 0 judged
+     - 26,250 synthesized
+     - 19,256 die
+     - r04_slice_signoff
