@@ -1,0 +1,288 @@
+Verification
+============
+
+The block is verified by one self-checking testbench at the top level,
+``lltlb_tb`` in ``tb/lltlb_tb.sv``, with the design instance ``dut``. It was
+written from the interface note alone and sees the block only at its ports.
+It judges every response against a reference model, the package
+``lltlb_ref_pkg`` in ``model/lltlb_ref_pkg.sv``, which holds no pipeline and
+no cycle counts. Cycle counts enter only the latency and throughput figures and
+a few bounds that follow from the specification's sizes (tag initialization
+and BIST length).
+
+Testbench
+---------
+
+``clk_core`` runs at the period given by ``+period_ns`` (1.176 ns by default)
+and ``clk_fabric`` at 2.0 ns, started with a non-integer phase so that their
+edges drift against each other. The reset runs move that phase by seed. The
+bench samples every output at the rising edge of its clock and drives the core
+and walker inputs on the falling edge of ``clk_core`` and the AHB-Lite inputs on
+the falling edge of ``clk_fabric``, so no input changes where the design samples
+it.
+
+The bench has three kinds of agent:
+
+- Eight core agents. Each presents requests with valid/ready, holding valid and
+  data until ready, and takes a fresh request ID from those it has no answer
+  for. It hands over its response credits (1 to 15, 8 unless a run sets them)
+  one pulse a cycle from the first cycle after it sees its ready high, and
+  returns a credit after a delay drawn for each response. It can also pulse
+  credits in core reset and before ready, which the block must ignore.
+- A walker that takes each walk request, reads the page tables at that edge
+  and answers with one fill after a random delay, in any order. It can hold the
+  fills of chosen pages, send stray fills on command, and abandons every walk
+  while ``rst_core_n`` is asserted.
+- An AHB-Lite master with single NONSEQ transfers. The block is the only
+  slave, so ``ahb_hready`` is its own ``ahb_hreadyout``.
+
+Reference model
+---------------
+
+The model holds the page tables: per VMID, ASID and VPN a present bit, PPN,
+attributes, global bit and a version that changes when the bench remaps a page.
+Pages never written read as a present page with every permission and a PPN
+made from the key. Each walk request that leaves the block is recorded with
+the PTE current at that edge, and the fill that answers it with its time.
+
+A lookup's response is legal when some recorded walk gives exactly that answer
+for the request's own access type, and:
+
+- the walk was of the same key, or of the same VMID and VPN with a global PTE;
+- its fill was taken before the response;
+- no invalidation completed before the response that clears that walk's entry
+  and was accepted after the walk left the block.
+
+An invalidation by VA clears the entries with its VPN and VMID whose ASID
+matches or which are global, one by ASID the non-global entries of that ASID and
+VMID, one by VMID every entry of the VMID, and invalidate-all everything. A core
+reset and the end of a BIST run clear every entry. This rule covers the
+ordering table of the interface note at once: old translations are legal until
+a covering completion is seen, a fill of a walk that read an old PTE is legal
+only before the completion, and a response held in the block for lack of
+credit is judged when it leaves. A translation needs the permission bit of the
+request's access type (access type 3 as a load), else the status is a
+permission fault; an absent page gives status 1. PPN and attributes must be
+zero unless the status is 0.
+
+The model also keeps the invalidation order. Port invalidations are ordered by
+the cycle in which the block took them and then by port. An invalidate-all
+from ``CTRL`` is placed somewhere inside its write transfer, and its
+completion is seen by polling ``STATUS``, so the bench only judges the order
+against it where the times leave no doubt. At each completion the model checks
+that the fill of every covered walk that left before the invalidation was
+taken earlier (by VA every ASID counts, because the page may turn out to be
+global).
+
+Checks in every run
+-------------------
+
+- Every request gets exactly one response, with its ID, by the end of the run.
+  A response for no request in flight, or without a credit, fails.
+- Every walk request names the slice of its VPN, a table index below
+  ``MMT_ENTRIES``, zero bits 79:78, an index not already walking, and the key
+  and access type of a lookup still waiting. A second walk of one key while the
+  first is in flight fails, unless an invalidation could have marked the first
+  one no-install. No slice has more than ``MMT_ENTRIES`` walks in flight.
+  ``MMT_ENTRIES`` is read from ``CONFIG`` at the start of each run.
+- A walk request, once valid, stays valid and unchanged until it is taken.
+- Every ready and valid output is low at every edge while its reset is
+  asserted, from the edge after the assertion.
+- ``coreC_rsp_data`` and ``walk_req_data`` are zero while their valid is low.
+  ``ahb_hrdata`` is zero outside the data phase of a read, and an idle slave
+  answers OKAY with ``ahb_hreadyout`` high. An ERROR response takes its two
+  cycles.
+- No core-side output, ``scan_out`` or AHB-Lite output is unknown after reset
+  (in the four-state run).
+- ``req_ready`` stays low for at least 256 cycles after a core reset ends (one
+  write per set) and is high on every port within 600 cycles.
+- From 8 cycles after a BIST start until ``bist_done`` no request is taken, and
+  at ``bist_done`` nothing is in flight and no port has moved for at least two
+  March C- passes and a tag initialization (5,376 cycles).
+- ``bist_done`` and ``bist_fail`` are low through a core reset.
+- At the end, ``STRAY_FILLS`` equals the stray fills sent since the last core
+  reset.
+- A watchdog fails a run after 400,000 cycles.
+
+Nothing is judged before reset has acted. The ready and valid rules start
+2.5 cycles into the first reset, and the data, X and BIST rules once the reset
+has been held for 32 ns, so a random start state is judged only after reset.
+The first failure prints ``BENCH FAIL`` and raises ``$error``
+(``+max_errors=N`` goes on to the Nth). A passing run prints ``BENCH PASS``
+last.
+
+Test plan
+---------
+
+The R rows are the design review's first round and S1 to S3 its second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 50 18
+
+   * - run
+     - plusargs
+     - what it shows
+     - covers
+   * - ``throughput``
+     - ``+test=throughput +seed=1``
+     - Each core streams consecutive pages of its own 512-page window, starting
+       at page C of it, so the slices see a permutation. After one pass that
+       fills 4,096 entries, hits are counted over 2,000 cycles.
+     - R3, R5
+   * - ``random``
+     - ``+test=random +seed=2``
+     - Random pages from a warm set of 2,048, all hits, on every port.
+     - R3
+   * - ``latency``
+     - ``+test=latency +seed=3``
+     - One uncontended hit at a time from every core to every slice. The worst
+       count from the edge that takes the request to the edge that samples the
+       response must not exceed 10.
+     - R4
+   * - ``workload``
+     - ``+test=workload +seed=4``
+     - Every port issuing every cycle over 128 warm pages each, while each core
+       keeps one invalidation by VA of a remapped page in flight, so the
+       sequencer is never idle and the invalidated pages are walked and filled
+       again. The peak activity for power lies between the two window figures.
+     - R11
+   * - ``misses``
+     - ``+test=misses +seed=5``
+     - Eight misses to one page in one cycle and in consecutive cycles (one
+       walk). Sixteen misses to one page (waiters full, replayed, one walk).
+       Every slice's table full with two more misses waiting: exactly
+       ``MMT_ENTRIES`` walks each, nothing dropped. Four pages in one set, two
+       used again, then a fifth: exactly one of the two unused pages is
+       evicted. A global page walked under two ASIDs with a remap in between
+       (a fill for a cached page). Eight attribute sets with every access type
+       on fill and on hit. A load, store and fetch merged on a read-only page
+       in both orders. Walk faults of status 1, 2 and 3 with several waiters.
+       Forty lookups of one page across its fill at twelve fill delays (one
+       walk). A random mix over a small set with evictions.
+     - S2; merge, replay, fill and permission rows
+   * - ``shootdown``
+     - ``+test=shootdown +seed=6``
+     - Invalidations by VA, ASID and VMID and invalidate-all from several ports,
+       several in one cycle, while one slice is blocked by a full table of held
+       walks; completion order against acceptance order. Each kind clears what
+       it covers and keeps the rest. An invalidation by VA of a remapped page
+       accepted in each cycle from 6 before to 20 after the fill of the same
+       page. An invalidation by ASID with 48 covered fills landing during its
+       sweep. A walk that read the old PTE with its fill held 300 cycles past
+       the invalidation. Hits held in the return path for lack of core credit.
+       A global and a private page walked under ASID 7 across an
+       invalidation by VA under ASID 5.
+     - R1, R2, R6, S1, S3; invalidation rows
+   * - ``credits``
+     - ``+test=credits +seed=7``
+     - After a core reset with credit pulses in reset and before ready, the
+       cores hold 1, 1, 2, 3, 15, 1, 4 and 1 credits and return them up to 60
+       cycles late. A single credit held back stops the second response.
+       Random traffic with hits, misses, invalidations and junk on idle inputs.
+       At rest the block must hold exactly the credits each core gave.
+     - R5; credit rules
+   * - ``ahb``
+     - ``+test=ahb +seed=8``
+     - Every register and its reset value, writes to read-only registers, ERROR
+       for every size but 2 and for unlisted and unaligned addresses, a
+       transfer that is not selected. ``ERR_INJECT`` on the tag word, the entry
+       word and both, in three slices: the next lookup misses and walks again
+       and ``PARITY_ERRORS`` adds one. Stray fills for a free index and for a
+       walking entry with another VPN. ``STATUS`` bit 1 write-1-to-clear, and a
+       second invalidate-all while the first is busy is ignored.
+     - counters, register map
+   * - ``bist``
+     - ``+test=bist +seed=9``
+     - BIST from ``bist_start`` and from ``CTRL``, each while every port streams
+       and a fill is held, with a second pin edge while it runs and an
+       invalidate-all written while it is pending. The ports stop, the pins and
+       ``STATUS`` show done without fail, ``BIST_RESULT`` is zero, the
+       invalidate-all completes after BIST, and every page misses afterwards.
+     - R8; BIST rows
+   * - ``resets``
+     - ``+test=resets +seed=10``
+     - Core reset alone for 32 ns in mid-traffic with walks outstanding and
+       AHB-Lite reads going on (core-side ones must answer ERROR), then stale
+       fills for the abandoned walks, which must be dropped and counted. A
+       write to ``ERR_INJECT`` in core reset has no effect. Fabric reset alone
+       in mid-transfer, four times at other offsets, with core hits going on at
+       no less than half their rate. Both resets together. The fabric reset
+       asserted in each cycle of a core-side register transfer. Ports and the
+       AHB-Lite master present a transfer from the first cycle after release.
+     - R7, R10; reset table
+   * - ``reset_sweep``
+     - ``+test=reset_sweep +seed=11``
+     - The core reset alone and both resets, at 32 ns, asserted in each cycle
+       of a core-side register transfer (eight offsets 2.13 ns apart, each at
+       another phase of both clocks), with lookups in flight.
+     - R10
+
+R9, R12 and R13 are layout findings, which the scan and layout checks cover.
+
+Figures
+-------
+
+Figures from the runs on the RTL, Verilator, ``clk_core`` at 1.176 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - bar
+   * - ``hit_lookups_per_kcycle``
+     - 8000
+     - the specification's goal is 7,960 or more
+   * - ``random_lookups_per_kcycle``
+     - 4961
+     - recorded, about 4,900 expected
+   * - ``hit_latency_cycles``
+     - 9
+     - 10 at most
+   * - ``workload_lookups_per_kcycle``
+     - 4206
+     - recorded
+   * - ``ahb_core_wait_states``
+     - 6
+     - recorded
+   * - ``bist_cycles_from_pin``
+     - 5682
+     - recorded, from the start to ``bist_done``
+
+All eleven runs took 23.6 s together on the build machine, under the 40 s
+that the sign-off command allows.
+
+Running
+-------
+
+The runs are make targets of the simulator include in ``tools/``::
+
+    make -f tools/sim.mk bench            # every run, logs in build/tb/
+    make -f tools/sim.mk bench-shootdown  # one run
+    make -f tools/sim.mk bench-4state     # the reset run in four states from a random start
+
+A run passes when its last line before the simulator's own report is
+``BENCH PASS``. ``+verbose`` prints every handshake, and ``+window=N`` sets the
+throughput window per core (1024 fills all 8,192 entries, in about 6 s).
+
+Limits
+------
+
+- The throughput run fills half the TLB before it measures, so that it stays
+  near 3 s. The full fill is a plusarg away.
+- The bench cannot see where an invalidate-all from ``CTRL`` enters the order
+  or when it completes, only the ``STATUS`` polls around it. Responses between
+  its real completion and the poll that shows it are not judged against it.
+- The permission check on stores and fetches relies on the walker's
+  attributes only. The user bit and bits 63:54 are passed through and compared,
+  not interpreted.
+- Over-clearing is judged only where the bench keeps a few pages in distinct
+  sets: a block that clears more than an invalidation covers passes the
+  legality rule, and only the "kept" checks of the shootdown run catch it.
+- "A page never sits in two ways" is seen only when two copies would answer
+  differently. The ready rule "falls only when the next request could not be
+  held" is not checked.
+- ``bist_fail`` and ``BIST_RESULT`` are only seen at zero, since the SRAM model
+  has no fault to inject.
+- The scan chains, test mode and the shift clocks are outside this bench.
