@@ -163,7 +163,7 @@ $(SLICE_VIEWS) &: $(B)/$(SLICE)/views/inputs.stamp
 # are stamped.
 FLOW_LATE    := $(FLOW_COMMON) flow/corners.tcl flow/report_timing.tcl $(LAYOUT_HOOKS)
 FLOW_CTS_$(SLICE) := flow/cts_slice.tcl flow/cts_repair.tcl
-FLOW_CTS_$(TOP)   := flow/cts_top.tcl flow/cts_repair.tcl
+FLOW_CTS_$(TOP)   := flow/cts_top.tcl flow/trunk_top.tcl flow/cts_repair.tcl
 LATE_WORDS    = $$(LEVEL_SDC) $$(FLOW_LEFS) $$(FLOW_LIBS) $$(FLOW_FAST_LIBS) $(FLOW_LATE) \
                 $$(SETTINGS_$(1)) flow/settings/$(1).tcl
 
@@ -226,6 +226,22 @@ endef
 $(eval $(call LATE_STAGES,$(SLICE),,))
 $(eval $(call LATE_STAGES,$(TOP),,$(TOP_SLICE_VIEWS)))
 
+# SHIFT EDGES
+# The groups' shift edges and the clock latency of the routed top, on its
+# extracted wires, one corner a session as sign-off times them.
+SHIFT_EDGE_CORNERS := SS FF
+SHIFT_EDGE_REPORTS := $(foreach corner,$(SHIFT_EDGE_CORNERS),$(B)/$(TOP)/shift_edges/shift_edges_$(corner).txt)
+
+$(SHIFT_EDGE_REPORTS) &: export FLOW_INPUT_DB = $(B)/$(TOP)/final/$(TOP).odb
+$(SHIFT_EDGE_REPORTS) &: export FLOW_SPEF = $(B)/$(TOP)/final/$(TOP).spef
+$(SHIFT_EDGE_REPORTS) &: $(B)/$(TOP)/final/$(TOP).odb flow/shift_edges_top.tcl flow/report_shift_edges.tcl
+	@echo "shift edges of $(TOP)"
+	@mkdir -p $(@D)
+	@$(foreach corner,$(SHIFT_EDGE_CORNERS),$(foreach mode,shift func, \
+	    FLOW_VIEW_CORNER=$(corner)$(if $(filter func,$(mode)),_func) FLOW_SDC=constraints/$(TOP)/$(mode).sdc \
+	    FLOW_LIBS="$(call kit_libs,$(corner)) $(SLICE_VIEW_DIR)/$(SLICE)_$(corner).lib" \
+	    $(call RUN_LAYOUT,flow/shift_edges_top.tcl,shift_edges_$(corner)_$(mode));))
+
 # FINAL SLICE VIEWS
 # The abstract and timing views of the routed slice, on its extracted
 # wires, one corner a session. They go beside the final database, where the
@@ -248,9 +264,9 @@ $(SLICE_FINAL_VIEWS) &: $(B)/$(SLICE)/final/views.stamp
 
 # TARGETS
 .PHONY: all synth-slice floorplan-slice place-slice views-slice synth-top floorplan-top \
-        place-top images ci-flow ci equiv-slice model FORCE \
+        place-top images ci-flow ci test equiv-slice model FORCE \
         cts-slice route-slice final-slice views-final-slice eco-slice \
-        cts-top route-top final-top eco-top final-images
+        cts-top route-top final-top eco-top final-images shift-edges-top
 
 all: place-slice place-top images
 
@@ -273,6 +289,7 @@ route-top:         $(B)/$(TOP)/route/$(TOP).odb
 final-top:         $(B)/$(TOP)/final/$(TOP).gds $(B)/$(TOP)/final/$(TOP).png
 eco-top:           $(B)/$(TOP)/eco/$(TOP).gds
 final-images:      $(B)/$(SLICE)/final/$(SLICE).png $(B)/$(TOP)/final/$(TOP).png
+shift-edges-top:   $(SHIFT_EDGE_REPORTS)
 
 # CI FLOW
 # The slice through placement, then the checks that fail the landing. They
@@ -287,6 +304,11 @@ ci-flow: $(B)/$(SLICE)/checks/checks.txt
 
 # What CI runs: the slice's flow and its proof, and the top's synthesis.
 ci: ci-flow equiv-slice synth-top
+
+# The test command: sign-off of the sources, bench and mutants at both
+# levels, the CI flow, early sign-off and the floorplan check.
+test:
+	scripts/ci_checks.sh
 
 # EQUIVALENCE
 # The placed slice, the last netlist of the CI flow, against its RTL.

@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+start=$SECONDS
+
+# build/ is a link to a cache outside the checkout on the team's machines;
+# a clean clone gets a folder of its own.
+mkdir -p build
+jobs=${CI_JOBS:-8}
+checks=lock,design,bench,mutants
+
+# Every step runs, so that one landing shows all that fails.
+failed=()
+step() {
+    local name=$1
+    shift
+    echo "CI: $name ($(( (SECONDS - start) / 60 )) min)"
+    "$@" || failed+=("$name")
+}
+
+# SOURCES
+step "sources of the slice" \
+    signoff run signoff/lltlb_slice.toml -j $jobs --only $checks --out build/ci/lltlb_slice
+step "sources of the top" \
+    signoff run signoff/lltlb_top.toml -j $jobs --only $checks --out build/ci/lltlb_top
+
+# FLOW
+# The slice through global placement with its checks, the equivalence check
+# of its last netlist, and the top's synthesis. The placed slice's views let
+# the top's early run time the paths into and out of the slices.
+step "flow" make ci
+step "views of the placed slice" make views-slice
+
+# EARLY SIGN-OFF
+step "early sign-off of the slice" \
+    signoff run signoff/lltlb_slice.toml -j $jobs --early build/lltlb_slice/place/lltlb_slice.def \
+    --out build/ci/lltlb_slice.early
+step "early sign-off of the top" \
+    signoff run signoff/lltlb_top.toml -j $jobs -D slice_views=build/lltlb_slice/views \
+    --early build/lltlb_top/synth/lltlb_top.v --out build/ci/lltlb_top.early
+
+# FLOORPLAN AND SCAN TARGETS
+step "floorplan check of the slice" \
+    scripts/check_floorplan.py lltlb_slice build/lltlb_slice/place/lltlb_slice.def --pending signoff/pending
+
+echo "CI: finished in $(( (SECONDS - start) / 60 )) min"
+if ((${#failed[@]})); then
+    printf 'CI FAIL: %s\n' "${failed[@]}"
+    exit 1
+fi
+echo "CI PASS"
