@@ -103,3 +103,27 @@ One row for each run that decided something. Figures are at the slow corner
      - 26,250 synthesized
      - 19,256 die
      - r04_slice_signoff
+   * - r05a
+     - 30b52cf
+     - slice
+     - routed, filled, GDS
+     - -0.002
+     - -0.003
+     - +0.004 (FF)
+     - 0
+     - 0
+     - 35,640 placed
+     - 59.2% util
+     - r05_first_routes
+   * - r05b
+     - 30b52cf
+     - top
+     - routed, filled, GDS
+     - -0.275
+     - -1.47
+     - +0.017 (FF)
+     - 0
+     - 0
+     - 73,774 placed
+     - 74.4% util
+     - r05_first_routes

@@ -1,0 +1,73 @@
+# Yeovil-LLTLB
+
+Yeovil-LLTLB is the 8,192-entry shared last-level TLB of an eight-core server
+cluster, in ASAP7 at 850 MHz. Eight core ports reach eight address-interleaved
+slices, each a hardened partition with four 256x128 SRAM ways and a miss-merge
+table, over a request and a return crossbar. The top also holds the walk
+arbiter chain and fill return, the shootdown sequencer, AHB-Lite registers and
+the test controller. Full scan shifts in four staggered phases, and every SRAM
+has memory BIST.
+
+![placed top](doc/images/lltlb_top_place.png)
+
+The design is **not signed off**. It is at the trial-netlist stage: RTL at
+full size, both levels synthesized and placed, the testbench and sign-off
+configuration in place. The open items are listed below and in
+`signoff/pending`.
+
+## Targets and measured results
+
+Figures at SS (0.63 V, 100 C) unless stated. A run names its record in
+`runs/`; SRAM power and everything that rests on it are estimates from the
+macro's abstract model.
+
+| target | specification | measured | run | commit |
+|---|---|---|---|---|
+| slice setup slack, all modes and corners, routed | >= 0 at 1.176 ns | +1.1 ps | r04 | 30b52cf |
+| slice hold slack, SS and FF, routed | >= 0 | +2.7 ps | r04 | 30b52cf |
+| top setup slack, routed, stock clock tree | >= 0 | -24.5 ps functional, -275 ps on the reset bound (flow report, not sign-off) | r05 | 30b52cf |
+| hit latency, port to port | at most 10 cycles | 9 cycles | bench `latency` | 832b6ca |
+| hit throughput, uniformly interleaved | at least 7,960 per kcycle | 8,000 per kcycle | bench `throughput` | 832b6ca |
+| random slice choices (expected, not a target) | about 4,900 per kcycle | 4,961 per kcycle | bench `random` | 832b6ca |
+| miss-merge table | 8 to 24 entries, nearest 26,000 slice cells | 21 entries, 26,250 cells synthesized | r01, r04 | 30b52cf |
+| top's own cells | about 16,000 (estimate) | 27,667 synthesized | r03 | f34da87 |
+| slice static IR drop at the workload | at most 0.6% | 0.47% (slice pins as ideal sources) | r04 | 30b52cf |
+| slice utilization, routed | 53% | 59.2% (open) | r04 | 30b52cf |
+| slice SLVT share | at most 32% | 7.4% placed | r02 | ae16adb |
+| slice clock skew and latency | none stated | 21 ps skew, 256 ps latency | r04 | 30b52cf |
+| slice clock-pin slew | 60 ps (ASAP7, typical) | 32 ps | r04 | 30b52cf |
+| chain length | at most 600 flops | slice 14 chains of at most 582 | r02 | ae16adb |
+| DRC, routed slice | no class beyond a stock block's | 0 judged | r04 | 30b52cf |
+| mutants caught, all modules | at least 85% | slice 83.3%, top 76.7% (open) | r04, bench | 30b52cf |
+| top static IR, shift edges, top flat timing | see the plan | not measured yet | | |
+
+### Closed and open
+
+- Closed: RTL at full size at both levels, the testbench passing on it, the protocol models, the slice routed with its timing met at sign-off.
+- Open: the top's planned H-tree and shift phase trees, the top's timing and whole sign-off, the mutant shortfall, the slice's routed utilization, coverage, the own sign-off scripts (chain shift, BIST and four-state runs on the final netlist, shift edge separation, flat timing), and the RTL freeze. Each miss stands in `signoff/pending`.
+
+## Documents
+
+- `doc/plan.rst`: the specification, with floorplan, clocking, sizes and margins.
+- `doc/interface.rst`: ports, words, credits, registers, ordering and resets.
+- `doc/integration.rst`: notes for the chip team.
+- `doc/design_review.rst`: the review findings and what covers each.
+- `doc/verification.rst`: the test plan.
+- `doc/protocol_models.rst`: the protocol models.
+- `runs/`: the table of runs and a record of each run that decided something.
+
+## Building and testing
+
+The tools that the project needs are the synthesis, layout, simulation and
+equivalence tools named in `tools/README.rst`, the open tools on the machine
+(OpenROAD, Verilator, KLayout) and the sign-off command `signoff`, which is
+the only judge of sign-off.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: sources, bench, flow through global placement of the slice, equivalence, early sign-off, floorplan check |
+| `make` | every result from the committed files, through placement of both levels |
+| `make bench` | the testbench runs |
+| `make model` | the protocol models (needs `rumur`), outside CI |
+
+`.ci/run` installs what is missing and runs `make ci` on a clean clone.
