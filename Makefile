@@ -266,7 +266,7 @@ $(SLICE_FINAL_VIEWS) &: $(B)/$(SLICE)/final/views.stamp
 .PHONY: all synth-slice floorplan-slice place-slice views-slice synth-top floorplan-top \
         place-top images ci-flow ci test equiv-slice model FORCE \
         cts-slice route-slice final-slice views-final-slice eco-slice \
-        cts-top route-top final-top eco-top final-images shift-edges-top
+        cts-top route-top final-top eco-top final-images shift-edges-top readme-images
 
 all: place-slice place-top images
 
@@ -327,3 +327,10 @@ model:
 	$(MAKE) -f model/model.mk
 
 FORCE:
+
+# README PICTURES
+# Small copies of the routed pictures, committed with the README.
+readme-images: $(B)/$(SLICE)/final/$(SLICE).png $(B)/$(TOP)/final/$(TOP).png
+	mkdir -p doc/images
+	convert $(B)/$(TOP)/final/$(TOP).png -resize 900x doc/images/$(TOP).png
+	convert $(B)/$(SLICE)/final/$(SLICE).png -resize 500x doc/images/$(SLICE).png

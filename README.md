@@ -8,7 +8,7 @@ arbiter chain and fill return, the shootdown sequencer, AHB-Lite registers and
 the test controller. Full scan shifts in four staggered phases, and every SRAM
 has memory BIST.
 
-![placed top](doc/images/lltlb_top_place.png)
+![routed top, run r05](doc/images/lltlb_top.png)
 
 The design is **not signed off**. It is at the trial-netlist stage: RTL at
 full size, both levels synthesized and placed, the testbench and sign-off
