@@ -1,18 +1,21 @@
 # ASYNCHRONOUS INPUTS
-# The resets and bist_start arrive at any time. Each takes clk_core's 20% as
-# its input delay so that the bound below counts from a known arrival.
+# The resets and bist_start arrive at any time. They keep the budget of
+# every port, 20% of clk_core counted from its mean arrival.
 set outside [at_mean_arrival clk_core]
 set inputs [get_ports {rst_core_n rst_fabric_n bist_start}]
 set_input_delay {*}$outside -max [expr {0.2 * $core_period}] $inputs
 set_input_delay {*}$outside -min 0 $inputs
 
-# Reset assertion is asynchronous and release passes two-flop synchronizers,
-# so a reset path is bounded in delay instead of being timed to a clock edge.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
-# reset removal is settled by the synchronizers, not by a hold check
-set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
+# The bounds start at each pin's first load, which stands at the pin. Timed
+# from the port, a bound would also hold the input delay and the latency of
+# its reference register (about 0.8 ns), and not the way to the synchronizers.
+set async_nets [get_nets {rst_core_n rst_fabric_n bist_start}]
+set async_loads [get_pins -of_objects $async_nets -filter "direction == input"]
 
-# bist_start enters a two-flop synchronizer, so only its delay to the first stage is bounded.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports bist_start]
-# a synchronizer's first stage may go metastable, so its hold check says nothing
-set_false_path -hold -from [get_ports bist_start]
+# Reset assertion is asynchronous and release passes two-flop synchronizers,
+# so the way from a reset pin to each synchronizer stage is bounded in delay
+# instead of being timed to a clock edge. bist_start enters a two-flop
+# synchronizer and is bounded the same way up to its first stage.
+set_max_delay 1000 -ignore_clock_latency -from $async_loads
+# reset removal is settled by the synchronizers, and a synchronizer's first stage may go metastable, so no hold check holds
+set_false_path -hold -from $inputs

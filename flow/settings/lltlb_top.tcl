@@ -83,6 +83,18 @@ set controller_cells  {u_ctrl.* u_ctrl/* u_sequencer.* u_sequencer/* u_order_fif
                        u_test_ctrl.johnson* u_test_ctrl.u_*}
 set controller_box    {0 37.0 100.0 73.71}
 
+# CLOCK TRUNK
+# clk_core and the four phases run along the strip at this height, below the
+# controller region, to the root at the strip's centre and on through the
+# H-tree's two branch points to the column roots. A trunk segment is at most
+# one step long.
+set trunk_y           35.1
+set trunk_step        85.0
+set trunk_buffer      BUFx12f_ASAP7_75t_L
+set trunk_root_buffer BUFx16f_ASAP7_75t_L
+set group_mux_pattern {u_test_ctrl.group?%d?.u_clock_mux/*}
+set fabric_mux_pattern {u_test_ctrl.u_fabric_clock_mux/*}
+
 # CLOCK TREE
 # As in the slice: built for 50 ps at the slow corner and estimated on M5.
 set cts_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -90,6 +102,7 @@ set cts_root_buffer   BUFx16f_ASAP7_75t_L
 set cts_wire_layer    M5
 set cts_max_slew      50
 set cts_max_skew      25
+set balance_step      22.0   ;# a trunk buffer's delay after a mux, slow corner
 set setup_margin      10
 set hold_margin       15
 
