@@ -13,3 +13,11 @@ proc repair_routed_design {setup_margin hold_margin} {
 proc check_routed_wiring {} {
     return [check_wiring]
 }
+
+# Repairs answer the constraints' limits alone. The router's own cures of
+# nets that switching neighbours could throw (sharper edges into and over
+# hardened blocks, buffers ahead of resets) are turned off, since no limit
+# asks for them. The setting is kept in the database.
+proc repair_to_limits_only {} {
+    set_signoff_parts -noise_cures 0
+}
