@@ -94,7 +94,7 @@ $(B)/$(SLICE)/%: export FLOW_FAST_LIBS = $(call kit_libs,FF) $(SRAM_LIB)
 $(B)/$(TOP)/%: export FLOW_FAST_LIBS   = $(call kit_libs,FF) $(SLICE_VIEW_DIR)/$(SLICE)_FF.lib
 $(B)/%: export FLOW_HOOKS = $(LAYOUT_HOOKS)
 
-FLOW_COMMON := flow/common.tcl
+FLOW_COMMON := flow/common.tcl $(LAYOUT_HOOKS)
 FLOW_SLICE_FLOORPLAN := flow/floorplan_slice.tcl flow/pins_slice.tcl flow/grid_slice.tcl
 FLOW_TOP_FLOORPLAN   := flow/floorplan_top.tcl flow/pins_top.tcl flow/grid_top.tcl flow/regions_top.tcl
 FLOW_PLACE           := flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl

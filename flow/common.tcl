@@ -17,6 +17,11 @@ file mkdir $stage_dir $stage_dir/reports
 
 source [flow_env FLOW_SETTINGS]
 
+# Hooks for the commands that only some routers have.
+if {[flow_env FLOW_HOOKS none] ne "none"} {
+    source [flow_env FLOW_HOOKS]
+}
+
 # KIT
 proc read_kit {} {
     foreach lef [flow_env FLOW_LEFS] {

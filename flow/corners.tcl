@@ -16,15 +16,13 @@ proc read_kit_corners {} {
 }
 
 # The port budgets follow the built tree, so the constraints are read again
-# once it stands.
+# once it stands. Each budget counts from the register nearest the mean clock
+# arrival, which is chosen as the constraints are read, so a stage reads them
+# again once its wires are estimated or extracted. Read on cells alone, the
+# choice falls away from the mean, and hold at the ports is padded for it.
 proc read_constraints_built {} {
     set ::clock_tree_built 1
     read_sdc [flow_env FLOW_SDC]
     set_propagated_clock [all_clocks]
     source $::platform/setRC.tcl
-}
-
-# Hooks for the commands that only some routers have.
-if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
-    source $::env(FLOW_HOOKS)
 }

@@ -1,3 +1,5 @@
+set_wire_rc -clock -layer $cts_wire_layer
+estimate_parasitics -placement
 read_constraints_built
 set_wire_rc -clock -layer $cts_wire_layer
 estimate_parasitics -placement

@@ -18,6 +18,8 @@ proc extract_and_read {name} {
 
 # STANDING VIOLATIONS
 extract_and_read before
+read_constraints_built
+extract_and_read before
 report_stage_timing eco_before
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]

@@ -20,5 +20,7 @@ set spef $stage_dir/$design.spef
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
+read_constraints_built
+read_spef $spef
 report_stage_timing final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/reports/electrical.txt

@@ -5,6 +5,9 @@ read_db [flow_env FLOW_INPUT_DB]
 read_constraints
 set_routing_layers -signal $routing_signal -clock $routing_clock
 set_max_fanout $max_fanout [current_design]
+if {[info commands repair_to_limits_only] ne ""} {
+    repair_to_limits_only
+}
 
 # FIRST PLACEMENT
 global_placement -timing_driven -density $place_density

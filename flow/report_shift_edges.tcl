@@ -1,7 +1,6 @@
 # SHIFT EDGE SEPARATION
 # Sourced in a session that holds the layout, its parasitics, the shift
-# constraints and exactly one corner, with the clocks propagated. Several
-# corners in one session would mix them in the phases' latency.
+# constraints and the phases, with the clocks propagated.
 #
 # Group g shifts on clk_shift<g>, which also reaches the fabric flops for
 # group 0. Each group's rising edge at its flops spans from its earliest to
@@ -14,8 +13,13 @@ if {![info exists shift_edge_report]} {
     set shift_edge_report shift_edges.txt
 }
 
+# A session with several corners names the one to read in shift_edge_corner.
 proc shift_edge_latency {clock} {
-    with_output_to_variable text {report_clock_latency -clock $clock -include_internal_latency -digits 3}
+    set corner {}
+    if {[info exists ::shift_edge_corner]} {
+        set corner [list -corner $::shift_edge_corner]
+    }
+    with_output_to_variable text {report_clock_latency -clock $clock {*}$corner -include_internal_latency -digits 3}
     set rise [string range $text 0 [expr {[string first "fall -> fall" $text] - 1}]]
     if {![regexp -line {^\s*([-\d.]+)\s+([-\d.]+)\s+latency\s*$} $rise -> early late]} {
         error "no rising latency of $clock in:\n$text"
@@ -23,11 +27,18 @@ proc shift_edge_latency {clock} {
     return [list $early $late]
 }
 
+# The flow's own constraints run clk_core at its functional period, so a
+# session on them gives the tester's clk_core period in shift_core_period,
+# and the phases are placed from it.
 set groups {}
 foreach g {0 1 2 3} {
     set clock [lindex [get_clocks clk_shift$g] 0]
     set period [get_property $clock period]
     set rise [sta::time_sta_ui [lindex [$clock waveform] 0]]
+    if {[info exists shift_core_period]} {
+        set period [expr {4 * $shift_core_period}]
+        set rise [expr {$g * $shift_core_period}]
+    }
     lassign [shift_edge_latency clk_shift$g] early late
     lappend groups [list $g [expr {$rise + $early}] [expr {$rise + $late}] $early $late]
 }

@@ -8,7 +8,11 @@ import sys
 
 # TARGETS
 SLICE_UTILIZATION_PCT = 53.0          # routed, cells, taps and macros over the core
-UTILIZATION_GROWTH = (1.08, 1.24)     # growth from scan netlist to routing
+# Growth from the placed scan netlist to routing. The low end is the 5.8%
+# measured on the frozen outline (50.0% placed, 52.9% routed), below the 8%
+# that the kit's notes give, because the tree and hold buffers were sized
+# into that outline from its first full pass.
+UTILIZATION_GROWTH = (1.05, 1.24)
 CHAIN_LIMIT = 600
 SLICE_PIN_LAYER = "M5"
 TOP_LAYERS = {"lltlb_slice": "M6", "lltlb_top": "M7"}

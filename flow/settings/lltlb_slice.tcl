@@ -1,14 +1,16 @@
 # FLOORPLAN
-# The core is 2890 sites by 455 rows, with one row height of die above and
-# below it, so that the outer rails keep their vias.
-set die_area          {0 0 156.06 123.39}
-set core_area         {0 0.27 156.06 123.12}
+# The core is 3074 sites by 479 rows, with one row height of die above and
+# below it, so that the outer rails keep their vias. The row count moves in
+# steps of eight rows (2.16 um, 45 M4 pitches), so that the SRAM pins stay on
+# the M4 tracks.
+set die_area          {0 0 165.996 129.87}
+set core_area         {0 0.27 165.996 129.6}
 set sram_cell         fakeram_256x128
 # Ways 0 and 1 face the west channel, ways 2 and 3 the east one. The SRAM
 # tops are flush with the core, which puts their M4 pins on the M4 tracks
 # (pitch 0.048 um) but their bottom edge off the rows.
-set sram_bottom       39.12
-set sram_center_x     78.03
+set sram_bottom       45.6
+set sram_center_x     82.998
 set sram_halo         {0.54 0.54}
 set routing_signal    M2-M6
 set routing_clock     M4-M6
@@ -31,9 +33,9 @@ set pin_order {
 set tap_cell          TAPCELL_ASAP7_75t_R
 set tap_distance      25
 set rail_width        0.018
-# The M5 offset keeps every strap pair clear of the SRAM edges, where a strap
-# would touch too little of an M4 rail for a via.
-set m5_strap          {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0}
+# The M5 offset keeps every strap pair about 1 um clear of the SRAM
+# edges, where a strap would touch too little of an M4 rail for a via.
+set m5_strap          {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 4.5}
 set m6_strap          {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 
 # SCAN

@@ -1,18 +1,18 @@
 # FLOORPLAN
-# A 2:1 outline of 12310 sites by 1231 rows. The core keeps one row height
+# A 2:1 outline of 13010 sites by 1301 rows. The core keeps one row height
 # free at the south and north edges, so that the outer rails keep their vias.
-set die_area          {0 0 664.74 332.37}
-set core_area         {0 0.27 664.74 332.1}
+set die_area          {0 0 702.54 351.27}
+set core_area         {0 0.27 702.54 351.0}
 set slice_cell        lltlb_slice
 # Slice s stands in column s mod 4, slices 0 to 3 south and 4 to 7 north.
-# Columns repeat every 166.32 um (a 10.26 um channel), a multiple of 0.432 um
+# Columns repeat every 175.824 um (a 9.828 um channel), a multiple of 0.432 um
 # so that the slices' M5 pins stay on the top's M5 tracks. The rows are
-# 135.0 um apart (an 11.61 um channel), 25 pitches of the slices' M6 supply
+# 140.4 um apart (a 10.53 um channel), 26 pitches of the slices' M6 supply
 # pins, so that one set of M8 straps lies over both rows. The south row's
-# bottom edge (73.71 um) is the top of the strip.
+# bottom edge (80.73 um) is the top of the strip.
 set slice_x0          4.752
-set slice_pitch_x     166.32
-set slice_y           {73.71 208.71}
+set slice_pitch_x     175.824
+set slice_y           {80.73 221.13}
 set slice_halo        {1.08 1.08}
 set routing_signal    M2-M7
 set routing_clock     M4-M7
@@ -81,7 +81,7 @@ set max_fanout        24
 # ingress and egress keep its south half under their pins.
 set controller_cells  {u_ctrl.* u_ctrl/* u_sequencer.* u_sequencer/* u_order_fifo.* u_idle_monitor.*
                        u_test_ctrl.johnson* u_test_ctrl.u_*}
-set controller_box    {0 37.0 100.0 73.71}
+set controller_box    {0 37.0 100.0 80.73}
 
 # CLOCK TRUNK
 # clk_core and the four phases run along the strip at this height, below the
@@ -108,4 +108,9 @@ set hold_margin       15
 
 # ROUTING
 set layer_adjustment  0.25
+# The groups' shift edges are balanced again on the routed wires, for 50 ps
+# over the 1.0 ns that the specification asks between any two groups.
+set shift_balance_rounds 3
+set shift_balance_target 1050.0
+set shift_core_period 1250.0   ;# clk_core from the tester in shift mode
 set fill_cells        {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
