@@ -246,7 +246,10 @@ difference between two groups' insertion delays, at every corner and
 including the fabric flops. Phase 3 to phase 0 of the next period is also 1.25
 ns. The shift trees are therefore built beside the functional H-tree through
 buffers at the same branch points, so that the groups' insertion delays track
-each other across corners.
+each other across corners. After routing, a balance step measures each
+group's edges on extracted wires at SS and FF and adds buffers ahead of the
+early groups' phase inputs. The separation left is set by the spread within
+each group (160 to 195 ps at SS).
 
 Chains
 ~~~~~~
@@ -290,24 +293,37 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a 2:1 rectangle, about 664 x 332 um. The eight slices are placed
-R0 in two rows of four (slices 0 to 3 in the south row, 4 to 7 in the north row,
-slice S in column S mod 4), with 10 um channels between them (the
-specification allows 12).
+The outline is a 2:1 rectangle, 702.54 x 351.27 um, fixed at RTL freeze from
+the routed area of the first full pass. The eight slices are placed R0 in two
+rows of four (slices 0 to 3 in the south row, 4 to 7 in the north row, slice S
+in column S mod 4). The channels are 9.8 um between columns and 10.5 um
+between rows (the specification allows 12).
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - slice (first floorplan)
-     - 156 x 122 um
+   * - first full pass, slice
+     - 59.2% of a 19,172 um2 core: macros 5,618, cells 5,672, taps 66 um2
+   * - core for 53% routed
+     - (5,618 + 5,672) / (0.53 - 0.0035 for taps) = 21,440 um2
+   * - slice rows
+     - 479 rows (129.87 um), a step of 8 rows keeping the SRAM pins on M4 tracks; the row pitch of 140.4 um is 26 M6 strap pitches
+   * - slice width
+     - 21,440 / 129.33 = 165.8, taken as 165.996 um (3,074 sites)
+   * - column pitch
+     - 165.996 + 9.828 = 175.824 um, a multiple of 0.432 um so that slice pins sit on the top's M5 tracks
    * - width
-     - 4 x 156 + 3 x 10 + 2 x 5 = 664 um
-   * - strip
-     - about 65 um
+     - 4.752 + 3 x 175.824 + 165.996 + 4.32 = 702.54 um
    * - height
-     - 65 + 2 x 122 + 10 + 13 = 332 um
+     - 702.54 / 2 = 351.27 um = strip 80.73 + 140.4 + 129.87 + 0.27
+   * - routed slice utilization
+     - 52.9% (predicted 52.9%)
+
+The first route needed 74 um of strip without overflow, and the 2:1 outline
+gives 80.73 um. 487 slice rows were tried first, which left an 8.4 um row
+channel, and global routing overflowed there by 3,327 tracks.
 
 The strip along the south edge holds the core-port registers, both crossbars,
 the walk arbiter chain and fill return, and at its west end the AHB-Lite
@@ -323,10 +339,9 @@ Slice
 ~~~~~
 
 The slice's 53% is the routed utilization (cells, taps and macros over the
-core). The first floorplan is about 156 x 122 um (19,000 um2) and leaves room
-for scan, the clock tree and hold buffers. The outline is fixed at RTL freeze
-from the routed area of the first full pass. Each step of ``MMT_ENTRIES`` moves
-it by about 180 flops.
+core). The first floorplan was 156.06 x 123.39 um and routed at 59.2%, so the
+outline fixed at RTL freeze is 165.996 x 129.87 um, which routes at 52.9%.
+Each step of ``MMT_ENTRIES`` moves it by about 180 flops.
 
 The four SRAMs (16.72 x 84 um, pins on one long edge on M4) stand in the north
 band as two facing pairs. Way 0 (MY) and way 1 (R0) face one logic channel, and

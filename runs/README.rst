@@ -127,3 +127,27 @@ One row for each run that decided something. Figures are at the slow corner
      - 73,774 placed
      - 74.4% util
      - r05_first_routes
+   * - r06a
+     - c8ba4c2
+     - slice
+     - routed, filled, GDS
+     - +0.002
+     - 0
+     - +0.005 (FF)
+     - 0
+     - 0
+     - 35,725 placed
+     - 52.9% util
+     - r06_outline_freeze
+   * - r06b
+     - c8ba4c2
+     - top
+     - routed, filled, GDS
+     - +0.014
+     - 0
+     - +0.014 (FF)
+     - 0
+     - 0
+     - 64,698 placed
+     - 73.7% util
+     - r06_outline_freeze
