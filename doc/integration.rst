@@ -10,7 +10,7 @@ note.
 Placement
 ---------
 
-- The outline is a 2:1 rectangle. Both core-port sets and the walker port sit on the south long edge in the cluster interconnect's pin order: cores 0 to 7 left to right, request then response for each core, and the walker port at the east end. The interconnect abuts that edge.
+- The outline is a 2:1 rectangle of 702.54 x 351.27 um. Both core-port sets and the walker port sit on the south long edge in the cluster interconnect's pin order: cores 0 to 7 left to right, request then response for each core, and the walker port at the east end. The interconnect abuts that edge.
 - AHB-Lite, clocks, resets and test pins are on the west edge.
 - The block routes signals on M1 to M7. M8 and M9 carry its supply grid, which expects a VDD and VSS bump checkerboard at 50 um pitch over the whole block.
 
