@@ -5,6 +5,7 @@ SHELL         := /bin/bash
 
 include tools/tools.mk
 -include tools/sim.mk
+-include scripts/checks.mk
 
 B     := build
 SLICE := lltlb_slice
@@ -264,7 +265,7 @@ $(SLICE_FINAL_VIEWS) &: $(B)/$(SLICE)/final/views.stamp
 
 # TARGETS
 .PHONY: all synth-slice floorplan-slice place-slice views-slice synth-top floorplan-top \
-        place-top images ci-flow ci test equiv-slice model FORCE \
+        place-top images ci-flow ci test signoff equiv-slice model FORCE \
         cts-slice route-slice final-slice views-final-slice eco-slice \
         cts-top route-top final-top eco-top final-images shift-edges-top readme-images
 
@@ -304,6 +305,11 @@ ci-flow: $(B)/$(SLICE)/checks/checks.txt
 
 # What CI runs: the slice's flow and its proof, and the top's synthesis.
 ci: ci-flow equiv-slice synth-top
+
+# Every level from the committed files to GDS and views, then the whole
+# sign-off and the project's own checks.
+signoff: final-slice views-final-slice final-top
+	scripts/run_signoff.sh
 
 # The test command: sign-off of the sources, bench and mutants at both
 # levels, the CI flow, early sign-off and the floorplan check.

@@ -1,0 +1,31 @@
+#!/usr/bin/env bash
+# Sign-off of every level on the final layouts, then the project's own checks.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+jobs=${SIGNOFF_JOBS:-6}
+
+failed=()
+step() {
+    local name=$1
+    shift
+    echo "SIGNOFF STEP: $name"
+    "$@" || failed+=("$name")
+}
+
+# LEVELS
+# The slice first, since the top's levels check reads its verdict.
+step "slice, functional power" signoff run signoff/lltlb_slice.toml -j "$jobs"
+step "slice, shift power" signoff run signoff/lltlb_slice.toml -j "$jobs" -D power_variant=-shift \
+    --only power,ir
+step "top, functional power" signoff run signoff/lltlb_top.toml -j "$jobs"
+step "top, shift power" signoff run signoff/lltlb_top.toml -j "$jobs" -D power_variant=-shift \
+    --only power,ir
+
+# OWN CHECKS
+step "own checks" make check-own
+
+if ((${#failed[@]})); then
+    printf 'SIGNOFF STEPS FAILED: %s\n' "${failed[@]}"
+    exit 1
+fi
+echo "SIGNOFF STEPS PASSED"
