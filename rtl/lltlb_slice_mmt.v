@@ -47,6 +47,7 @@ module lltlb_slice_mmt #(
     wire [ENTRIES-1:0]   filling;
     wire [ENTRIES-1:0]   walk_pending;
     wire [ENTRIES-1:0]   key_equal;
+    wire [ENTRIES-1:0]   page_equal;
     wire [ENTRIES-1:0]   match_walking;
     wire [ENTRIES-1:0]   match_filling;
     wire [ENTRIES-1:0]   join_space;
@@ -88,7 +89,10 @@ module lltlb_slice_mmt #(
             // allocation is already part of this compare.
             assign key_equal[i]     = key[i] == lookup_key;
             assign match_walking[i] = walking[i] & ~filling[i] & key_equal[i];
-            assign match_filling[i] = (walking[i] | noinstall[i]) & filling[i] & key_equal[i];
+            // A fill may turn out to be a global page, so a miss of any ASID to
+            // the page replays behind it rather than sending a second walk.
+            assign page_equal[i]    = (key[i][67:52] == lookup_key[67:52]) & (key[i][35:0] == lookup_key[35:0]);
+            assign match_filling[i] = (walking[i] | noinstall[i]) & filling[i] & page_equal[i];
             assign join_space[i]    = match_walking[i] & (count[i] != WAITERS);
             assign free_entry[i]    = ~walking[i] & ~noinstall[i];
 
