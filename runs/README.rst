@@ -151,3 +151,15 @@ One row for each run that decided something. Figures are at the slow corner
      - 64,698 placed
      - 73.7% util
      - r06_outline_freeze
+   * - r07
+     - c8ba4c2
+     - both
+     - own checks on final layouts
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - r07_own_checks
