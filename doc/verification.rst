@@ -48,8 +48,8 @@ the PTE current at that edge, and the fill that answers it with its time.
 A lookup's response is legal when some recorded walk gives exactly that answer
 for the request's own access type, and:
 
-- the walk was of the same key, or of the same VMID and VPN with a global PTE;
-- its fill was taken before the response;
+- the walk was of the same key, or of the same VMID and VPN with a global PTE,
+- its fill was taken before the response,
 - no invalidation completed before the response that clears that walk's entry
   and was accepted after the walk left the block.
 
@@ -62,7 +62,7 @@ a covering completion is seen, a fill of a walk that read an old PTE is legal
 only before the completion, and a response held in the block for lack of
 credit is judged when it leaves. A translation needs the permission bit of the
 request's access type (access type 3 as a load), else the status is a
-permission fault; an absent page gives status 1. PPN and attributes must be
+permission fault, and an absent page gives status 1. PPN and attributes must be
 zero unless the status is 0.
 
 The model also keeps the invalidation order. Port invalidations are ordered by
@@ -101,7 +101,10 @@ Checks in every run
   March C- passes and a tag initialization (5,376 cycles).
 - ``bist_done`` and ``bist_fail`` are low through a core reset.
 - At the end, ``STRAY_FILLS`` equals the stray fills sent since the last core
-  reset.
+  reset, and ``PARITY_ERRORS`` is zero, since no run leaves an injected error
+  behind.
+- While every page is cached and nothing is invalidated (the throughput,
+  random and latency measurements), no walk may leave the block.
 - A watchdog fails a run after 400,000 cycles.
 
 Nothing is judged before reset has acted. The ready and valid rules start
@@ -126,9 +129,10 @@ The R rows are the design review's first round and S1 to S3 its second.
      - covers
    * - ``throughput``
      - ``+test=throughput +seed=1``
-     - Each core streams consecutive pages of its own 512-page window, starting
-       at page C of it, so the slices see a permutation. After one pass that
-       fills 4,096 entries, hits are counted over 2,000 cycles.
+     - Each core streams consecutive pages of its own 1,024-page window,
+       starting at page C of it, so the slices see a permutation. After one
+       pass that fills all 8,192 entries, four to a set, hits are counted over
+       2,000 cycles.
      - R3, R5
    * - ``random``
      - ``+test=random +seed=2``
@@ -152,28 +156,41 @@ The R rows are the design review's first round and S1 to S3 its second.
      - Eight misses to one page in one cycle and in consecutive cycles (one
        walk). Sixteen misses to one page (waiters full, replayed, one walk).
        Every slice's table full with two more misses waiting: exactly
-       ``MMT_ENTRIES`` walks each, nothing dropped. Four pages in one set, two
-       used again, then a fifth: exactly one of the two unused pages is
-       evicted. A global page walked under two ASIDs with a remap in between
+       ``MMT_ENTRIES`` walks each, nothing dropped. In one set of every slice,
+       twice with sets that differ in every bit, four pages, two used again,
+       then a fifth: exactly one of the two unused pages is evicted. A global
+       page walked under two ASIDs with a remap in between
        (a fill for a cached page). Eight attribute sets with every access type
        on fill and on hit. A load, store and fetch merged on a read-only page
        in both orders. Walk faults of status 1, 2 and 3 with several waiters.
+       The protocol model cases of merging and fills (listed below).
        Forty lookups of one page across its fill at twelve fill delays (one
-       walk). A random mix over a small set with evictions.
-     - S2; merge, replay, fill and permission rows
+       walk). A random mix over a small set with evictions. The walker takes
+       walk requests three cycles in four.
+     - S2, with the merge, replay, fill and permission rows
    * - ``shootdown``
      - ``+test=shootdown +seed=6``
      - Invalidations by VA, ASID and VMID and invalidate-all from several ports,
        several in one cycle, while one slice is blocked by a full table of held
-       walks; completion order against acceptance order. Each kind clears what
-       it covers and keeps the rest. An invalidation by VA of a remapped page
-       accepted in each cycle from 6 before to 20 after the fill of the same
-       page. An invalidation by ASID with 48 covered fills landing during its
-       sweep. A walk that read the old PTE with its fill held 300 cycles past
-       the invalidation. Hits held in the return path for lack of core credit.
-       A global and a private page walked under ASID 7 across an
-       invalidation by VA under ASID 5.
-     - R1, R2, R6, S1, S3; invalidation rows
+       walks, with completion order checked against acceptance order. Each kind clears what
+       it covers and keeps the rest. In every slice, walks in flight under
+       another VMID or ASID are installed across an invalidation and covered
+       ones are not. A walk that read the old PTE with its fill held 300 cycles
+       past the invalidation. Hits held in the return path of every slice for
+       lack of core credit, released core by core. A global and a private page
+       walked under ASID 7 across an invalidation by VA under ASID 5. The
+       protocol model cases of the shootdown (listed below) that need no
+       sweep over the fill timing.
+     - R2, R6, S1, S3, with the invalidation rows
+   * - ``races``
+     - ``+test=races +seed=12``
+     - An invalidation by VA of a remapped page accepted in each cycle from 16
+       before to 22 after the fill of the same page, in slices 0 and 7. Five
+       invalidations by ASID, each with one covered fill in every slice taken
+       at another offset, so that together they cover -16 to 16 cycles. One
+       more invalidation by ASID with covered fills landing one a cycle in set
+       order in three slices at staggered times.
+     - R1
    * - ``credits``
      - ``+test=credits +seed=7``
      - After a core reset with credit pulses in reset and before ready, the
@@ -181,14 +198,14 @@ The R rows are the design review's first round and S1 to S3 its second.
        cycles late. A single credit held back stops the second response.
        Random traffic with hits, misses, invalidations and junk on idle inputs.
        At rest the block must hold exactly the credits each core gave.
-     - R5; credit rules
+     - R5, with the credit rules
    * - ``ahb``
      - ``+test=ahb +seed=8``
      - Every register and its reset value, writes to read-only registers, ERROR
        for every size but 2 and for unlisted and unaligned addresses, a
        transfer that is not selected. ``ERR_INJECT`` on the tag word, the entry
-       word and both, in three slices: the next lookup misses and walks again
-       and ``PARITY_ERRORS`` adds one. Stray fills for a free index and for a
+       word or both in every slice, into a different way of a set each time:
+       the next lookup misses and walks again and ``PARITY_ERRORS`` adds one. Stray fills for a free index and for a
        walking entry with another VPN. ``STATUS`` bit 1 write-1-to-clear, and a
        second invalidate-all while the first is busy is ignored.
      - counters, register map
@@ -199,7 +216,7 @@ The R rows are the design review's first round and S1 to S3 its second.
        invalidate-all written while it is pending. The ports stop, the pins and
        ``STATUS`` show done without fail, ``BIST_RESULT`` is zero, the
        invalidate-all completes after BIST, and every page misses afterwards.
-     - R8; BIST rows
+     - R8, with the BIST rows
    * - ``resets``
      - ``+test=resets +seed=10``
      - Core reset alone for 32 ns in mid-traffic with walks outstanding and
@@ -210,7 +227,7 @@ The R rows are the design review's first round and S1 to S3 its second.
        no less than half their rate. Both resets together. The fabric reset
        asserted in each cycle of a core-side register transfer. Ports and the
        AHB-Lite master present a transfer from the first cycle after release.
-     - R7, R10; reset table
+     - R7, R10, with the reset table
    * - ``reset_sweep``
      - ``+test=reset_sweep +seed=11``
      - The core reset alone and both resets, at 32 ns, asserted in each cycle
@@ -219,6 +236,64 @@ The R rows are the design review's first round and S1 to S3 its second.
      - R10
 
 R9, R12 and R13 are layout findings, which the scan and layout checks cover.
+
+Protocol model cases
+--------------------
+
+Each counterexample of the protocol models is a directed case, named as in
+the protocol model note. A PTE is changed before each invalidation, and
+after it every core that used the page must walk again and get the new PPN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - how it is driven
+   * - ``inv_va_during_fill``
+     - ``races``
+     - offsets -16 to 22, slices 0 and 7
+   * - ``inv_asid_during_fill``
+     - ``races``
+     - offsets -16 to 16, one slice per offset, eight in each sweep
+   * - ``inv_va_global_walk_other_asid``
+     - ``shootdown``
+     - fill held 200 cycles, global and private page
+   * - ``inv_va_during_walk``
+     - ``shootdown``
+     - fill held 300 cycles, two waiters
+   * - ``inv_va_during_fill_answers``
+     - ``shootdown``
+     - 32 hits queued behind the two answers on ports 0 and 2
+   * - ``inv_completion_after_old_response``
+     - ``shootdown``
+     - offsets 0 to 16, port 0 out of credit for 60 cycles
+   * - ``inv_asid_two_slices_one_late``
+     - ``shootdown``
+     - fill held 600 cycles
+   * - ``inv_order_ports_slice_blocked``
+     - ``shootdown``
+     - offsets 0 to 4 during one ASID sweep
+   * - ``fill_global_two_asids_back_to_back``
+     - ``misses``
+     - gaps 0 to 4, exactly one of four pages displaced
+   * - ``miss_after_fill_write``
+     - ``misses``
+     - offsets -16 to 16, one walk each
+   * - ``miss_global_other_asid_during_fill``
+     - ``misses``
+     - offsets -16 to 16, with a second walk only at offsets before the first
+       single-walk one, and none at 16
+   * - ``response_queue_full_fill_answers``
+     - ``misses``
+     - ports 0 to 2 out of credit, eight hits behind the fill
+   * - ``merge_load_store_read_only``
+     - ``misses``
+     - both orders, then as hits
+
+The bench cannot see inside the block, so the check that no lookup finds two
+hitting ways is made at the ports only: a page in two ways displaces two
+pages where one is expected.
 
 Figures
 -------
@@ -247,11 +322,11 @@ Figures from the runs on the RTL, Verilator, ``clk_core`` at 1.176 ns.
      - 6
      - recorded
    * - ``bist_cycles_from_pin``
-     - 5682
+     - 5860
      - recorded, from the start to ``bist_done``
 
-All eleven runs took 23.6 s together on the build machine, under the 40 s
-that the sign-off command allows.
+All twelve runs took 30 s together with the make targets here. The sign-off
+command's own build ran the first ten in 10 s.
 
 Running
 -------
@@ -264,13 +339,14 @@ The runs are make targets of the simulator include in ``tools/``::
 
 A run passes when its last line before the simulator's own report is
 ``BENCH PASS``. ``+verbose`` prints every handshake, and ``+window=N`` sets the
-throughput window per core (1024 fills all 8,192 entries, in about 6 s).
+throughput window per core (1,024 by default, which fills all 8,192
+entries).
 
 Limits
 ------
 
-- The throughput run fills half the TLB before it measures, so that it stays
-  near 3 s. The full fill is a plusarg away.
+- The throughput run is the longest, at about 6 s here, because the walker
+  port fills at most one entry a cycle.
 - The bench cannot see where an invalidate-all from ``CTRL`` enters the order
   or when it completes, only the ``STATUS`` polls around it. Responses between
   its real completion and the poll that shows it are not judged against it.

@@ -191,7 +191,6 @@ module lltlb_tb;
   int             errors;
   longint         request_serial;
   response_t      answer_of[longint];
-  realtime        answer_time[longint];
   longint         answer_cycle[longint];
   longint         accept_cycle[longint];
   int             open_lookups[bit [67:0]];
@@ -240,8 +239,7 @@ module lltlb_tb;
   int             fill_delay_max;
   bit             walker_hold;
   bit             hold_page[bit [51:0]];
-  longint         walks_seen;
-  longint         fills_taken;
+  bit             hold_key[bit [67:0]];
   bit             walk_req_pending;
   logic [79:0]    walk_req_last;
 
@@ -348,8 +346,6 @@ module lltlb_tb;
     fill_delay_min = 4;
     fill_delay_max = 24;
     walker_hold = 1'b0;
-    walks_seen = 0;
-    fills_taken = 0;
     walk_req_pending = 1'b0;
     bist_expected = 1'b0;
     bist_done_last = 1'b0;
@@ -595,7 +591,6 @@ module lltlb_tb;
     msg = model.walk_issued(word, now, walk);
     if (msg != "")
       fail(msg);
-    walks_seen++;
     if (walk == null)
       return;
     job = new();
@@ -610,7 +605,6 @@ module lltlb_tb;
     if (verbose)
       $display("%0d fill %032h stray %0d", cycle, walk_fill_data, fill_is_stray);
     walk = model.fill_taken(fill_t'(walk_fill_data), now);
-    fills_taken++;
     // Nested on purpose: Verilator 5.046 got a null compare inside && wrong here.
     if (walk == null) begin
       if (!fill_is_stray)
@@ -673,7 +667,6 @@ module lltlb_tb;
     if (msg != "")
       fail($sformatf("core%0d %s", c, msg));
     answer_of[entry.serial] = rsp;
-    answer_time[entry.serial] = now;
     answer_cycle[entry.serial] = cycle;
     lookups_answered++;
     if (rsp.status == ST_TRANSLATION) begin
@@ -695,7 +688,6 @@ module lltlb_tb;
     if (msg != "")
       fail(msg);
     answer_of[entry.serial] = rsp;
-    answer_time[entry.serial] = now;
     answer_cycle[entry.serial] = cycle;
     close_request(c, id);
   endfunction
@@ -780,7 +772,8 @@ module lltlb_tb;
       end else if (!walker_hold) begin
         int due[$];
         foreach (fill_jobs[i])
-          if (fill_jobs[i].due <= cycle && !hold_page.exists({fill_jobs[i].walk.vmid, fill_jobs[i].walk.vpn}))
+          if (fill_jobs[i].due <= cycle && !hold_page.exists({fill_jobs[i].walk.vmid, fill_jobs[i].walk.vpn}) &&
+              !hold_key.exists({fill_jobs[i].walk.vmid, fill_jobs[i].walk.asid, fill_jobs[i].walk.vpn}))
             due.push_back(i);
         if (due.size() > 0) begin
           int pick;
@@ -1199,7 +1192,8 @@ module lltlb_tb;
     wait_cycles(200);
     measure(2000, rate, walks);
     figure("hit_lookups_per_kcycle", rate);
-    figure("throughput_walks", walks);
+    if (walks != 0)
+      fail($sformatf("%0d walks while every page was cached and nothing was invalidated", walks));
     streams_off();
   endtask
 
@@ -1212,6 +1206,8 @@ module lltlb_tb;
     wait_cycles(200);
     measure(2000, rate, walks);
     figure("random_lookups_per_kcycle", rate);
+    if (walks != 0)
+      fail($sformatf("%0d walks while every page was cached and nothing was invalidated", walks));
     streams_off();
   endtask
 
@@ -1298,8 +1294,31 @@ module lltlb_tb;
     end
   endtask
 
+  // Wait until no walk request has left for 100 cycles.
+  task automatic wait_walks_settled(int limit);
+    longint seen;
+    int     waited;
+    waited = 0;
+    do begin
+      seen = walks_total();
+      wait_cycles(100);
+      waited += 100;
+      if (waited > limit)
+        fail("walk requests still leaving after the walker stopped answering");
+    end while (walks_total() != seen);
+  endtask
+
   function automatic void hold_fills(bit [15:0] vmid, bit [35:0] vpn);
     hold_page[{vmid, vpn}] = 1'b1;
+  endfunction
+
+  function automatic void hold_walk(bit [15:0] vmid, bit [15:0] asid, bit [35:0] vpn);
+    hold_key[{vmid, asid, vpn}] = 1'b1;
+  endfunction
+
+  function automatic void release_walk(bit [15:0] vmid, bit [15:0] asid, bit [35:0] vpn);
+    if (hold_key.exists({vmid, asid, vpn}))
+      hold_key.delete({vmid, asid, vpn});
   endfunction
 
   function automatic void release_fills(bit [15:0] vmid, bit [35:0] vpn);
@@ -1319,12 +1338,137 @@ module lltlb_tb;
     wait_answer(serial, 5000);
   endtask
 
+  // A lookup of a page accepted d cycles after the fill of its walk, from the same key, or for a
+  // global page from another ASID. The same key always merges or hits, so one walk. The other
+  // ASID may walk again only while the fill has not reached the slice, so in one slice, once a
+  // trial shows one walk, every later one must too.
+  task automatic miss_after_fill_write(bit global_page);
+    bit [15:0] vm;
+    bit [35:0] p;
+    longint    first;
+    longint    second;
+    bit        merged;
+    int        walks;
+    vm = global_page ? 16'h0012 : 16'h0011;
+    merged = 1'b0;
+    fill_delay_min = 1;
+    fill_delay_max = 1;
+    for (int d = -16; d <= 16; d++) begin
+      // The fill path differs by slice, so the global case keeps to one slice.
+      p = page(global_page ? 0 : (d + 16) % 8, 40 + d, 3);
+      if (global_page)
+        model.pages.map_global(vm, p, ATTR_R | ATTR_W | ATTR_U);
+      hold_fills(vm, p);
+      first = lookup(0, vm, 16'h0007, p, ACC_LOAD);
+      wait_walks(vm, 16'h0007, p, 1, 200);
+      if (d >= 0) begin
+        release_fills(vm, p);
+        wait_cycles(d);
+        second = lookup(global_page ? 1 : 2, vm, global_page ? 16'h0005 : 16'h0007, p, ACC_LOAD);
+      end else begin
+        second = lookup(global_page ? 1 : 2, vm, global_page ? 16'h0005 : 16'h0007, p, ACC_LOAD);
+        wait_cycles(-d);
+        release_fills(vm, p);
+      end
+      wait_answer(first, 2000);
+      wait_answer(second, 2000);
+      walks = model.walks_of(vm, 16'h0007, p) + (global_page ? model.walks_of(vm, 16'h0005, p) : 0);
+      if (walks == 1)
+        merged = 1'b1;
+      if (walks != 1 && (!global_page || merged || d == 16))
+        fail($sformatf("%0d walks for one page with the second lookup %0d cycles after the fill%s", walks, d,
+                       global_page ? ", from another ASID on a global page" : ""));
+    end
+    fill_delay_min = 4;
+    fill_delay_max = 24;
+  endtask
+
+  // Four private pages fill a set, then one global page is walked under two ASIDs and both fills
+  // return 0 to 4 cycles apart. The global page must take exactly one way.
+  task automatic fill_global_two_asids_back_to_back();
+    bit [15:0] vm;
+    bit [35:0] g;
+    bit [35:0] four [4];
+    int        walks_before [4];
+    int        missed;
+    vm = 16'h0013;
+    for (int gap = 0; gap <= 4; gap++) begin
+      g = page(gap, 8'h60 + 8'(gap), 30);
+      for (int i = 0; i < 4; i++) begin
+        four[i] = page(gap, 8'h60 + 8'(gap), 31 + i);
+        lookup_wait(0, vm, 16'h0007, four[i], ACC_LOAD);
+      end
+      model.pages.map_global(vm, g, ATTR_R | ATTR_X | ATTR_U);
+      hold_walk(vm, 16'h0007, g);
+      hold_walk(vm, 16'h0005, g);
+      void'(lookup(0, vm, 16'h0007, g, ACC_LOAD));
+      void'(lookup(1, vm, 16'h0005, g, ACC_LOAD));
+      wait_walks(vm, 16'h0007, g, 1, 200);
+      wait_walks(vm, 16'h0005, g, 1, 200);
+      wait_cycles(5);
+      release_walk(vm, 16'h0007, g);
+      wait_cycles(gap);
+      release_walk(vm, 16'h0005, g);
+      wait_idle(2000, "two fills of one global page");
+      walker_hold = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        walks_before[i] = model.walks_of(vm, 16'h0007, four[i]);
+        void'(lookup(i, vm, 16'h0007, four[i], ACC_LOAD));
+      end
+      wait_cycles(60);
+      missed = 0;
+      for (int i = 0; i < 4; i++)
+        if (model.walks_of(vm, 16'h0007, four[i]) != walks_before[i])
+          missed++;
+      if (missed != 1)
+        fail($sformatf("%0d of four pages displaced by one global page filled twice %0d cycles apart", missed, gap));
+      walker_hold = 1'b0;
+      wait_idle(2000, "two fills of one global page");
+    end
+  endtask
+
+  // A fill with two waiters lands while no port that its slice answers gives credits back, and
+  // a hit to the same slice follows in each of the next eight cycles.
+  task automatic response_queue_full_fill_answers();
+    bit [15:0] vm;
+    bit [35:0] p;
+    bit [35:0] q;
+    vm = 16'h0014;
+    p = page(3, 8'h21, 5);
+    q = page(3, 8'h22, 5);
+    lookup_wait(1, vm, 16'h0005, q, ACC_LOAD);
+    hold_fills(vm, p);
+    void'(lookup(0, vm, 16'h0007, p, ACC_LOAD));
+    void'(lookup(2, vm, 16'h0007, p, ACC_STORE));
+    wait_walks(vm, 16'h0007, p, 1, 200);
+    wait_cycles(20);
+    credit_hold[0] = 1'b1;
+    credit_hold[1] = 1'b1;
+    credit_hold[2] = 1'b1;
+    for (int k = 0; k < 36; k++)
+      void'(lookup(k % 3, vm, 16'h0005, q, ACC_LOAD));
+    wait_cycles(40);
+    release_fills(vm, p);
+    for (int k = 0; k < 8; k++)
+      void'(lookup(1, vm, 16'h0005, q, ACC_LOAD));
+    wait_cycles(100);
+    credit_hold[0] = 1'b0;
+    credit_hold[1] = 1'b0;
+    credit_hold[2] = 1'b0;
+    wait_idle(4000, "full response queue");
+    expect_walks(vm, 16'h0007, p, 1, "fill answers into a full response queue");
+  endtask
+
+  // Five pages of one set in each slice; the sets differ in every bit between slices and passes.
+  function automatic bit [35:0] plru_page(int pass, int s, int i);
+    return page(s, (pass == 0 ? 8'hA5 : 8'h5A) ^ 8'(s * 8'h25), 10 + i);
+  endfunction
+
   // MISSES AND MERGING
   task automatic test_misses();
     bit [15:0] vm;
     bit [35:0] p;
-    bit [35:0] five [5];
-    int        walks_before [5];
+    int        plru_before [8][5];
     int        missed;
     int        which;
     longint    load_serial;
@@ -1369,7 +1513,7 @@ module lltlb_tb;
     for (int s = 0; s < 8; s++)
       for (int j = 0; j < mmt_entries + 2; j++)
         void'(lookup((s + j) % 8, vm, 16'h0002, page(s, 60 + j, 4), ACC_LOAD));
-    wait_cycles(8 * mmt_entries + 200);
+    wait_walks_settled(3000);
     for (int s = 0; s < 8; s++)
       if (model.in_flight_per_slice[s] != mmt_entries)
         fail($sformatf("slice %0d has %0d walks in flight with %0d misses sent, expected %0d", s,
@@ -1381,34 +1525,36 @@ module lltlb_tb;
         expect_walks(vm, 16'h0002, page(s, 60 + j, 4), 1, "table-full replay");
     figure("mmt_entries", mmt_entries);
 
-    // PLRU: fill a set, use two of its pages, then fill a fifth
-    for (int i = 0; i < 5; i++)
-      five[i] = page(5, 77, 10 + i);
-    for (int i = 0; i < 4; i++)
-      lookup_wait(0, vm, 16'h0003, five[i], ACC_LOAD);
-    lookup_wait(0, vm, 16'h0003, five[0], ACC_LOAD);
-    lookup_wait(0, vm, 16'h0003, five[1], ACC_LOAD);
-    for (int i = 0; i < 2; i++)
-      expect_walks(vm, 16'h0003, five[i], 1, "hit in a full set");
-    lookup_wait(0, vm, 16'h0003, five[4], ACC_LOAD);
-    walker_hold = 1'b1;
-    for (int i = 0; i < 5; i++) begin
-      walks_before[i] = model.walks_of(vm, 16'h0003, five[i]);
-      void'(lookup(i, vm, 16'h0003, five[i], ACC_LOAD));
-    end
-    wait_cycles(60);
-    missed = 0;
-    which = -1;
-    for (int i = 0; i < 5; i++)
-      if (model.walks_of(vm, 16'h0003, five[i]) != walks_before[i]) begin
-        missed++;
-        which = i;
+    // PLRU: in one set of every slice, fill four pages, use two of them again, then fill a fifth
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int step = 0; step < 7; step++) begin
+        for (int s = 0; s < 8; s++)
+          void'(lookup((s + step) % 8, vm, 16'h0003, plru_page(pass, s, step < 4 ? step : step == 6 ? 4 : step - 4),
+                       ACC_LOAD));
+        wait_idle(2000, "PLRU");
       end
-    if (missed != 1 || (which != 2 && which != 3))
-      fail($sformatf("after five fills to one set, %0d pages missed (last page %0d); expected one of pages 2 and 3",
-                     missed, which));
-    walker_hold = 1'b0;
-    wait_idle(2000, "PLRU");
+      walker_hold = 1'b1;
+      for (int s = 0; s < 8; s++)
+        for (int i = 0; i < 5; i++) begin
+          plru_before[s][i] = model.walks_of(vm, 16'h0003, plru_page(pass, s, i));
+          void'(lookup(i, vm, 16'h0003, plru_page(pass, s, i), ACC_LOAD));
+        end
+      wait_cycles(100);
+      for (int s = 0; s < 8; s++) begin
+        missed = 0;
+        which = -1;
+        for (int i = 0; i < 5; i++)
+          if (model.walks_of(vm, 16'h0003, plru_page(pass, s, i)) != plru_before[s][i]) begin
+            missed++;
+            which = i;
+          end
+        if (missed != 1 || (which != 2 && which != 3))
+          fail($sformatf("slice %0d set %02h: after five fills %0d pages missed (last page %0d), expected one of pages 2 and 3",
+                         s, plru_page(pass, s, 0) >> 3 & 36'hFF, missed, which));
+      end
+      walker_hold = 1'b0;
+      wait_idle(2000, "PLRU");
+    end
 
     // a fill for a page that is already cached: one global page walked under two ASIDs
     p = page(6, 90, 7);
@@ -1504,6 +1650,15 @@ module lltlb_tb;
     fill_delay_min = 4;
     fill_delay_max = 24;
 
+    phase("miss_after_fill_write");
+    miss_after_fill_write(1'b0);
+    phase("miss_global_other_asid_during_fill");
+    miss_after_fill_write(1'b1);
+    phase("fill_global_two_asids_back_to_back");
+    fill_global_two_asids_back_to_back();
+    phase("response_queue_full_fill_answers");
+    response_queue_full_fill_answers();
+
     // random mix with a small working set
     for (int k = 0; k < 1500; k++)
       void'(lookup(urange(0, 7), vm, 16'(urange(8, 9)), page(urange(0, 7), urange(0, 3), urange(0, 5)),
@@ -1517,16 +1672,23 @@ module lltlb_tb;
     shootdown_order();
     phase("shootdown_kinds");
     shootdown_kinds();
-    phase("shootdown_fill_race");
-    shootdown_fill_race();
-    phase("shootdown_sweep_with_fills");
-    shootdown_sweep_with_fills();
+    phase("shootdown_kept_walks");
+    shootdown_kept_walks();
     phase("shootdown_slow_fill");
     shootdown_slow_fill();
     phase("shootdown_held_hit");
     shootdown_held_hit();
     phase("shootdown_global");
     shootdown_global();
+    phase("inv_va_during_fill_answers");
+    inv_va_during_fill_answers();
+    phase("inv_completion_after_old_response");
+    for (int d = 0; d <= 16; d++)
+      inv_completion_after_old_response(d);
+    phase("inv_asid_two_slices_one_late");
+    inv_asid_two_slices_one_late();
+    phase("inv_order_ports_slice_blocked");
+    inv_order_ports_slice_blocked();
   endtask
 
   task automatic ahb_invalidate_all_background();
@@ -1556,7 +1718,7 @@ module lltlb_tb;
     bit [15:0] vm;
     int        busy;
     vm = 16'h0040;
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 2; round++) begin
       busy = (round * 3 + 3) % 8;
       walker_hold = 1'b1;
       for (int j = 0; j < mmt_entries + 6; j++)
@@ -1569,7 +1731,7 @@ module lltlb_tb;
       if (round == 1)
         void'(inv_asid(7, 16'h0041, 16'h0003));
       wait_cycles(urange(0, 2));
-      if (round == 2)
+      if (round == 0)
         void'(inv_vmid(1, 16'h0042));
       void'(inv_va(3, 16'h0043, 16'h0001, page(busy, 9, 1)));
       void'(inv_va(4, 16'h0043, 16'h0002, page(busy, 9, 1)));
@@ -1666,8 +1828,72 @@ module lltlb_tb;
     expect_walks(vb, 16'h0001, p1, 2, "page cleared by invalidate-all");
   endtask
 
-  // An invalidation by VA accepted in each cycle around the fill of the same page.
-  task automatic shootdown_fill_race();
+  // RACES
+  task automatic test_races();
+    phase("inv_va_during_fill");
+    for (int s = 0; s < 8; s += 7)
+      for (int d = -16; d <= 22; d++)
+        fill_race(s, d);
+    phase("inv_asid_during_fill");
+    for (int group = 0; group < 5; group++)
+      inv_asid_during_fill(group);
+    phase("sweep_with_fills");
+    sweep_with_fills(0);
+  endtask
+
+  // One invalidation by ASID and a covered fill in each slice, the fill of slice s taken d cycles
+  // before the invalidation is accepted, with d from -16 to 16 over five groups.
+  task automatic inv_asid_during_fill(int group);
+    bit [15:0] vm;
+    bit [35:0] p [8];
+    int        d [8];
+    longint    shoot;
+    int        first_step;
+    int        last_step;
+    vm = 16'h006C + 16'(group);
+    fill_delay_min = 1;
+    fill_delay_max = 1;
+    for (int s = 0; s < 8; s++) begin
+      d[s] = -16 + 8 * group + s;
+      if (d[s] > 16)
+        d[s] = 16;
+      p[s] = page(s, 0, 12);
+      hold_fills(vm, p[s]);
+      void'(lookup(s, vm, 16'h0007, p[s], ACC_LOAD));
+    end
+    for (int s = 0; s < 8; s++)
+      wait_walks(vm, 16'h0007, p[s], 1, 400);
+    for (int s = 0; s < 8; s++)
+      model.pages.remap(vm, 16'h0007, p[s]);
+    first_step = 0;
+    last_step = 0;
+    for (int s = 0; s < 8; s++) begin
+      if (-d[s] < first_step)
+        first_step = -d[s];
+      if (-d[s] > last_step)
+        last_step = -d[s];
+    end
+    for (int step = first_step; step <= last_step; step++) begin
+      for (int s = 0; s < 8; s++)
+        if (-d[s] == step)
+          release_fills(vm, p[s]);
+      if (step == 0)
+        shoot = inv_asid(urange(0, 7), vm, 16'h0007);
+      wait_cycles(1);
+    end
+    wait_answer(shoot, 5000);
+    wait_idle(2000, "ASID sweep meeting fills");
+    for (int s = 0; s < 8; s++)
+      void'(lookup(s, vm, 16'h0007, p[s], ACC_LOAD));
+    wait_idle(2000, "ASID sweep meeting fills");
+    for (int s = 0; s < 8; s++)
+      expect_walks(vm, 16'h0007, p[s], 2, "lookup after an invalidation by ASID that met a fill");
+    fill_delay_min = 4;
+    fill_delay_max = 24;
+  endtask
+
+  // An invalidation by VA accepted d cycles after the fill of the same page (before it for d < 0).
+  task automatic fill_race(int s, int d);
     bit [15:0] vm;
     bit [35:0] p;
     longint    first;
@@ -1675,58 +1901,66 @@ module lltlb_tb;
     vm = 16'h0060;
     fill_delay_min = 1;
     fill_delay_max = 1;
-    for (int d = -6; d <= 20; d++) begin
-      p = page((d + 8) % 8, 60 + d + 6, 2);
-      hold_fills(vm, p);
-      first = lookup(0, vm, 16'h0001, p, ACC_LOAD);
-      wait_walks(vm, 16'h0001, p, 1, 200);
-      model.pages.remap(vm, 16'h0001, p);
-      if (d >= 0) begin
-        release_fills(vm, p);
-        wait_cycles(d);
-        shoot = inv_va(1, vm, 16'h0001, p);
-      end else begin
-        shoot = inv_va(1, vm, 16'h0001, p);
-        wait_cycles(-d);
-        release_fills(vm, p);
-      end
-      wait_answer(shoot, 5000);
-      wait_answer(first, 5000);
-      lookup_wait(2, vm, 16'h0001, p, ACC_LOAD);
-      expect_walks(vm, 16'h0001, p, 2, "lookup after an invalidation that met a fill");
+    p = page(s, 30 + d, 2 + s);
+    hold_fills(vm, p);
+    first = lookup(urange(0, 7), vm, 16'h0001, p, ACC_LOAD);
+    wait_walks(vm, 16'h0001, p, 1, 200);
+    model.pages.remap(vm, 16'h0001, p);
+    if (d >= 0) begin
+      release_fills(vm, p);
+      wait_cycles(d);
+      shoot = inv_va(urange(0, 7), vm, 16'h0001, p);
+    end else begin
+      shoot = inv_va(urange(0, 7), vm, 16'h0001, p);
+      wait_cycles(-d);
+      release_fills(vm, p);
     end
+    wait_answer(shoot, 5000);
+    wait_answer(first, 5000);
+    lookup_wait(urange(0, 7), vm, 16'h0001, p, ACC_LOAD);
+    expect_walks(vm, 16'h0001, p, 2, "lookup after an invalidation that met a fill");
     fill_delay_min = 4;
     fill_delay_max = 24;
   endtask
 
-  // An invalidation by ASID sweeping while the fills of covered walks land.
-  task automatic shootdown_sweep_with_fills();
+  // An invalidation by ASID sweeping while covered fills land one a cycle in set order, in three
+  // slices at staggered times, so that each meets the sweep over a range of offsets.
+  task automatic sweep_with_fills(int start);
     bit [15:0] vm;
     bit [35:0] pages [$];
+    int        slices [3];
     longint    shoot;
-    vm = 16'h0061;
-    for (int s = 0; s < 8; s++)
-      for (int j = 0; j < 6; j++)
-        pages.push_back(page(s, (30 + j * 37) % 256, 6));
-    foreach (pages[i])
+    int        count;
+    vm = 16'h0061 + 16'(start);
+    slices = '{0, 5, 2};
+    count = mmt_entries - 1;
+    fill_delay_min = 1;
+    fill_delay_max = 1;
+    foreach (slices[k])
+      for (int j = 0; j < count; j++)
+        pages.push_back(page(slices[k], j, 6));
+    foreach (pages[i]) begin
       hold_fills(vm, pages[i]);
-    foreach (pages[i])
       void'(lookup(i % 8, vm, 16'h0003, pages[i], ACC_LOAD));
+    end
     foreach (pages[i])
-      wait_walks(vm, 16'h0003, pages[i], 1, 400);
+      wait_walks(vm, 16'h0003, pages[i], 1, 800);
     foreach (pages[i])
       model.pages.remap(vm, 16'h0003, pages[i]);
     shoot = inv_asid(4, vm, 16'h0003);
+    wait_cycles(start);
     foreach (pages[i]) begin
-      wait_cycles(urange(2, 18));
       release_fills(vm, pages[i]);
-      if (i % 4 == 0)
+      wait_cycles(1);
+      if (i % 5 == 0)
         void'(lookup(5 + i % 3, vm, 16'h0003, pages[i], ACC_LOAD));
     end
     wait_answer(shoot, 20000);
     foreach (pages[i])
       void'(lookup(i % 8, vm, 16'h0003, pages[i], ACC_LOAD));
     wait_idle(5000, "sweep with fills");
+    fill_delay_min = 4;
+    fill_delay_max = 24;
   endtask
 
   // A walk that read the old PTE, with its fill held past the invalidation.
@@ -1758,29 +1992,267 @@ module lltlb_tb;
     expect_walks(vm, 16'h0001, p, 2, "lookups after an invalidation that waited for a slow fill");
   endtask
 
-  // Hits held in the return path because the core gives no credit back.
+  // Hits held in the return path of every slice because the cores give no credit back; the
+  // invalidation's completion must wait until the last of them has left.
   task automatic shootdown_held_hit();
     bit [15:0] vm;
-    bit [35:0] p;
+    bit [35:0] held [8];
+    int        owner [8];
     longint    shoot;
     vm = 16'h0063;
-    p = page(5, 44, 8);
-    lookup_wait(3, vm, 16'h0001, p, ACC_LOAD);
+    for (int s = 0; s < 8; s++) begin
+      held[s] = page(s, 44, 8);
+      owner[s] = s == 0 ? 7 : s;
+      void'(lookup(owner[s], vm, 16'h0001, held[s], ACC_LOAD));
+    end
+    wait_idle(2000, "held hits warm-up");
     wait_cycles(20);
-    credit_hold[3] = 1'b1;
-    for (int k = 0; k < core[3].credits + 3; k++)
-      void'(lookup(3, vm, 16'h0001, p, ACC_LOAD));
-    wait_cycles(60);
-    model.pages.remap(vm, 16'h0001, p);
-    shoot = inv_va(4, vm, 16'h0001, p);
+    for (int c = 1; c < 8; c++)
+      credit_hold[c] = 1'b1;
+    for (int s = 0; s < 8; s++)
+      for (int k = 0; k < core[owner[s]].credits / 2 + 10; k++)
+        void'(lookup(owner[s], vm, 16'h0001, held[s], ACC_LOAD));
+    wait_cycles(80);
+    for (int s = 0; s < 8; s++)
+      model.pages.remap(vm, 16'h0001, held[s]);
+    shoot = inv_vmid(0, vm);
     wait_cycles(150);
-    if (answer_of.exists(shoot))
-      fail("invalidation completed while covered hits were held for lack of core credit");
-    credit_hold[3] = 1'b0;
+    for (int c = 1; c < 8; c++) begin
+      if (answer_of.exists(shoot))
+        fail("invalidation completed while covered hits were held for lack of core credit");
+      credit_hold[c] = 1'b0;
+      wait_cycles(30);
+    end
     wait_answer(shoot, 5000);
-    lookup_wait(2, vm, 16'h0001, p, ACC_LOAD);
-    expect_walks(vm, 16'h0001, p, 2, "lookup after an invalidation that waited for held hits");
+    wait_idle(4000, "held hits");
+    for (int s = 0; s < 8; s++)
+      void'(lookup(s, vm, 16'h0001, held[s], ACC_LOAD));
     wait_idle(2000, "held hits");
+    for (int s = 0; s < 8; s++)
+      expect_walks(vm, 16'h0001, held[s], 2, "lookup after an invalidation that waited for held hits");
+  endtask
+
+  // A fill with two waiters answers them while their ports give no credit back, and an
+  // invalidation of the page follows; its completion must wait for both old answers.
+  task automatic inv_va_during_fill_answers();
+    bit [15:0] vm;
+    bit [35:0] p;
+    bit [35:0] other [3];
+    longint    shoot;
+    vm = 16'h0067;
+    p = page(4, 8'h31, 9);
+    for (int k = 0; k < 3; k++) begin
+      other[k] = page(4, 8'h32 + 8'(k), 9);
+      lookup_wait(0, vm, 16'h0007, other[k], ACC_LOAD);
+    end
+    hold_fills(vm, p);
+    void'(lookup(0, vm, 16'h0007, p, ACC_LOAD));
+    void'(lookup(2, vm, 16'h0007, p, ACC_LOAD));
+    wait_walks(vm, 16'h0007, p, 1, 200);
+    credit_hold[0] = 1'b1;
+    credit_hold[2] = 1'b1;
+    for (int k = 0; k < 32; k++)
+      void'(lookup(k % 2 == 0 ? 0 : 2, vm, 16'h0007, other[k % 3], ACC_LOAD));
+    wait_cycles(60);
+    model.pages.remap(vm, 16'h0007, p);
+    release_fills(vm, p);
+    wait_cycles(10);
+    shoot = inv_va(1, vm, 16'h0007, p);
+    wait_cycles(100);
+    if (answer_of.exists(shoot))
+      fail("invalidation completed while old answers of a fill were held for lack of core credit");
+    credit_hold[0] = 1'b0;
+    credit_hold[2] = 1'b0;
+    wait_answer(shoot, 5000);
+    wait_idle(4000, "fill answers held");
+    void'(lookup(0, vm, 16'h0007, p, ACC_LOAD));
+    void'(lookup(2, vm, 16'h0007, p, ACC_LOAD));
+    wait_idle(2000, "fill answers held");
+    expect_walks(vm, 16'h0007, p, 2, "lookups after an invalidation that met held fill answers");
+  endtask
+
+  // Port 0 has no credit left when the old answer of a fill comes back, and the invalidation
+  // is accepted d cycles after that fill.
+  task automatic inv_completion_after_old_response(int d);
+    bit [15:0] vm;
+    bit [35:0] p;
+    bit [35:0] q;
+    longint    first;
+    longint    shoot;
+    vm = 16'h0068;
+    p = page(d % 8, 8'h40 + 8'(d), 9);
+    q = page(d % 8, 8'h40 + 8'(d), 10);
+    fill_delay_min = 1;
+    fill_delay_max = 1;
+    lookup_wait(0, vm, 16'h0007, q, ACC_LOAD);
+    hold_fills(vm, p);
+    first = lookup(0, vm, 16'h0007, p, ACC_LOAD);
+    wait_walks(vm, 16'h0007, p, 1, 200);
+    wait_cycles(10);
+    credit_hold[0] = 1'b1;
+    for (int k = 0; k < core[0].credits; k++)
+      void'(lookup(0, vm, 16'h0007, q, ACC_LOAD));
+    wait_cycles(40);
+    model.pages.remap(vm, 16'h0007, p);
+    release_fills(vm, p);
+    wait_cycles(d);
+    shoot = inv_va(1, vm, 16'h0007, p);
+    wait_cycles(60);
+    if (answer_of.exists(shoot))
+      fail($sformatf("completion %0d cycles after the fill, while the old answer waited for a credit", d));
+    credit_hold[0] = 1'b0;
+    wait_answer(shoot, 5000);
+    wait_answer(first, 5000);
+    lookup_wait(0, vm, 16'h0007, p, ACC_LOAD);
+    expect_walks(vm, 16'h0007, p, 2, "lookup after a completion that waited for an old answer");
+    fill_delay_min = 4;
+    fill_delay_max = 24;
+  endtask
+
+  // An invalidation by ASID whose only covered walk is held in one slice; every other slice
+  // is done early and the completion must still wait for that fill.
+  task automatic inv_asid_two_slices_one_late();
+    bit [15:0] vm;
+    bit [35:0] p;
+    bit [35:0] q;
+    longint    shoot;
+    vm = 16'h0069;
+    p = page(1, 8'h50, 9);
+    q = page(6, 8'h51, 9);
+    hold_fills(vm, p);
+    void'(lookup(0, vm, 16'h0007, p, ACC_LOAD));
+    wait_walks(vm, 16'h0007, p, 1, 200);
+    lookup_wait(0, vm, 16'h0007, q, ACC_LOAD);
+    model.pages.remap(vm, 16'h0007, p);
+    shoot = inv_asid(1, vm, 16'h0007);
+    wait_cycles(200);
+    if (answer_of.exists(shoot))
+      fail("invalidation by ASID completed before the fill of a covered walk in one slice");
+    wait_cycles(400);
+    if (answer_of.exists(shoot))
+      fail("invalidation by ASID completed before the fill of a covered walk in one slice");
+    release_fills(vm, p);
+    wait_answer(shoot, 5000);
+    wait_idle(2000, "one late slice");
+    lookup_wait(0, vm, 16'h0007, p, ACC_LOAD);
+    lookup_wait(2, vm, 16'h0007, q, ACC_LOAD);
+    expect_walks(vm, 16'h0007, p, 2, "lookup after an invalidation by ASID that waited for one slice");
+    expect_walks(vm, 16'h0007, q, 2, "lookup after an invalidation by ASID");
+  endtask
+
+  // An ASID sweep holds lookups everywhere; port 1 has a lookup waiting behind it and then
+  // invalidates, and port 2 invalidates 0 to 4 cycles later.
+  task automatic inv_order_ports_slice_blocked();
+    bit [15:0] vm;
+    longint    load;
+    longint    first;
+    vm = 16'h006A;
+    void'(inv_asid(0, vm, 16'h0007));
+    wait_cycles(20);
+    for (int d = 0; d <= 4; d++) begin
+      load = lookup(1, vm, 16'h0005, page(d, 8'h55, 9), ACC_LOAD);
+      while (!accept_cycle.exists(load))
+        wait_cycles(1);
+      first = inv_va(1, vm, 16'h0005, page(d, 8'h56, 9));
+      if (d == 0)
+        void'(inv_va(2, vm, 16'h0007, page(d, 8'h57, 9)));
+      else begin
+        while (!accept_cycle.exists(first))
+          wait_cycles(1);
+        wait_cycles(d - 1);
+        void'(inv_va(2, vm, 16'h0007, page(d, 8'h57, 9)));
+      end
+      wait_cycles(20);
+    end
+    wait_idle(4000, "order behind a sweep");
+  endtask
+
+  // Walks in flight that an invalidation does not cover are installed, and those it covers
+  // are not, in every slice.
+  task automatic shootdown_kept_walks();
+    bit [15:0] va;
+    bit [15:0] vb;
+    bit [35:0] p [8];
+    bit [35:0] r [8];
+    bit [35:0] x [8];
+    longint    shoot [$];
+    va = 16'h0065;
+    vb = 16'h0066;
+    for (int s = 0; s < 8; s++) begin
+      p[s] = page(s, 8'h71, 11);
+      r[s] = page(s, 8'h72, 11);
+      x[s] = page(s, 8'h73, 11);
+      hold_fills(va, p[s]);
+      hold_fills(vb, p[s]);
+      hold_fills(va, r[s]);
+      hold_fills(va, x[s]);
+      void'(lookup(s, vb, 16'h0001, p[s], ACC_LOAD));
+      void'(lookup((s + 1) % 8, va, 16'h0002, r[s], ACC_LOAD));
+      void'(lookup((s + 2) % 8, va, 16'h0001, x[s], ACC_LOAD));
+    end
+    for (int s = 0; s < 8; s++) begin
+      wait_walks(vb, 16'h0001, p[s], 1, 400);
+      wait_walks(va, 16'h0002, r[s], 1, 400);
+      wait_walks(va, 16'h0001, x[s], 1, 400);
+    end
+    // The invalidations by VA cover no walk in flight, so they complete while every fill is held.
+    for (int s = 0; s < 8; s++)
+      shoot.push_back(inv_va(s, va, 16'h0001, p[s]));
+    foreach (shoot[i])
+      wait_answer(shoot[i], 5000);
+    shoot.push_back(inv_asid(0, va, 16'h0001));
+    wait_cycles(100);
+    for (int s = 0; s < 8; s++) begin
+      release_fills(va, p[s]);
+      release_fills(vb, p[s]);
+      release_fills(va, r[s]);
+      release_fills(va, x[s]);
+    end
+    foreach (shoot[i])
+      wait_answer(shoot[i], 5000);
+    wait_idle(4000, "kept walks");
+    for (int s = 0; s < 8; s++) begin
+      void'(lookup(s, vb, 16'h0001, p[s], ACC_LOAD));
+      void'(lookup((s + 3) % 8, va, 16'h0002, r[s], ACC_LOAD));
+      void'(lookup((s + 4) % 8, va, 16'h0001, x[s], ACC_LOAD));
+    end
+    wait_idle(2000, "kept walks");
+    for (int s = 0; s < 8; s++) begin
+      expect_walks(vb, 16'h0001, p[s], 1, "walk of another VMID across an invalidation by VA");
+      expect_walks(va, 16'h0002, r[s], 1, "walk of another ASID across an invalidation by ASID");
+      expect_walks(va, 16'h0001, x[s], 2, "walk covered by an invalidation by ASID");
+    end
+
+    // by VMID: the other VMID's walks are installed, the VMID's own are not
+    shoot.delete();
+    for (int s = 0; s < 8; s++) begin
+      p[s] = page(s, 8'h74, 11);
+      hold_fills(va, p[s]);
+      hold_fills(vb, p[s]);
+      void'(lookup(s, vb, 16'h0003, p[s], ACC_LOAD));
+      void'(lookup((s + 5) % 8, va, 16'h0003, p[s], ACC_LOAD));
+    end
+    for (int s = 0; s < 8; s++) begin
+      wait_walks(vb, 16'h0003, p[s], 1, 400);
+      wait_walks(va, 16'h0003, p[s], 1, 400);
+    end
+    shoot.push_back(inv_vmid(6, va));
+    wait_cycles(100);
+    for (int s = 0; s < 8; s++) begin
+      release_fills(va, p[s]);
+      release_fills(vb, p[s]);
+    end
+    wait_answer(shoot[0], 5000);
+    wait_idle(4000, "kept walks");
+    for (int s = 0; s < 8; s++) begin
+      void'(lookup(s, vb, 16'h0003, p[s], ACC_LOAD));
+      void'(lookup((s + 6) % 8, va, 16'h0003, p[s], ACC_LOAD));
+    end
+    wait_idle(2000, "kept walks");
+    for (int s = 0; s < 8; s++) begin
+      expect_walks(vb, 16'h0003, p[s], 1, "walk of another VMID across an invalidation by VMID");
+      expect_walks(va, 16'h0003, p[s], 2, "walk covered by an invalidation by VMID");
+    end
   endtask
 
   // A walk under ASID 7 in flight when an invalidation by VA arrives under ASID 5, first of
@@ -1799,7 +2271,7 @@ module lltlb_tb;
       wait_walks(vm, 16'h0007, p, 1, 200);
       model.pages.remap(vm, 16'h0007, p);
       shoot = inv_va(2, vm, 16'h0005, p);
-      wait_cycles(100);
+      wait_cycles(200);
       if (answer_of.exists(shoot))
         fail("invalidation by VA under ASID 5 completed before the fill of a walk under ASID 7");
       release_fills(vm, p);
@@ -1915,20 +2387,26 @@ module lltlb_tb;
     end
     ahb_unselected();
 
-    // parity: tag word, entry word, both; one error each, and the page walked again
-    for (int words = 1; words < 4; words++)
-      for (int s = 0; s < 8; s += 3) begin
-        p = page(s, 150 + words, 1);
-        ahb_write(REG_PARITY_ERRORS, 32'd0);
-        ahb_write(REG_ERR_INJECT, {25'd0, 3'(s), 2'd0, 2'(words)});
-        lookup_wait(s, vm, 16'h0001, p, ACC_LOAD);
-        lookup_wait((s + 1) % 8, vm, 16'h0001, p, ACC_LOAD);
-        expect_walks(vm, 16'h0001, p, 2, "lookup of a page written with a parity error");
-        ahb_check(REG_PARITY_ERRORS, 32'd1, "PARITY_ERRORS after one bad way");
-        lookup_wait((s + 2) % 8, vm, 16'h0001, p, ACC_LOAD);
-        expect_walks(vm, 16'h0001, p, 2, "lookup after the bad way was replaced");
-        ahb_check(REG_PARITY_ERRORS, 32'd1, "PARITY_ERRORS after a clean lookup");
-      end
+    // parity: tag word, entry word or both in every slice, into a different way of a set each
+    // time; one error each, and the page walked again
+    for (int k = 0; k < 12; k++) begin
+      int s;
+      int words;
+      s = k % 8;
+      words = k < 8 ? 3 - (k % 3) : 1 + (k % 2);
+      for (int w = 0; w < k % 4; w++)
+        lookup_wait(s, vm, 16'h0001, page(s, 150 + k, 2 + w), ACC_LOAD);
+      p = page(s, 150 + k, 1);
+      ahb_write(REG_PARITY_ERRORS, 32'd0);
+      ahb_write(REG_ERR_INJECT, {25'd0, 3'(s), 2'd0, 2'(words)});
+      lookup_wait(s, vm, 16'h0001, p, ACC_LOAD);
+      lookup_wait((s + 1) % 8, vm, 16'h0001, p, ACC_LOAD);
+      expect_walks(vm, 16'h0001, p, 2, "lookup of a page written with a parity error");
+      ahb_check(REG_PARITY_ERRORS, 32'd1, "PARITY_ERRORS after one bad way");
+      lookup_wait((s + 2) % 8, vm, 16'h0001, p, ACC_LOAD);
+      expect_walks(vm, 16'h0001, p, 2, "lookup after the bad way was replaced");
+      ahb_check(REG_PARITY_ERRORS, 32'd1, "PARITY_ERRORS after a clean lookup");
+    end
     ahb_write(REG_PARITY_ERRORS, 32'h0000_0005);
     ahb_check(REG_PARITY_ERRORS, 32'd0, "PARITY_ERRORS after a write");
 
@@ -2384,6 +2862,11 @@ module lltlb_tb;
     wait_ports_ready(TAG_INIT_MAX_CYCLES);
     start_run();
     case (test)
+      "misses", "shootdown", "races": walk_ready_percent = 75;
+      "credits", "resets", "reset_sweep", "bist": walk_ready_percent = 60;
+      default: walk_ready_percent = 100;
+    endcase
+    case (test)
       "throughput": test_throughput();
       "random":     test_random();
       "latency":    test_latency();
@@ -2395,6 +2878,7 @@ module lltlb_tb;
       "bist":       test_bist();
       "resets":     test_resets();
       "reset_sweep": test_reset_sweep();
+      "races":      test_races();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     wait_idle(20000, "end of run");
@@ -2417,6 +2901,10 @@ module lltlb_tb;
     if (value != model.stray_fills)
       fail($sformatf("STRAY_FILLS reads %0d, %0d stray fills were sent since the last core reset", value,
                      model.stray_fills));
+    // No run leaves an injected error behind, so every count is a false parity error.
+    ahb_read(REG_PARITY_ERRORS, value);
+    if (value != 0)
+      fail($sformatf("PARITY_ERRORS reads %0d at the end of the run", value));
     wait_cycles(4);
     figure("cycles", cycle);
     if (errors == 0)

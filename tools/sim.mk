@@ -7,7 +7,7 @@ TB_RTL     ?= $(wildcard rtl/*.v)
 TB_FILES   := $(shell cat tb/bench.f)
 TB_BIN     := $(TB_BUILD)/obj/Vlltlb_tb
 
-BENCH_RUNS := throughput random latency workload misses shootdown credits ahb bist resets reset_sweep
+BENCH_RUNS := throughput random latency workload misses shootdown races credits ahb bist resets reset_sweep
 
 BENCH_ARGS_throughput := +test=throughput +seed=1
 BENCH_ARGS_random     := +test=random +seed=2
@@ -15,6 +15,7 @@ BENCH_ARGS_latency    := +test=latency +seed=3
 BENCH_ARGS_workload   := +test=workload +seed=4
 BENCH_ARGS_misses     := +test=misses +seed=5
 BENCH_ARGS_shootdown  := +test=shootdown +seed=6
+BENCH_ARGS_races      := +test=races +seed=12
 BENCH_ARGS_credits    := +test=credits +seed=7
 BENCH_ARGS_ahb        := +test=ahb +seed=8
 BENCH_ARGS_bist       := +test=bist +seed=9
