@@ -79,16 +79,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=throughput",
-      "+test=random",
-      "+test=latency",
-      "+test=workload",
-      "+test=misses",
-      "+test=shootdown",
-      "+test=credits",
-      "+test=ahb",
-      "+test=bist",
-      "+test=resets"
+      "+test=throughput +seed=1",
+      "+test=random +seed=2",
+      "+test=latency +seed=3",
+      "+test=workload +seed=4",
+      "+test=misses +seed=5",
+      "+test=shootdown +seed=6",
+      "+test=races +seed=12",
+      "+test=credits +seed=7",
+      "+test=ahb +seed=8",
+      "+test=bist +seed=9",
+      "+test=resets +seed=10",
+      "+test=reset_sweep +seed=11"
     ]
   },
   "spec": "doc/plan.rst",
