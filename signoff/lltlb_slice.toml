@@ -76,3 +76,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after the first placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# OUTLINE
+# Fixed at RTL freeze from the routed area of the first full pass: 165.996 x 129.87 um.
+[[goal]]
+figure = "die_area_um2"
+max = 21558

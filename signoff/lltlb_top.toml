@@ -183,3 +183,9 @@ sources.VSS = [
     ["M9", 622.000, 75.000], ["M9", 632.000, 75.000], ["M9", 622.000, 175.000], ["M9", 632.000, 175.000],
     ["M9", 622.000, 275.000], ["M9", 632.000, 275.000]
 ]
+
+# OUTLINE
+# Fixed at RTL freeze from the routed area of the first full pass: 702.54 x 351.27 um.
+[[goal]]
+figure = "die_area_um2"
+max = 246782

@@ -48,6 +48,15 @@ macro's abstract model.
 | slice routed utilization after freeze | 53% | 52.9% | r06 | c8ba4c2 |
 | top static IR, top flat timing, top sign-off | see the plan | not measured yet | | |
 
+### RTL freeze and outline
+
+The RTL is frozen at commit 9f924ba. From there on an RTL change needs a reason
+from a report, a review or a failing test, given in its commit and in
+`runs/`. The outline is fixed from the routed area of the first full pass:
+the slice is 165.996 x 129.87 um (21,558 um2, routing at 52.9%) and the top
+702.54 x 351.27 um (246,781 um2, 2:1, channels 9.8 and 10.5 um). Both stand as
+`die_area_um2` goals in the sign-off configurations.
+
 ### Closed and open
 
 - Closed: RTL at full size at both levels, the testbench passing on it, the protocol models, the slice routed with its timing met at sign-off.
