@@ -282,8 +282,10 @@ after it every core that used the page must walk again and get the new PPN.
      - offsets -16 to 16, one walk each
    * - ``miss_global_other_asid_during_fill``
      - ``misses``
-     - offsets -16 to 16, with a second walk only at offsets before the first
-       single-walk one, and none at 16
+     - offsets -16 to 16 in slice 0, with a second walk only at offsets before
+       the first single-walk one, none at 16, and at least one offset where the
+       lookup is answered later than a plain hit with no second walk (replayed
+       behind the fill)
    * - ``response_queue_full_fill_answers``
      - ``misses``
      - ports 0 to 2 out of credit, eight hits behind the fill
@@ -325,8 +327,10 @@ Figures from the runs on the RTL, Verilator, ``clk_core`` at 1.176 ns.
      - 5860
      - recorded, from the start to ``bist_done``
 
-All twelve runs took 30 s together with the make targets here. The sign-off
-command's own build ran the first ten in 10 s.
+All twelve runs took 34 s together with the make targets here and 12 s in the
+sign-off command's own build. In the four-state simulator every run also
+passes, from unknown registers and, for the reset run, from a random start
+state of the design.
 
 Running
 -------
@@ -361,4 +365,14 @@ Limits
   held" is not checked.
 - ``bist_fail`` and ``BIST_RESULT`` are only seen at zero, since the SRAM model
   has no fault to inject.
+- In the sign-off mutant check the runs caught 27 of 30 mutants drawn over all
+  modules and 14 of 20 in control logic. The survivors are a counter's
+  saturation (not reachable in a short run), the reset value of an arbiter
+  flop, the enables of the BIST engines (not visible with a fault-free SRAM)
+  and four in the slice's response queue, table marking and sweep control
+  that the directed cases did not reach.
+- Most checks were seen to fail, on the sign-off mutants or on deliberately
+  broken copies of a behavioural model of the block used to bring the bench
+  up. The two-cycle ERROR rule, the idle AHB-Lite response, the BIST pins in
+  core reset and the unknown-value checks were never seen to fail.
 - The scan chains, test mode and the shift clocks are outside this bench.

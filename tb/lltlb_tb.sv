@@ -1347,10 +1347,21 @@ module lltlb_tb;
     bit [35:0] p;
     longint    first;
     longint    second;
+    longint    serial;
     bit        merged;
+    bit        replayed;
     int        walks;
+    int        plain_hit;
     vm = global_page ? 16'h0012 : 16'h0011;
     merged = 1'b0;
+    replayed = 1'b0;
+
+    // latency of a plain hit in slice 0, to tell a replayed lookup from it
+    lookup_wait(1, vm, 16'h0005, page(0, 39, 3), ACC_LOAD);
+    serial = lookup(1, vm, 16'h0005, page(0, 39, 3), ACC_LOAD);
+    wait_answer(serial, 2000);
+    plain_hit = int'(answer_cycle[serial] - accept_cycle[serial]);
+
     fill_delay_min = 1;
     fill_delay_max = 1;
     for (int d = -16; d <= 16; d++) begin
@@ -1373,12 +1384,20 @@ module lltlb_tb;
       wait_answer(first, 2000);
       wait_answer(second, 2000);
       walks = model.walks_of(vm, 16'h0007, p) + (global_page ? model.walks_of(vm, 16'h0005, p) : 0);
-      if (walks == 1)
+      if (walks == 1) begin
+        if (global_page && !merged && answer_cycle[second] - accept_cycle[second] > plain_hit + 1)
+          replayed = 1'b1;
         merged = 1'b1;
+      end
       if (walks != 1 && (!global_page || merged || d == 16))
         fail($sformatf("%0d walks for one page with the second lookup %0d cycles after the fill%s", walks, d,
                        global_page ? ", from another ASID on a global page" : ""));
     end
+
+    // Between the offsets where the lookup walks again (the fill not yet in the slice) and
+    // those where it simply hits, some offset must find the fill in the pipeline and replay.
+    if (global_page && !replayed)
+      fail("no offset replayed the lookup behind the fill of a global page walked under another ASID");
     fill_delay_min = 4;
     fill_delay_max = 24;
   endtask
