@@ -163,3 +163,27 @@ One row for each run that decided something. Figures are at the slow corner
      -
      -
      - r07_own_checks
+   * - r08a
+     - 26afa99
+     - slice
+     - routed, whole sign-off (OPEN)
+     - +0.003
+     - 0
+     - +0.005
+     - 0
+     - 0 judged
+     - 26,262 synthesized
+     - 21,558 die
+     - r08_signoff
+   * - r08b
+     - 26afa99
+     - top
+     - routed, whole sign-off (FAIL)
+     - -0.731 (scan ports)
+     - -22.8
+     -
+     - 0
+     -
+     -
+     - 246,781 die
+     - r08_signoff

@@ -57,4 +57,21 @@ which now passes; the slice's draw is still short by one.
 Top
 ---
 
-See the top section added below when its run ends.
+The top's run had not ended when this record was written; the lines below
+are the checks that had reported. Passed: lock, size, structure, design,
+equiv, rtl, bench, coverage, crossings, gatesim, placement, LVS, grid, power,
+macros, parasitics, corners. Failed::
+
+    FAIL  mutants      nothing fails under the pending row lltlb_top:mutants: remove the row
+    FAIL  electrical   slew/func/SS: 4 pins over; worst rebuffer29915/A 0.3518 ns (at most 0.32)
+                       port_buffers: 3 ports meet logic with no buffer or pad between: core4_req_data[0], core6_req_data[0], core6_req_data[1]
+    FAIL  slack        setup/func/SS: -0.731 ns, scan_in[109] to u_slice7/scan_in[11]; 60 of 24434 endpoints miss
+                       output_setup/func/SS: -0.331 ns, u_slice3/scan_out[8] to scan_out[50]
+                       setup/func/FF: -0.033 ns, scan_in[112] to u_ctrl.u_fabric.state[0]/SI
+
+- The mutant check caught 27 of 30 over all modules and 14 of 20 in control logic, which meets both bars; it failed only on a pending row that the run read before the row was removed.
+- Every failing setup path in function mode starts at a scan input or ends at a scan output. The scan ports are held to 20% of the 850 MHz period in function mode, and case analysis on ``scan_en`` does not cut the scan flops' SI arcs or the slices' scan pins in their timing views. Functional paths meet. The fix is a written exception on the scan ports in function and BIST mode, with the case analysis as its proof, or an SI arc disabled in those modes; it was not made in this session.
+- The slew misses sit in the walk chain's source buffers of column 1, and the three core data ports had their buffers taken by repair.
+
+Not finished at the time of writing: timing's clocks, sdc, constrained and
+exceptions checks, IR, DRC and the levels check.

@@ -1,0 +1,26 @@
+name,figure,value
+lltlb_slice,bench_ahb_core_wait_states,6
+lltlb_slice,bench_bist_cycles_from_ctrl,5912
+lltlb_slice,bench_bist_cycles_from_pin,5860
+lltlb_slice,bench_cycles,5956
+lltlb_slice,bench_hit_latency_cycles,9
+lltlb_slice,bench_hit_lookups_per_kcycle,8000
+lltlb_slice,bench_mmt_entries,21
+lltlb_slice,bench_random_lookups_per_kcycle,4961
+lltlb_slice,bench_workload_end_ns,6747
+lltlb_slice,bench_workload_invalidations,128
+lltlb_slice,bench_workload_lookups_per_kcycle,4206
+lltlb_slice,bench_workload_start_ns,3219
+lltlb_slice,bench_workload_walks,120
+lltlb_slice,cell_area_um2,5704.54
+lltlb_slice,core_area_um2,21468.3
+lltlb_slice,die_area_um2,21557.9
+lltlb_slice,excepted_endpoints,0
+lltlb_slice,exceptions,7
+lltlb_slice,hold_slack_ns,0.004523
+lltlb_slice,period_ns,1.176
+lltlb_slice,power_mw,25.9585
+lltlb_slice,setup_slack_ns,0.002839
+lltlb_slice,synth_cells,26262
+lltlb_slice,timed_endpoints,51078
+lltlb_slice,wire_length_um,257534

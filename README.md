@@ -23,29 +23,31 @@ macro's abstract model.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| slice setup slack, all modes and corners, routed | >= 0 at 1.176 ns | +1.1 ps | r04 | 30b52cf |
-| slice hold slack, SS and FF, routed | >= 0 | +2.7 ps | r04 | 30b52cf |
-| top setup slack, routed, stock clock tree | >= 0 | -24.5 ps functional, -275 ps on the reset bound (flow report, not sign-off) | r05 | 30b52cf |
+| slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, mutants 25 of 30 (26 needed) | r08 | 26afa99 |
+| slice setup slack, all modes and corners, routed | >= 0 at 1.176 ns | +2.8 ps | r08 | 26afa99 |
+| slice hold slack, SS and FF, routed | >= 0 | +4.5 ps | r08 | 26afa99 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: see r08 and signoff/pending | r08 | 26afa99 |
+| top setup slack, routed | >= 0 | functional paths met; scan ports -0.73 ns in function mode | r08 | 26afa99 |
 | hit latency, port to port | at most 10 cycles | 9 cycles | bench `latency` | 832b6ca |
 | hit throughput, uniformly interleaved | at least 7,960 per kcycle | 8,000 per kcycle | bench `throughput` | 832b6ca |
 | random slice choices (expected, not a target) | about 4,900 per kcycle | 4,961 per kcycle | bench `random` | 832b6ca |
 | miss-merge table | 8 to 24 entries, nearest 26,000 slice cells | 21 entries, 26,250 cells synthesized | r01, r04 | 30b52cf |
 | top's own cells | about 16,000 (estimate) | 27,667 synthesized | r03 | f34da87 |
-| slice static IR drop at the workload | at most 0.6% | 0.47% (slice pins as ideal sources) | r04 | 30b52cf |
+| slice static IR drop at the workload | at most 0.6% | 0.31% (slice pins as ideal sources) | r08 | 26afa99 |
 | slice utilization, routed, first pass | 53% | 59.2%, outline then fixed | r04 | 30b52cf |
 | slice SLVT share | at most 32% | 7.4% placed | r02 | ae16adb |
-| slice clock skew and latency | none stated | 21 ps skew, 256 ps latency | r04 | 30b52cf |
-| slice clock-pin slew | 60 ps (ASAP7, typical) | 32 ps | r04 | 30b52cf |
+| slice clock skew and latency | none stated | 24 ps skew, 251 ps latency | r08 | 26afa99 |
+| slice clock-pin slew | 60 ps (ASAP7, typical) | 30 ps | r08 | 26afa99 |
 | chain length | at most 600 flops | slice 14 chains of at most 582 | r02 | ae16adb |
 | DRC, routed slice | no class beyond a stock block's | 0 judged | r04 | 30b52cf |
-| mutants caught, all modules | at least 85% | slice 83.3%, top 76.7% (open) | r04, bench | 30b52cf |
+| mutants caught, all modules / control | at least 85% / 70% | slice 83.3% / 85% (open), top 27 of 30 / 14 of 20 | r08 | 26afa99 |
 | shift edge separation, closest pair of groups | at least 1.0 ns, SS and FF | 1,066 ps SS, 1,132 ps FF (own check) | r07 | c8ba4c2 |
 | chain shift simulation, every chain | passes in every group | 132 chains pass, longest 582 flops (own check) | r07 | c8ba4c2 |
 | BIST on the final netlist | passes on all 32 macros | passes, and fails on a planted stuck bit (own check) | r07 | c8ba4c2 |
 | no unknown control output after reset | none | none on RTL and synthesized netlist (own check) | r07 | c8ba4c2 |
 | top channels | at most 12 um | 9.83 to 10.53 um | r06 | c8ba4c2 |
 | SLVT share, block | at most 32% | 4.2% | r07 | c8ba4c2 |
-| slice routed utilization after freeze | 53% | 52.9% | r06 | c8ba4c2 |
+| slice routed utilization after freeze | 53% | 53.1% | r08 | 26afa99 |
 | top static IR, top flat timing, top sign-off | see the plan | not measured yet | | |
 
 ### RTL freeze and outline
