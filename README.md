@@ -8,7 +8,7 @@ arbiter chain and fill return, the shootdown sequencer, AHB-Lite registers and
 the test controller. Full scan shifts in four staggered phases, and every SRAM
 has memory BIST.
 
-![routed top, run r05](doc/images/lltlb_top.png)
+![routed top, run r08](doc/images/lltlb_top.png)
 
 The design is **not signed off**. Both levels are routed to GDS on the frozen
 outline. The slice's sign-off is OPEN on its mutant bar alone, and the top's
