@@ -22,7 +22,7 @@ First round
      - A fill of page P reads set k, an invalidation by VA of P reads set k one cycle later and finds nothing, and the fill then writes P. The slice reports done and later lookups hit the old translation. An ASID sweep has the same window at every set.
      - high
      - The invalidation waits for fills between their two slots, marks matching table entries no-install, and keeps new fills out until its sweep is done.
-     - ``shootdown``
+     - ``races`` (an invalidation at every offset from 16 cycles before to 22 after the fill), ``shootdown``
    * - R2
      - Core 5's lookup waits at its ingress head for a sweeping slice, with core 5's invalidation behind it. Core 2's later invalidation reaches the sequencer first and completes first.
      - high
@@ -110,4 +110,4 @@ Second round
      - A walk of a global page under ASID 7 is in flight when an invalidation by VA of that page arrives under ASID 5. The table entry does not match ASID 5, the fill installs the global entry after the completion, and a later lookup from ASID 5 hits the old frame.
      - high
      - An invalidation by VA marks every walking entry with the same VPN and VMID no-install, whatever its ASID. The message model carries a global page and two ASIDs.
-     - ``shootdown``; message model
+     - ``shootdown``, ``misses`` (a miss of another ASID replays behind the fill of a global page); message model
