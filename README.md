@@ -83,9 +83,10 @@ the only judge of sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sources, bench, flow through global placement of the slice, equivalence, early sign-off, floorplan check |
+| `make test` | the test command: source sign-off with bench and mutants at both levels, the flow through global placement of the slice, equivalence, early sign-off, floorplan check |
+| `make signoff` | every level to GDS and views, the whole sign-off in both power modes, and the own checks |
 | `make` | every result from the committed files, through placement of both levels |
 | `make bench` | the testbench runs |
 | `make model` | the protocol models (needs `rumur`), outside CI |
 
-`.ci/run` installs what is missing and runs `make ci` on a clean clone.
+`.ci/run` installs what is missing and runs `make test` on a clean clone. It passed on a clean clone of 783e6b4 with an empty HOME in 32 minutes at 5 jobs.
