@@ -73,5 +73,15 @@ macros, parasitics, corners. Failed::
 - Every failing setup path in function mode starts at a scan input or ends at a scan output. The scan ports are held to 20% of the 850 MHz period in function mode, and case analysis on ``scan_en`` does not cut the scan flops' SI arcs or the slices' scan pins in their timing views. Functional paths meet. The fix is a written exception on the scan ports in function and BIST mode, with the case analysis as its proof, or an SI arc disabled in those modes; it was not made in this session.
 - The slew misses sit in the walk chain's source buffers of column 1, and the three core data ports had their buffers taken by repair.
 
-Not finished at the time of writing: timing's clocks, sdc, constrained and
-exceptions checks, IR, DRC and the levels check.
+Two more failed as the run went on::
+
+    FAIL  ir   drop/VDD: power.sources: ['M9', 329.156, 25.0] lies on no wire of VDD
+               drop/VSS: 2.6471 % (at most 1.8), 16.7 mV at u_slice4 (87.75, 250.753)
+    FAIL  drc  rule/M7.W.2: 813 of 'Max. horizontal width of M7 : 640nm'
+               rule/V6.S.1-2-3: 43462 of 'Min. spacing between V6 : 45nm' (in the grid's via arrays)
+
+- The bump feed points in the top's configuration were copied from the grid of the first outline (664 um wide). After the outline was fixed at 702.54 um they no longer all lie on the M9 straps, so VDD was not judged and VSS is fed from misplaced points. They must be written again from the frozen grid.
+- The V6 markers are pdngen's via arrays between the M6 and M7 straps, which need ``add_pdn_connect -cut_pitch``; the M7 width markers are in the same grid.
+
+Not finished when the session's time ran out: timing's clocks, sdc,
+constrained and exceptions checks and the levels check.

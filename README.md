@@ -12,7 +12,7 @@ has memory BIST.
 
 The design is **not signed off**. Both levels are routed to GDS on the frozen
 outline. The slice's sign-off is OPEN on its mutant bar alone, and the top's
-fails on its scan ports in function mode and four slew limits. The open items
+fails on its scan ports in function mode, slew, IR and the grid's DRC. The open items
 are listed below and in `signoff/pending`.
 
 ## Targets and measured results
@@ -62,7 +62,7 @@ the slice is 165.996 x 129.87 um (21,558 um2, routing at 52.9%) and the top
 ### Closed and open
 
 - Closed: the RTL at full size at both levels, frozen; the testbench's twelve runs passing on it; the protocol models; both levels routed to DRC-clean GDS on the frozen outline with the planned clock trunk and shift phase trees; the slice's timing, power, IR, DRC, LVS, equivalence, coverage and gate-level checks passing at sign-off; the own checks (four-state run, chain shift in every group, BIST on all 32 macros, shift edge separation, layout targets) passing; CI.
-- Open, each listed in `signoff/pending`: the slice's mutant bar (25 of 30, 26 needed); the top's scan ports in function mode and four slew misses; the shift-mode power and IR run, which has no bench workload yet; an own flat timing script; the scan definition written at the final stage. The top's whole sign-off had not finished when this README was last written (see `runs/r08_signoff.rst`).
+- Open, each listed in `signoff/pending`: the slice's mutant bar (25 of 30, 26 needed); the top's scan ports in function mode and four slew misses; the top's IR (stale bump feed points) and its grid's V6 and M7 DRC markers; the shift-mode power and IR run, which has no bench workload yet; an own flat timing script; the scan definition written at the final stage. The top's whole sign-off ran out of time before its clocks, sdc, constrained, exceptions and levels checks (see `runs/r08_signoff.rst`).
 
 ## Documents
 
