@@ -40,7 +40,7 @@ add_pdn_stripe -grid top -layer M9 {*}$m9_strap
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9}
 
 # SLICE GRID
@@ -49,7 +49,7 @@ add_pdn_connect -grid top -layers {M8 M9}
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells $slice_cell \
     -halo [list $halo_x $halo_y $halo_x $halo_y]
 add_pdn_connect -grid slice -layers {M6 M8}
-add_pdn_connect -grid slice -layers {M6 M9}
+add_pdn_connect -grid slice -layers {M6 M9} -cut_pitch {0.078 0.078} -max_columns 1
 
 pdngen
 
@@ -92,3 +92,7 @@ foreach net_name {VDD VSS} {
 }
 close $file
 puts "bumps: [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS feed points"
+
+# The sign-off configuration must feed the IR analysis at these same points.
+set power_check [exec python3 scripts/power_sources.py check $stage_dir/$design.bumps.toml signoff/$design.toml]
+puts [lindex [split $power_check \n] end]

@@ -131,6 +131,9 @@ reason = "the synchronized core reset, taken through two flops on the fabric sid
 # POWER
 # The VDD and VSS bumps alternate at a 50 um pitch over the die. Each feeds
 # the M9 straps of its own net under its 16 um pad, at the pad's centre line.
+# The lists are generated: the grid stage finds the feed points on the built
+# straps, and 'scripts/power_sources.py write' copies them here. The grid
+# stage fails while the two differ.
 [power]
 sources.VDD = [
     ["M9", 17.000, 25.000], ["M9", 27.000, 25.000], ["M9", 17.000, 125.000], ["M9", 27.000, 125.000],
@@ -144,9 +147,8 @@ sources.VDD = [
     ["M9", 217.000, 225.000], ["M9", 227.000, 225.000], ["M9", 217.000, 325.000], ["M9", 227.000, 325.000],
     ["M9", 267.000, 75.000], ["M9", 277.000, 75.000], ["M9", 267.000, 175.000], ["M9", 277.000, 175.000],
     ["M9", 267.000, 275.000], ["M9", 277.000, 275.000], ["M9", 317.000, 25.000], ["M9", 327.000, 25.000],
-    ["M9", 329.156, 25.000], ["M9", 317.000, 125.000], ["M9", 327.000, 125.000], ["M9", 329.156, 125.000],
-    ["M9", 317.000, 225.000], ["M9", 327.000, 225.000], ["M9", 329.156, 225.000], ["M9", 317.000, 325.000],
-    ["M9", 327.000, 325.000], ["M9", 329.156, 325.000], ["M9", 367.000, 75.000], ["M9", 377.000, 75.000],
+    ["M9", 317.000, 125.000], ["M9", 327.000, 125.000], ["M9", 317.000, 225.000], ["M9", 327.000, 225.000],
+    ["M9", 317.000, 325.000], ["M9", 327.000, 325.000], ["M9", 367.000, 75.000], ["M9", 377.000, 75.000],
     ["M9", 367.000, 175.000], ["M9", 377.000, 175.000], ["M9", 367.000, 275.000], ["M9", 377.000, 275.000],
     ["M9", 417.000, 25.000], ["M9", 427.000, 25.000], ["M9", 417.000, 125.000], ["M9", 427.000, 125.000],
     ["M9", 417.000, 225.000], ["M9", 427.000, 225.000], ["M9", 417.000, 325.000], ["M9", 427.000, 325.000],
@@ -156,7 +158,9 @@ sources.VDD = [
     ["M9", 517.000, 325.000], ["M9", 527.000, 325.000], ["M9", 567.000, 75.000], ["M9", 577.000, 75.000],
     ["M9", 567.000, 175.000], ["M9", 577.000, 175.000], ["M9", 567.000, 275.000], ["M9", 577.000, 275.000],
     ["M9", 617.000, 25.000], ["M9", 627.000, 25.000], ["M9", 617.000, 125.000], ["M9", 627.000, 125.000],
-    ["M9", 617.000, 225.000], ["M9", 627.000, 225.000], ["M9", 617.000, 325.000], ["M9", 627.000, 325.000]
+    ["M9", 617.000, 225.000], ["M9", 627.000, 225.000], ["M9", 617.000, 325.000], ["M9", 627.000, 325.000],
+    ["M9", 667.000, 75.000], ["M9", 677.000, 75.000], ["M9", 667.000, 175.000], ["M9", 677.000, 175.000],
+    ["M9", 667.000, 275.000], ["M9", 677.000, 275.000]
 ]
 sources.VSS = [
     ["M9", 22.000, 75.000], ["M9", 32.000, 75.000], ["M9", 22.000, 175.000], ["M9", 32.000, 175.000],
@@ -176,12 +180,15 @@ sources.VSS = [
     ["M9", 422.000, 75.000], ["M9", 432.000, 75.000], ["M9", 422.000, 175.000], ["M9", 432.000, 175.000],
     ["M9", 422.000, 275.000], ["M9", 432.000, 275.000], ["M9", 472.000, 25.000], ["M9", 482.000, 25.000],
     ["M9", 472.000, 125.000], ["M9", 482.000, 125.000], ["M9", 472.000, 225.000], ["M9", 482.000, 225.000],
-    ["M9", 472.000, 325.000], ["M9", 482.000, 325.000], ["M9", 522.000, 75.000], ["M9", 532.000, 75.000],
-    ["M9", 522.000, 175.000], ["M9", 532.000, 175.000], ["M9", 522.000, 275.000], ["M9", 532.000, 275.000],
-    ["M9", 572.000, 25.000], ["M9", 582.000, 25.000], ["M9", 572.000, 125.000], ["M9", 582.000, 125.000],
-    ["M9", 572.000, 225.000], ["M9", 582.000, 225.000], ["M9", 572.000, 325.000], ["M9", 582.000, 325.000],
-    ["M9", 622.000, 75.000], ["M9", 632.000, 75.000], ["M9", 622.000, 175.000], ["M9", 632.000, 175.000],
-    ["M9", 622.000, 275.000], ["M9", 632.000, 275.000]
+    ["M9", 472.000, 325.000], ["M9", 482.000, 325.000], ["M9", 522.000, 75.000], ["M9", 524.436, 75.000],
+    ["M9", 532.000, 75.000], ["M9", 522.000, 175.000], ["M9", 524.436, 175.000], ["M9", 532.000, 175.000],
+    ["M9", 522.000, 275.000], ["M9", 524.436, 275.000], ["M9", 532.000, 275.000], ["M9", 572.000, 25.000],
+    ["M9", 582.000, 25.000], ["M9", 572.000, 125.000], ["M9", 582.000, 125.000], ["M9", 572.000, 225.000],
+    ["M9", 582.000, 225.000], ["M9", 572.000, 325.000], ["M9", 582.000, 325.000], ["M9", 622.000, 75.000],
+    ["M9", 632.000, 75.000], ["M9", 622.000, 175.000], ["M9", 632.000, 175.000], ["M9", 622.000, 275.000],
+    ["M9", 632.000, 275.000], ["M9", 672.000, 25.000], ["M9", 682.000, 25.000], ["M9", 672.000, 125.000],
+    ["M9", 682.000, 125.000], ["M9", 672.000, 225.000], ["M9", 682.000, 225.000], ["M9", 672.000, 325.000],
+    ["M9", 682.000, 325.000]
 ]
 
 # OUTLINE
