@@ -57,3 +57,35 @@ proc report_to {name script} {
 proc plain_name {object} {
     return [string map {\\ ""} [$object getName]]
 }
+
+# PORT BUFFERS
+# Repair can leave an input port driving logic or a hold buffer beside its
+# port buffer. Each such port gets a buffer of its own again, so that every
+# switching input meets a buffer first.
+proc buffer_bare_inputs {buffer_cell} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set count 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+            continue
+        }
+        set loads [$net getITerms]
+        set bare 0
+        foreach load $loads {
+            if {![string match {BUF*} [[[$load getInst] getMaster] getName]]} {
+                set bare 1
+            }
+        }
+        if {$bare || [llength $loads] > 1} {
+            insert_buffer -net $net -buffer_cell $buffer_cell
+            incr count
+        }
+    }
+    puts "port buffers added: $count"
+}

@@ -8,6 +8,7 @@ report_stage_timing cts_tree
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_inputs $port_buffer
 detailed_placement
 check_placement -verbose -report_file_name $stage_dir/reports/placement.txt
 global_connect

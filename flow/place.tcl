@@ -22,6 +22,7 @@ global_placement -timing_driven -incremental -density $place_density
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
+buffer_bare_inputs $port_buffer
 detailed_placement
 improve_placement
 check_placement -verbose -report_file_name $stage_dir/reports/placement.txt

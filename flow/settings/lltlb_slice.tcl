@@ -72,5 +72,6 @@ set hold_margin       15
 
 # ROUTING
 set layer_adjustment  0.25
+set slew_margin       0
 # Each threshold flavour has its own implant, so each gets its own fillers.
 set fill_cells        {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

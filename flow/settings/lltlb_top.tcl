@@ -108,6 +108,9 @@ set hold_margin       15
 
 # ROUTING
 set layer_adjustment  0.25
+# Detailed routing adds up to a tenth to the slew of long nets in the walk
+# chain, so repair on the global route keeps that much below the limit.
+set slew_margin       10
 # The groups' shift edges are balanced again on the routed wires, for 50 ps
 # over the 1.0 ns that the specification asks between any two groups.
 set shift_balance_rounds 3
