@@ -16,6 +16,7 @@ source $sdc_dir/core_ports.sdc
 source $sdc_dir/walker_port.sdc
 source $sdc_dir/ahb.sdc
 source $sdc_dir/test_ports.sdc
+source $sdc_dir/scan_ports_capture.sdc
 source $sdc_dir/async_inputs.sdc
 
 source $sdc_dir/crossings.sdc
