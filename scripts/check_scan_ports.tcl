@@ -69,7 +69,7 @@ foreach port $inputs {
                     incr ends
                 } elseif {$cell eq "lltlb_slice" && [string match {scan_in*} $pin]} {
                     incr ends
-                } elseif {[regexp {^(BUF|HB|INV)} $cell] || ([string match {DLL*} $cell] && $pin eq "D")} {
+                } elseif {[regexp {^(BUF|HB|INV|CKINV)} $cell] || ([string match {DLL*} $cell] && $pin eq "D")} {
                     lappend next {*}[get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
                 } else {
                     fail "[get_full_name $port] reaches $name ($cell)"
@@ -128,7 +128,7 @@ foreach port $outputs {
             set start [get_full_name $drivers]
         } elseif {[string match {TIE*} $cell]} {
             set start "tied"
-        } elseif {[regexp {^(BUF|HB|INV)} $cell]} {
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $cell]} {
             set sink [get_pins -of_objects [get_cells -of_objects $drivers] -filter "direction == input"]
         } elseif {[string match {DLL*} $cell] && $pin eq "Q"} {
             foreach input [get_pins -of_objects [get_cells -of_objects $drivers] -filter "direction == input"] {
