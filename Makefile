@@ -263,6 +263,127 @@ $(SLICE_FINAL_VIEWS) &: $(B)/$(SLICE)/final/views.stamp
 	@$(foreach corner,$(CORNERS),FLOW_VIEW_CORNER=$(corner) \
 	    FLOW_LIBS="$(call kit_libs,$(corner)) $(SRAM_LIB)" $(call RUN_LAYOUT,flow/views_final.tcl,views/views_$(corner));)
 
+# SCAN DEFINITION
+# The chains of the final netlist, traced from port to port and held to the
+# placement's definition. OpenROAD reads the DEF that the final stage writes
+# beside its database, because it can't read the router's database. The top's
+# chains through the slices take their length from the slice's definition.
+define SCAN_DEFINITION
+$(B)/$(1)/final/$(1).scan.json: export FLOW_DEF = $(B)/$(1)/final/$(1).def
+$(B)/$(1)/final/$(1).scan.json: export FLOW_SCAN_PLACED = $(B)/$(1)/place/$(1).scan.json
+$(B)/$(1)/final/$(1).scan.json: export FLOW_SLICE_SCAN = $(2)
+$(B)/$(1)/final/$(1).scan.json: $(B)/$(1)/final/$(1).odb $(B)/$(1)/place/$(1).scan.json $(2) \
+    flow/scan_definition.tcl $$(SETTINGS_$(1))
+	@echo "scan definition of the routed $(1)"
+	@FLOW_SCAN_DEFINITION=$$@ openroad -threads 2 -no_splash -exit flow/scan_definition.tcl \
+	    > $$(@D)/scan_definition.log 2>&1 || { grep -E '^(scan definition|Error)' $$(@D)/scan_definition.log | tail -25; exit 1; }
+endef
+
+$(eval $(call SCAN_DEFINITION,$(SLICE),))
+$(eval $(call SCAN_DEFINITION,$(TOP),$(B)/$(SLICE)/final/$(SLICE).scan.json))
+
+# The trace must pass on the slice's final DEF and fail on three copies: with
+# the scan inputs of a cell of chain 3 and one of chain 4 swapped, with the
+# two cells exchanged, and with chain 3 cut. It joins the bad-input checks.
+SCAN_BAD := $(CHECKS)/bad_scan_definition
+scan_trace = env FLOW_DESIGN=$(SLICE) FLOW_SETTINGS=$(SETTINGS_$(SLICE)) \
+    FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" FLOW_DEF=$(1) \
+    FLOW_SCAN_PLACED=$(B)/$(SLICE)/place/$(SLICE).scan.json FLOW_SCAN_DEFINITION=$(2) \
+    openroad -threads 2 -no_splash -exit flow/scan_definition.tcl
+
+.PHONY: check-bad-scan-definition
+check-bad-inputs: check-bad-scan-definition
+check-bad-scan-definition:
+	@rm -rf $(SCAN_BAD) && mkdir -p $(SCAN_BAD)
+	@$(call scan_trace,$(B)/$(SLICE)/final/$(SLICE).def,$(SCAN_BAD)/good.scan.json) > $(SCAN_BAD)/good.log 2>&1 \
+	    || { grep -E '^(scan definition|Error)' $(SCAN_BAD)/good.log; echo "the unchanged slice does not trace"; exit 1; }
+	@for fault in swap exchange cut; do \
+	    $(CHECK_PYTHON) tests/cases/scan_definition_bad_def.py $$fault $(B)/$(SLICE)/final/$(SLICE).def \
+	        $(B)/$(SLICE)/place/$(SLICE).scan.json $(SCAN_BAD)/$$fault.def || exit 1; \
+	done
+	@$(CHECK_EXPECT_FAIL) 'scan definition, slice DEF with scan inputs of chains 3 and 4 swapped' \
+	    $(SCAN_BAD)/swap.log 'chain 3 ends at port scan_out\[4\]' \
+	    $(call scan_trace,$(SCAN_BAD)/swap.def,$(SCAN_BAD)/swap.scan.json)
+	@$(CHECK_EXPECT_FAIL) 'scan definition, slice DEF with cells of chains 3 and 4 exchanged' \
+	    $(SCAN_BAD)/exchange.log 'chain 3 differs from placement: 1 cells added' \
+	    $(call scan_trace,$(SCAN_BAD)/exchange.def,$(SCAN_BAD)/exchange.scan.json)
+	@$(CHECK_EXPECT_FAIL) 'scan definition, slice DEF with chain 3 cut' $(SCAN_BAD)/cut.log \
+	    'chain 3 is cut after' $(call scan_trace,$(SCAN_BAD)/cut.def,$(SCAN_BAD)/cut.scan.json)
+
+# HAND-OFF
+# What chip integration takes, gathered into build/handoff/LEVEL from the
+# final layouts and the sign-off's IR runs. It builds no layout, so that the
+# set stays the one that was signed off. An input that is missing, or older
+# than its level's final database, fails it with the file named.
+HANDOFF       := $(B)/handoff
+HANDOFF_MODES := func shift bist
+IR_MODES      := func shift
+IR_NETS       := VDD VSS
+
+# $(1) inputs, $(2) the database that they must be newer than, if any
+handoff_need = missing=0; for input in $(1); do \
+        [ -f $$input ] || { echo "HANDOFF MISSING: $$input"; missing=1; continue; }; \
+        $(if $(2),[ $$input -nt $(2) ] || { echo "HANDOFF STALE: $$input is older than $(2)"; missing=1; };) \
+    done; [ $$missing = 0 ]
+
+# $(1) level, $(2) the libraries of its macros at SS
+define HANDOFF_LEVEL
+$(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef $(HANDOFF)/$(1)/$(1).scan.json: \
+    $(HANDOFF)/$(1)/%:
+	@$$(call handoff_need,$(B)/$(1)/final/$$*,$(B)/$(1)/final/$(1).odb)
+	@mkdir -p $$(@D) && cp $(B)/$(1)/final/$$* $$@
+
+# One SDC a mode, read on the routed netlist and written out flat, so that
+# it no longer sources the port budget helpers.
+$(HANDOFF)/$(1)/$(1)_%.sdc:
+	@$$(call handoff_need,$(B)/$(1)/final/$(1).v $(B)/$(1)/final/$(1).spef,$(B)/$(1)/final/$(1).odb)
+	@$$(call handoff_need,constraints/$(1)/$$*.sdc $(2))
+	@mkdir -p $$(@D) $(HANDOFF)/logs
+	@SDC_LIBS="$$(CELL_LIBS) $(2)" SDC_NETLIST=$(B)/$(1)/final/$(1).v SDC_DESIGN=$(1) \
+	    SDC_SPEF=$(B)/$(1)/final/$(1).spef SDC_CONSTRAINTS=constraints/$(1)/$$*.sdc SDC_OUT=$$@ \
+	    sta -no_splash -exit scripts/write_mode_sdc.tcl > $(HANDOFF)/logs/$(1)_$$*_sdc.log 2>&1 \
+	    || { tail -5 $(HANDOFF)/logs/$(1)_$$*_sdc.log; echo "HANDOFF FAIL: $$@ not written"; exit 1; }
+
+HANDOFF_FILES += $(foreach file,$(1).gds $(1).v $(1).spef $(1).scan.json,$(HANDOFF)/$(1)/$(file)) \
+                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
+endef
+
+# $(1) level, $(2) mode, $(3) supply net. The shift-mode run is the level's
+# sign-off variant "-shift".
+define HANDOFF_IR
+$(HANDOFF)/$(1)/ir/$(1)_$(2)_$(3).png $(HANDOFF)/$(1)/ir/$(1)_$(2)_$(3).txt &:
+	@$$(call handoff_need,$(B)/signoff/$(1)$(if $(filter shift,$(2)),-shift)/ir/$(3).voltage.csv \
+	    $(B)/signoff/$(1)$(if $(filter shift,$(2)),-shift)/ir/$(3).log,$(B)/$(1)/final/$(1).odb)
+	@mkdir -p $$(@D)
+	@python3 scripts/ir_map.py --title "$(1) $(3), $(2) mode" --def $(B)/$(1)/final/$(1).def \
+	    --voltage $(B)/signoff/$(1)$(if $(filter shift,$(2)),-shift)/ir/$(3).voltage.csv \
+	    --log $(B)/signoff/$(1)$(if $(filter shift,$(2)),-shift)/ir/$(3).log \
+	    --png $(HANDOFF)/$(1)/ir/$(1)_$(2)_$(3).png --text $(HANDOFF)/$(1)/ir/$(1)_$(2)_$(3).txt
+
+HANDOFF_FILES += $(HANDOFF)/$(1)/ir/$(1)_$(2)_$(3).png
+endef
+
+$(eval $(call HANDOFF_LEVEL,$(SLICE),$(SRAM_LIB)))
+$(eval $(call HANDOFF_LEVEL,$(TOP),$(B)/$(SLICE)/final/$(SLICE)_SS.lib))
+$(foreach level,$(SLICE) $(TOP),$(foreach mode,$(IR_MODES),$(foreach net,$(IR_NETS), \
+    $(eval $(call HANDOFF_IR,$(level),$(mode),$(net))))))
+
+# The slice's abstract and timing views go with it.
+$(HANDOFF)/$(SLICE)/$(SLICE).lef $(HANDOFF)/$(SLICE)/$(SLICE)_SS.lib $(HANDOFF)/$(SLICE)/$(SLICE)_FF.lib: \
+    $(HANDOFF)/$(SLICE)/%:
+	@$(call handoff_need,$(B)/$(SLICE)/final/$*,$(B)/$(SLICE)/final/$(SLICE).odb)
+	@mkdir -p $(@D) && cp $(B)/$(SLICE)/final/$* $@
+
+HANDOFF_FILES += $(foreach file,$(SLICE).lef $(SLICE)_SS.lib $(SLICE)_FF.lib,$(HANDOFF)/$(SLICE)/$(file))
+
+# Every file is gathered afresh, and a missing one does not stop the others.
+.PHONY: handoff
+handoff:
+	@rm -rf $(HANDOFF)
+	@$(MAKE) --no-print-directory -k $(HANDOFF_FILES) \
+	    || { echo "HANDOFF FAIL: the inputs named above are missing or stale"; exit 1; }
+	@echo "HANDOFF PASS: $(words $(HANDOFF_FILES)) files and their IR notes in $(HANDOFF)"
+
 # TARGETS
 .PHONY: all synth-slice floorplan-slice place-slice views-slice synth-top floorplan-top \
         place-top images ci-flow ci test signoff equiv-slice model FORCE \
@@ -282,12 +403,14 @@ images:          $(B)/$(SLICE)/place/$(SLICE).png $(B)/$(TOP)/place/$(TOP).png
 
 cts-slice:         $(B)/$(SLICE)/cts/$(SLICE).odb
 route-slice:       $(B)/$(SLICE)/route/$(SLICE).odb
-final-slice:       $(B)/$(SLICE)/final/$(SLICE).gds $(B)/$(SLICE)/final/$(SLICE).png
+final-slice:       $(B)/$(SLICE)/final/$(SLICE).gds $(B)/$(SLICE)/final/$(SLICE).png \
+                   $(B)/$(SLICE)/final/$(SLICE).scan.json
 views-final-slice: $(SLICE_FINAL_VIEWS)
 eco-slice:         $(B)/$(SLICE)/eco/$(SLICE).gds
 cts-top:           $(B)/$(TOP)/cts/$(TOP).odb
 route-top:         $(B)/$(TOP)/route/$(TOP).odb
-final-top:         $(B)/$(TOP)/final/$(TOP).gds $(B)/$(TOP)/final/$(TOP).png
+final-top:         $(B)/$(TOP)/final/$(TOP).gds $(B)/$(TOP)/final/$(TOP).png \
+                   $(B)/$(TOP)/final/$(TOP).scan.json
 eco-top:           $(B)/$(TOP)/eco/$(TOP).gds
 final-images:      $(B)/$(SLICE)/final/$(SLICE).png $(B)/$(TOP)/final/$(TOP).png
 shift-edges-top:   $(SHIFT_EDGE_REPORTS)
@@ -307,9 +430,13 @@ ci-flow: $(B)/$(SLICE)/checks/checks.txt
 ci: ci-flow equiv-slice synth-top
 
 # Every level from the committed files to GDS and views, then the whole
-# sign-off and the project's own checks.
+# sign-off and the project's own checks, then the hand-off set. The hand-off
+# is gathered even after a failed sign-off, and either failure fails the
+# target.
 signoff: final-slice views-final-slice final-top
-	scripts/run_signoff.sh
+	status=0; scripts/run_signoff.sh || status=$$?; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
 
 # The test command: sign-off of the sources, bench and mutants at both
 # levels, the CI flow, early sign-off and the floorplan check.

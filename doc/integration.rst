@@ -41,3 +41,66 @@ Test
 - Full scan: 132 chains of at most 600 flops. ``scan_in[14S+13:14S]`` and ``scan_out[14S+13:14S]`` are the chains of slice S, and ``scan_in[131:112]`` the top's own, five per group. The scan definition lists every chain's cells in order with its group.
 - Chains of group G shift on phase G. The tester must load each chain against its group's phase, and the first shift edge after capture is phase 0's.
 - Memory BIST starts on a rising edge of ``bist_start`` or from the AHB-Lite ``CTRL`` register. ``bist_done`` and ``bist_fail`` hold the result until the next start or a core reset.
+
+Hand-off set
+------------
+
+``make handoff`` gathers what integration takes into ``build/handoff/lltlb_slice``
+and ``build/handoff/lltlb_top``, and ``make signoff`` runs it after the sign-off.
+Every file comes from the final layout of its level or from that layout's
+sign-off run, and nothing is rebuilt on the way. A file that is missing, or
+older than its level's final database, fails the target with its name, and the
+other files are still gathered. In the table, LEVEL stands for ``lltlb_slice``
+or ``lltlb_top``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - file
+     - content
+     - source
+   * - ``LEVEL.gds``
+     - layout, with the slice merged into the top
+     - final stage, GDS merge
+   * - ``lltlb_slice.lef``
+     - abstract of the slice
+     - final views of the slice
+   * - ``lltlb_slice_SS.lib``, ``lltlb_slice_FF.lib``
+     - timing models of the slice at SS and FF, on its extracted wires
+     - final views of the slice
+   * - ``LEVEL.v``
+     - routed netlist
+     - final stage
+   * - ``LEVEL.spef``
+     - extracted parasitics
+     - final stage
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_bist.sdc``
+     - constraints of each mode, flat
+     - ``constraints/LEVEL/MODE.sdc`` read on the routed netlist at SS and written out again
+   * - ``LEVEL.scan.json``
+     - chains, cell order, groups and lockup latches
+     - traced on the final netlist and checked against the placement's definition
+   * - ``ir/LEVEL_MODE_NET.png`` and ``.txt``
+     - static IR map of VDD or VSS in ``func`` and ``shift`` mode, with the worst drop and where it lies
+     - the sign-off's IR runs (``LEVEL`` and ``LEVEL-shift``)
+
+The mode SDCs are read with the routed clock tree and parasitics, so their
+port delays refer to the register clock pin nearest the mean clock arrival at
+SS. Their values are written out as numbers, so they no longer source the port
+budget helpers, and library cells are named in any library, so the same file
+serves at SS and FF.
+
+Every chain of the scan definition gives its ports, group, length and the
+number of inversions from ``scan_in`` to ``scan_out``, counted over the scan
+cells (each stores the complement of its SI) and any inverters that repair put
+on the chain. Top chains 0 to 111 name the slice chain that they pass through
+under ``segments``, with that chain's length and inversions, and list no cells
+of their own. Lockup latches are listed by instance in chain order. The design
+has none at present, because no chain leaves its group.
+
+An IR map shows each pixel at the worst drop of the nodes that it covers, from
+blue at no drop to red at the worst, which is ringed. Grey areas have no node.
+At the top the slices are grey with a single node where the top feeds each of
+them, so the drop inside a slice is read from the slice's own map. The two
+drops add.
