@@ -96,6 +96,14 @@ from = ["rst_core_n", "rst_fabric_n"]
 modes = ["shift"]
 reason = "test mode holds both synchronized resets released, and the raw resets still reach only the unscanned synchronizers"
 
+# SCAN INPUTS OUTSIDE SHIFT
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func", "bist"]
+reason = "scan data, which the slices' scan flops take only while scan_en is high; scan_en is held low in function and BIST, and a slice's scan_in reaches only SI pins (scripts/check_scan_ports.tcl)"
+
 # TEST PINS
 [[crossing]]
 scheme = "synchroniser"
