@@ -367,7 +367,7 @@ Power
 -----
 
 - Slice: M1 and M2 rails, M5 and M6 straps. The M6 straps are the slice's supply pins, and the M5 straps over the SRAMs take their M4 rails.
-- Top: M8 and M9 straps, with via stacks down to the slices' M6 pins. M7 carries no power straps, only via landings, so that it stays free for the buses over the south slices. The strip and channels have their own grid from M1 to M6.
+- Top: M8 and M9 straps, with via stacks down to the slices' M6 pins. M7 carries no power straps, only via landings, so that it stays free for the buses over the south slices. The strip and channels have their own grid from M1 to M6. The stacks keep their V6 cuts 78 nm apart (the deck asks 45 nm between cuts of 32 nm), and each stack from an M9 strap to a slice pin is one cut column wide, so that its M7 landing stays within M7's 640 nm width limit.
 - Bumps: a VDD and VSS checkerboard at 50 um pitch over the whole die. The power sources are the bump pads' footprints on M9.
 
 Static IR drop scales with current, so the specification's 3% at 1.25 times peak
