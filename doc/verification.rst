@@ -13,8 +13,9 @@ and BIST length).
 Testbench
 ---------
 
-``clk_core`` runs at the period given by ``+period_ns`` (1.176 ns by default)
-and ``clk_fabric`` at 2.0 ns, started with a non-integer phase so that their
+``clk_core`` runs at the period given by ``+period_ns`` (1.176 ns by default),
+except in the shift run, which keeps the tester's 1.25 ns throughout, and
+``clk_fabric`` at 2.0 ns, started with a non-integer phase so that their
 edges drift against each other. The reset runs move that phase by seed. The
 bench samples every output at the rising edge of its clock and drives the core
 and walker inputs on the falling edge of ``clk_core`` and the AHB-Lite inputs on
@@ -65,6 +66,15 @@ request's access type (access type 3 as a load), else the status is a
 permission fault, and an absent page gives status 1. PPN and attributes must be
 zero unless the status is 0.
 
+Replacement is judged in a few sets that the bench looks up one request at a
+time, so that each lookup is seen to hit or to walk. The plan gives a 4-way
+tree PLRU, in which every hit and every fill points the tree away from the way
+it touched and a fill into a full set takes the tree's victim. Which empty way
+a fill takes, and the tree's state after the tag initialization, are not
+specified. The class ``replacement_set`` therefore keeps every placement of the
+pages in the four ways, with every tree state, that agrees with the hits and
+misses seen so far, and a lookup that leaves none fails.
+
 The model also keeps the invalidation order. Port invalidations are ordered by
 the cycle in which the block took them and then by port. An invalidate-all
 from ``CTRL`` is placed somewhere inside its write transfer, and its
@@ -110,6 +120,8 @@ Checks in every run
 Nothing is judged before reset has acted. The ready and valid rules start
 2.5 cycles into the first reset, and the data, X and BIST rules once the reset
 has been held for 32 ns, so a random start state is judged only after reset.
+In the shift run the output rules stop when the clocks are held to enter test
+mode, and start again in the same way with the resets that end it.
 The first failure prints ``BENCH FAIL`` and raises ``$error``
 (``+max_errors=N`` goes on to the Nth). A passing run prints ``BENCH PASS``
 last.
@@ -155,11 +167,14 @@ The R rows are the design review's first round and S1 to S3 its second.
      - ``+test=misses +seed=5``
      - Eight misses to one page in one cycle and in consecutive cycles (one
        walk). Sixteen misses to one page (waiters full, replayed, one walk).
-       Every slice's table full with two more misses waiting: exactly
-       ``MMT_ENTRIES`` walks each, nothing dropped. In one set of every slice,
-       twice with sets that differ in every bit, four pages, two used again,
-       then a fifth: exactly one of the two unused pages is evicted. A global
-       page walked under two ASIDs with a remap in between
+       Every slice's table full with two more misses waiting, on pages with
+       VPN bits 35:33 set: all entries but the last are allocated and then
+       joined from a second core while the last is still free, and the last
+       takes eight waiters from eight cores. Exactly ``MMT_ENTRIES`` walks
+       each, nothing dropped, every waiter answered once. In one set of every
+       slice, twice with sets that differ in every bit, 48 lookups one at a
+       time over six pages, each hit or miss checked against the replacement
+       model. A global page walked under two ASIDs with a remap in between
        (a fill for a cached page). Eight attribute sets with every access type
        on fill and on hit. A load, store and fetch merged on a read-only page
        in both orders. Walk faults of status 1, 2 and 3 with several waiters.
@@ -205,8 +220,10 @@ The R rows are the design review's first round and S1 to S3 its second.
        for every size but 2 and for unlisted and unaligned addresses, a
        transfer that is not selected. ``ERR_INJECT`` on the tag word, the entry
        word or both in every slice, into a different way of a set each time:
-       the next lookup misses and walks again and ``PARITY_ERRORS`` adds one. Stray fills for a free index and for a
-       walking entry with another VPN. ``STATUS`` bit 1 write-1-to-clear, and a
+       the next lookup misses and walks again and ``PARITY_ERRORS`` adds one.
+       The page is then written bad again into the way just cleared, and an
+       invalidation by VA that reads it first must add one more. Stray fills
+       for a free index and for a walking entry with another VPN. ``STATUS`` bit 1 write-1-to-clear, and a
        second invalidate-all while the first is busy is ignored.
      - counters, register map
    * - ``bist``
@@ -234,6 +251,30 @@ The R rows are the design review's first round and S1 to S3 its second.
        of a core-side register transfer (eight offsets 2.13 ns apart, each at
        another phase of both clocks), with lookups in flight.
      - R10
+
+One more run is not among the twelve that the sign-off command repeats. The
+power and IR checks in shift mode name it by its plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 50 18
+
+   * - run
+     - plusargs
+     - what it shows
+     - covers
+   * - ``shift``
+     - ``+test=shift +seed=13``
+     - With both clocks held, ``test_mode`` and ``scan_en`` rise. ``clk_core``
+       then runs at 1.25 ns and every ``scan_in`` bit takes new random data
+       once a shift cycle, 640 shift cycles to fill the longest chain and 600
+       more between the figures ``shift_start_ns`` and ``shift_end_ns``, the
+       window for power. With the clocks held again the block leaves test
+       mode, and both resets must bring it back: ports ready after the tag
+       initialization, ``STATUS`` clear and a lookup on every port answered.
+       The shift cycles outnumber the functional ones, so that the run's
+       usual slice clock is the 5 ns shift clock.
+     - peak shift load for power and IR
 
 R9, R12 and R13 are layout findings, which the scan and layout checks cover.
 
@@ -327,8 +368,8 @@ Figures from the runs on the RTL, Verilator, ``clk_core`` at 1.176 ns.
      - 5860
      - recorded, from the start to ``bist_done``
 
-All twelve runs took 34 s together with the make targets here and 12 s in the
-sign-off command's own build. In the four-state simulator every run also
+All twelve runs took 21 s together in the sign-off command's own build, on a
+machine shared with other jobs. In the four-state simulator every run also
 passes, from unknown registers and, for the reset run, from a random start
 state of the design.
 
@@ -375,4 +416,9 @@ Limits
   broken copies of a behavioural model of the block used to bring the bench
   up. The two-cycle ERROR rule, the idle AHB-Lite response, the BIST pins in
   core reset and the unknown-value checks were never seen to fail.
-- The scan chains, test mode and the shift clocks are outside this bench.
+- The shift run only drives the chains. The RTL has no chains (``scan_out``
+  is tied low), so nothing on the outputs is judged while it shifts, and the
+  chains themselves are checked by the scan shift simulation on the final
+  netlist.
+- Replacement is judged only in the sets looked up one request at a time in
+  the misses run, and only through which pages hit afterwards.

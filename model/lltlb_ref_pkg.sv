@@ -275,6 +275,75 @@ package lltlb_ref_pkg;
     endfunction
   endclass
 
+  // REPLACEMENT
+  // Four ways of one set under a tree PLRU, seen only through hits and misses. Which empty
+  // way a fill takes and the tree's state at the start are not specified, so the model keeps
+  // every placement of the pages and every tree state that agrees with what was seen. Each
+  // placement is {page + 1 in ways 3 to 0, 0 for an empty way, tree bits}, and tree bit 0
+  // points to ways 2 and 3, bit 1 to way 1 and bit 2 to way 3.
+  class replacement_set;
+    bit [34:0] placements[$];
+
+    function new();
+      for (int tree = 0; tree < 8; tree++)
+        placements.push_back(35'(tree));
+    endfunction
+
+    static function bit [2:0] touch(bit [2:0] tree, int way);
+      if (way >= 2)
+        return {way == 2, tree[1], 1'b0};
+      return {tree[2], way == 0, 1'b1};
+    endfunction
+
+    static function int victim(bit [2:0] tree);
+      if (tree[0])
+        return tree[2] ? 3 : 2;
+      return tree[1] ? 1 : 0;
+    endfunction
+
+    // One lookup of page (0 to 254) that hit or missed and was filled; 0 when no placement
+    // agrees with it.
+    function bit access(int page, bit hit);
+      bit        kept[bit [34:0]];
+      bit [34:0] next[$];
+      foreach (placements[i]) begin
+        bit [34:0] now;
+        int        found;
+        int        empty;
+        now = placements[i];
+        found = -1;
+        empty = 0;
+        for (int w = 0; w < 4; w++) begin
+          if (now[8 * w + 3 +: 8] == 8'(page + 1))
+            found = w;
+          if (now[8 * w + 3 +: 8] == 8'd0)
+            empty++;
+        end
+        if (found >= 0) begin
+          if (hit)
+            next.push_back({now[34:3], touch(now[2:0], found)});
+        end else if (!hit) begin
+          for (int w = 0; w < 4; w++) begin
+            bit [34:0] filled;
+            if (empty > 0 ? now[8 * w + 3 +: 8] != 8'd0 : w != victim(now[2:0]))
+              continue;
+            filled = now;
+            filled[8 * w + 3 +: 8] = 8'(page + 1);
+            filled[2:0] = touch(now[2:0], w);
+            next.push_back(filled);
+          end
+        end
+      end
+      placements.delete();
+      foreach (next[i])
+        if (!kept.exists(next[i])) begin
+          kept[next[i]] = 1'b1;
+          placements.push_back(next[i]);
+        end
+      return placements.size() > 0;
+    endfunction
+  endclass
+
   // REFERENCE MODEL
   class reference_model;
     page_table   pages;

@@ -9,6 +9,9 @@ module lltlb_tb;
 
   // SETTINGS
   real    period_ns;
+  real    core_half_ns;
+  bit     core_run;
+  bit     fabric_run;
   real    fabric_half_ns;
   real    fabric_phase_ns;
   string  test;
@@ -97,6 +100,9 @@ module lltlb_tb;
   localparam int        BIST_STOP_CYCLES    = 8;     // synchronizer and ready register
   localparam real       RESET_MIN_NS        = 32.0;
   localparam int        BIST_MIN_CYCLES     = 2 * 10 * 256 + 256;   // March C- twice, then the tags
+  localparam real       SHIFT_CORE_PERIOD_NS = 1.25;   // tester clock in test mode
+  localparam int        SHIFT_SETTLE_CYCLES = 640;     // longer than the longest chain
+  localparam int        SHIFT_WINDOW_CYCLES = 600;
 
   // AGENT STATE
   class pending_request;
@@ -212,6 +218,7 @@ module lltlb_tb;
   bit             idle_junk;
   longint         lookups_answered;
   bit             background_on;
+  bit             shifting;
   bit             ahb_job_done;
   realtime        bist_done_time;
   realtime        command_done_end;
@@ -312,13 +319,28 @@ module lltlb_tb;
     if (test.substr(0, 4) == "reset")
       fabric_phase_ns = 0.05 + real'((seed * 7919) % 1900) / 1000.0;
     watchdog_cycles = 400000;
+    // The tester runs the whole shift run at its own clock.
+    if (test == "shift")
+      period_ns = SHIFT_CORE_PERIOD_NS;
+    core_half_ns = period_ns / 2.0;
+    core_run = 1'b1;
+    fabric_run = 1'b1;
     clk_core = 1'b0;
     clk_fabric = 1'b0;
+    // A stopped clock finishes its high half and stays low.
     fork
-      forever #(period_ns / 2.0) clk_core = ~clk_core;
+      forever begin
+        #(core_half_ns);
+        if (core_run || clk_core)
+          clk_core = ~clk_core;
+      end
       begin
         #(fabric_phase_ns);
-        forever #(fabric_half_ns) clk_fabric = ~clk_fabric;
+        forever begin
+          #(fabric_half_ns);
+          if (fabric_run || clk_fabric)
+            clk_fabric = ~clk_fabric;
+        end
       end
     join_none
   end
@@ -363,6 +385,7 @@ module lltlb_tb;
     bist_done_time = 0.0;
     command_done_end = 0.0;
     background_on = 1'b0;
+    shifting = 1'b0;
     background_count = 0;
     ahb_job_done = 1'b0;
     ahb_addr_taken = 1'b0;
@@ -439,6 +462,16 @@ module lltlb_tb;
     walk_valid_s = walk_req_valid;
     walk_data_s = walk_req_data;
     fill_ready_s = walk_fill_ready;
+    // Scan shift moves every flop, so the functional outputs carry chain data.
+    if (shifting) begin
+      ready_s = '0;
+      rsp_valid_s = '0;
+      foreach (rsp_data_s[c])
+        rsp_data_s[c] = '0;
+      walk_valid_s = 1'b0;
+      walk_data_s = '0;
+      fill_ready_s = 1'b0;
+    end
 
     if (!core_judge && in_core_reset && now - core_reset_at > 2.5 * period_ns)
       core_judge = 1'b1;
@@ -697,11 +730,21 @@ module lltlb_tb;
   event core_driven;
 
   always @(negedge clk_core) begin : core_drive
-    for (int c = 0; c < 8; c++)
-      drive_core(c);
-    drive_walker();
+    if (shifting)
+      drive_scan();
+    else begin
+      for (int c = 0; c < 8; c++)
+        drive_core(c);
+      drive_walker();
+    end
     -> core_driven;
   end
+
+  // New random data on every chain once a shift cycle, four core cycles, away from every phase edge.
+  function automatic void drive_scan();
+    if (cycle % 4 == 0)
+      scan_in = SCAN_CHAINS'({$urandom, $urandom, $urandom, $urandom, $urandom});
+  endfunction
 
   function automatic void drive_core(int c);
     core_agent a;
@@ -1478,18 +1521,21 @@ module lltlb_tb;
     expect_walks(vm, 16'h0007, p, 1, "fill answers into a full response queue");
   endtask
 
-  // Five pages of one set in each slice; the sets differ in every bit between slices and passes.
+  // Six pages of one set in each slice; the sets differ in every bit between slices and passes.
   function automatic bit [35:0] plru_page(int pass, int s, int i);
     return page(s, (pass == 0 ? 8'hA5 : 8'h5A) ^ 8'(s * 8'h25), 10 + i);
+  endfunction
+
+  // Pages for the full tables, with VPN bits 35:33 set.
+  function automatic bit [35:0] full_page(int s, int j);
+    return page(s, 60 + j, 25'h1C0_0000 | 25'(j * 25'h1_2D3));
   endfunction
 
   // MISSES AND MERGING
   task automatic test_misses();
     bit [15:0] vm;
     bit [35:0] p;
-    int        plru_before [8][5];
-    int        missed;
-    int        which;
+    int        plru_before [8][6];
     longint    load_serial;
     longint    store_serial;
     longint    fetch_serial;
@@ -1527,11 +1573,25 @@ module lltlb_tb;
     wait_idle(4000, "waiters full");
     expect_walks(vm, 16'h0001, p, 1, "replayed misses after the fill");
 
-    // every table full, two more misses waiting in each slice
+    // every table full, two more misses waiting in each slice. The pages have high VPN bits
+    // set. All entries but one are allocated and then joined by a second core, so that every
+    // join meets a free entry. The last entry then takes eight waiters from eight cores.
     walker_hold = 1'b1;
     for (int s = 0; s < 8; s++)
-      for (int j = 0; j < mmt_entries + 2; j++)
-        void'(lookup((s + j) % 8, vm, 16'h0002, page(s, 60 + j, 4), ACC_LOAD));
+      for (int j = 0; j < mmt_entries - 1; j++)
+        void'(lookup((s + j) % 8, vm, 16'hC3A5, full_page(s, j), ACC_LOAD));
+    wait_walks_settled(3000);
+    for (int s = 0; s < 8; s++)
+      for (int j = 0; j < mmt_entries - 1; j++)
+        void'(lookup((s + j + 3) % 8, vm, 16'hC3A5, full_page(s, j), 2'(j % 3)));
+    wait_cycles(60);
+    for (int s = 0; s < 8; s++)
+      for (int c = 0; c < 8; c++)
+        void'(lookup(c, vm, 16'hC3A5, full_page(s, mmt_entries - 1), 2'(c % 4)));
+    wait_cycles(60);
+    for (int s = 0; s < 8; s++)
+      for (int j = mmt_entries; j < mmt_entries + 2; j++)
+        void'(lookup((s + j) % 8, vm, 16'hC3A5, full_page(s, j), ACC_LOAD));
     wait_walks_settled(3000);
     for (int s = 0; s < 8; s++)
       if (model.in_flight_per_slice[s] != mmt_entries)
@@ -1541,39 +1601,40 @@ module lltlb_tb;
     wait_idle(8000, "tables full");
     for (int s = 0; s < 8; s++)
       for (int j = 0; j < mmt_entries + 2; j++)
-        expect_walks(vm, 16'h0002, page(s, 60 + j, 4), 1, "table-full replay");
+        expect_walks(vm, 16'hC3A5, full_page(s, j), 1, "table-full replay");
     figure("mmt_entries", mmt_entries);
 
-    // PLRU: in one set of every slice, fill four pages, use two of them again, then fill a fifth
+    // PLRU: one lookup at a time in one set of every slice, over six pages, each hit or miss
+    // checked against the replacement model
+    fill_delay_min = 1;
+    fill_delay_max = 6;
     for (int pass = 0; pass < 2; pass++) begin
-      for (int step = 0; step < 7; step++) begin
-        for (int s = 0; s < 8; s++)
-          void'(lookup((s + step) % 8, vm, 16'h0003, plru_page(pass, s, step < 4 ? step : step == 6 ? 4 : step - 4),
-                       ACC_LOAD));
-        wait_idle(2000, "PLRU");
-      end
-      walker_hold = 1'b1;
+      replacement_set sets [8];
+      int             pick [8];
       for (int s = 0; s < 8; s++)
-        for (int i = 0; i < 5; i++) begin
-          plru_before[s][i] = model.walks_of(vm, 16'h0003, plru_page(pass, s, i));
-          void'(lookup(i, vm, 16'h0003, plru_page(pass, s, i), ACC_LOAD));
+        sets[s] = new();
+      for (int step = 0; step < 48; step++) begin
+        for (int s = 0; s < 8; s++) begin
+          pick[s] = step < 4 ? step : urange(0, 5);
+          plru_before[s][pick[s]] = model.walks_of(vm, 16'h0003, plru_page(pass, s, pick[s]));
+          void'(lookup((s + step) % 8, vm, 16'h0003, plru_page(pass, s, pick[s]), ACC_LOAD));
         end
-      wait_cycles(100);
-      for (int s = 0; s < 8; s++) begin
-        missed = 0;
-        which = -1;
-        for (int i = 0; i < 5; i++)
-          if (model.walks_of(vm, 16'h0003, plru_page(pass, s, i)) != plru_before[s][i]) begin
-            missed++;
-            which = i;
-          end
-        if (missed != 1 || (which != 2 && which != 3))
-          fail($sformatf("slice %0d set %02h: after five fills %0d pages missed (last page %0d), expected one of pages 2 and 3",
-                         s, plru_page(pass, s, 0) >> 3 & 36'hFF, missed, which));
+        wait_idle(2000, "PLRU");
+        for (int s = 0; s < 8; s++) begin
+          bit    hit;
+          string how;
+          hit = model.walks_of(vm, 16'h0003, plru_page(pass, s, pick[s])) == plru_before[s][pick[s]];
+          how = "missed";
+          if (hit)
+            how = "hit";
+          if (!sets[s].access(pick[s], hit))
+            fail($sformatf("slice %0d set %02h: lookup %0d of page %0d %s, which no tree PLRU placement explains",
+                           s, plru_page(pass, s, 0) >> 3 & 36'hFF, step, pick[s], how));
+        end
       end
-      walker_hold = 1'b0;
-      wait_idle(2000, "PLRU");
     end
+    fill_delay_min = 4;
+    fill_delay_max = 24;
 
     // a fill for a page that is already cached: one global page walked under two ASIDs
     p = page(6, 90, 7);
@@ -2425,6 +2486,15 @@ module lltlb_tb;
       lookup_wait((s + 2) % 8, vm, 16'h0001, p, ACC_LOAD);
       expect_walks(vm, 16'h0001, p, 2, "lookup after the bad way was replaced");
       ahb_check(REG_PARITY_ERRORS, 32'd1, "PARITY_ERRORS after a clean lookup");
+
+      // the page written bad again, into the way just cleared, and read first by an
+      // invalidation, which counts it as well
+      wait_answer(inv_va((s + 3) % 8, vm, 16'h0001, p), 5000);
+      ahb_write(REG_ERR_INJECT, {25'd0, 3'(s), 2'd0, 2'(words)});
+      lookup_wait((s + 4) % 8, vm, 16'h0001, p, ACC_LOAD);
+      expect_walks(vm, 16'h0001, p, 3, "lookup after an invalidation by VA");
+      wait_answer(inv_va((s + 5) % 8, vm, 16'h0001, p), 5000);
+      ahb_check(REG_PARITY_ERRORS, 32'd2, "PARITY_ERRORS after an invalidation read a bad way");
     end
     ahb_write(REG_PARITY_ERRORS, 32'h0000_0005);
     ahb_check(REG_PARITY_ERRORS, 32'd0, "PARITY_ERRORS after a write");
@@ -2871,6 +2941,61 @@ module lltlb_tb;
     wait_idle(2000, "reset sweep");
   endtask
 
+  // SCAN SHIFT
+  // The tester holds the clocks still while it enters test mode, shifts random data through
+  // every chain at its own clock, and leaves test mode the same way. Both resets then bring
+  // the block back to function. Nothing on the functional outputs is judged while shifting.
+  task automatic test_shift();
+    longint start;
+
+    // enter test mode
+    @(negedge clk_core);
+    core_run = 1'b0;
+    fabric_run = 1'b0;
+    core_judge = 1'b0;
+    core_data_judge = 1'b0;
+    fabric_judge = 1'b0;
+    shifting = 1'b1;
+    #(4.0);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #(4.0);
+    core_run = 1'b1;
+
+    // shift until every chain holds random data, then the measured window
+    start = cycle;
+    while (cycle - start < 4 * SHIFT_SETTLE_CYCLES)
+      @(negedge clk_core);
+    figure("shift_start_ns", longint'($realtime));
+    while (cycle - start < 4 * (SHIFT_SETTLE_CYCLES + SHIFT_WINDOW_CYCLES))
+      @(negedge clk_core);
+    figure("shift_end_ns", longint'($realtime));
+    figure("shift_cycles", SHIFT_WINDOW_CYCLES);
+
+    // leave test mode, then reset
+    core_run = 1'b0;
+    #(4.0);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    #(4.0);
+    shifting = 1'b0;
+    core_reset_begin();
+    fabric_reset_begin();
+    core_run = 1'b1;
+    fabric_run = 1'b1;
+    #(RESET_MIN_NS);
+    fabric_reset_end();
+    core_reset_end();
+    wait_ports_ready(TAG_INIT_MAX_CYCLES);
+    ahb_check(REG_STATUS, 32'd0, "STATUS after test mode and reset");
+    for (int c = 0; c < 8; c++)
+      void'(lookup(c, 16'h00E0, 16'h0001, page(c, 9, 1), ACC_LOAD));
+    wait_idle(2000, "after test mode and reset");
+    for (int c = 0; c < 8; c++)
+      expect_walks(16'h00E0, 16'h0001, page(c, 9, 1), 1, "lookup after test mode and reset");
+  endtask
+
   // RUN SELECTION
   initial begin : run
     #0.2;
@@ -2898,6 +3023,7 @@ module lltlb_tb;
       "resets":     test_resets();
       "reset_sweep": test_reset_sweep();
       "races":      test_races();
+      "shift":      test_shift();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     wait_idle(20000, "end of run");
