@@ -30,8 +30,8 @@ BIST_PLUSARGS       ?=
 
 .PHONY: check-own check-xprop check-xprop-rtl check-xprop-netlist check-scan check-scan-slice \
         check-scan-top check-bist check-bist-slice check-bist-top check-shift-edges \
-        check-shift-edges-slice check-shift-edges-top check-clock-timing-slice check-targets \
-        check-bad-inputs
+        check-shift-edges-slice check-shift-edges-top check-clock-timing-slice check-flat-timing \
+        check-targets check-bad-inputs
 
 # FOUR-STATE RUN
 check-xprop:
@@ -168,6 +168,52 @@ check-shift-edges-top: $(if $(filter ideal,$(CHECK_CLOCKS)),,check-clock-timing-
 	        $(foreach run,$(CHECK_CLOCK_RUNS),$(CHECKS)/shift_edges/slice/$(run).txt)) \
 	    --summary $(CHECKS)/shift_edges/top/summary.txt
 
+# FLAT TIMING
+# The top and every copy of the slice from their own netlists and SPEFs, in
+# each mode and corner, one session each. A session that fails or runs out
+# of time leaves its exit status for the judging script. The sessions run a
+# copy of the script, because sta reads a script while it runs it and an
+# edit in the checkout would reach sessions already running.
+CHECK_FLAT_MODES   ?= func shift bist
+CHECK_FLAT_JOBS    ?= 3
+CHECK_FLAT_TIMEOUT ?= 2400
+CHECK_FLAT_PATHS   ?= 20
+CHECK_SLICE_COPIES ?= $(foreach index,0 1 2 3 4 5 6 7,u_slice$(index))
+CHECK_FLAT_OUT      = $(CHECKS)/flat_timing
+CHECK_FLAT_RUNS     = $(foreach mode,$(CHECK_FLAT_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)_$(corner)))
+CHECK_SDC_flat_func  ?= constraints/lltlb_top/func.sdc
+CHECK_SDC_flat_shift ?= constraints/lltlb_top/shift.sdc
+CHECK_SDC_flat_bist  ?= constraints/lltlb_top/bist.sdc
+
+# A copy takes CHECK_SLICE_SPEF unless CHECK_SLICE_SPEF_<copy> names another.
+check_copy_spef = $(or $(CHECK_SLICE_SPEF_$(1)),$(CHECK_SLICE_SPEF))
+CHECK_FLAT_SPEFS = $(foreach copy,$(CHECK_SLICE_COPIES),$(copy) $(call check_copy_spef,$(copy)))
+CHECK_FLAT_INPUTS = $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_TOP_SPEF) \
+    $(foreach copy,$(CHECK_SLICE_COPIES),$(call check_copy_spef,$(copy))) \
+    $(foreach mode,$(CHECK_FLAT_MODES),$(CHECK_SDC_flat_$(mode)))
+
+check-flat-timing:
+	@rm -rf $(CHECK_FLAT_OUT) && mkdir -p $(CHECK_FLAT_OUT)
+	@cp scripts/check_flat_timing.tcl $(CHECK_FLAT_OUT)/
+	@for file in $(sort $(CHECK_FLAT_INPUTS)); do \
+	    test -f $$file || { echo "CHECK FLAT TIMING FAIL: $$file not found"; exit 1; }; \
+	done
+	@echo $(CHECK_FLAT_RUNS) | tr ' ' '\n' | xargs -P $(CHECK_FLAT_JOBS) -I {} $(CHECK_MAKE) check-flat-run-{} || true
+	@$(CHECK_PYTHON) scripts/check_flat_timing.py --out $(CHECK_FLAT_OUT) --modes $(CHECK_FLAT_MODES) \
+	    --corners $(CHECK_CORNERS) --copies $(CHECK_SLICE_COPIES) --view-reports $(CHECKS)/shift_edges \
+	    --summary $(CHECK_FLAT_OUT)/summary.txt
+
+check-flat-run-%:
+	@env CHECK_MODE=$(call check_run_mode,$*) CHECK_CORNER=$(call check_run_corner,$*) \
+	    CHECK_LIBS="$(call check_kit_libs,$(call check_run_corner,$*))" \
+	    CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
+	    CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) CHECK_SLICE_SPEFS="$(CHECK_FLAT_SPEFS)" \
+	    CHECK_SDC=$(CHECK_SDC_flat_$(call check_run_mode,$*)) CHECK_SLICE_DERATE=constraints/lltlb_slice/derate.sdc \
+	    CHECK_PATHS=$(CHECK_FLAT_PATHS) CHECK_REPORT=$(CHECK_FLAT_OUT)/$*.txt \
+	    /usr/bin/time -f 'peak_kb %M elapsed_s %e' -o $(CHECK_FLAT_OUT)/$*.time \
+	    timeout $(CHECK_FLAT_TIMEOUT) $(CHECK_STA) $(CHECK_FLAT_OUT)/check_flat_timing.tcl > $(CHECK_FLAT_OUT)/$*.log 2>&1 \
+	    && echo 0 > $(CHECK_FLAT_OUT)/$*.rc || echo $$? > $(CHECK_FLAT_OUT)/$*.rc
+
 # TARGETS OF THE LAYOUT
 CHECK_LEFS ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -180,7 +226,7 @@ check-targets:
 
 # ALL OWN CHECKS
 # Every check runs, and the first failure does not stop the others.
-CHECK_OWN := check-xprop check-scan check-bist check-shift-edges check-targets
+CHECK_OWN := check-xprop check-scan check-bist check-shift-edges check-flat-timing check-targets
 
 check-own:
 	@failed=""; for check in $(CHECK_OWN); do \
@@ -194,7 +240,9 @@ check-own:
 # it. The BIST fault is a stuck bit in way 2 of slice 5 (BIST_RESULT bit
 # 22), and runs with the fault in that way and in the first and last ways
 # must pass once told to expect exactly their bit. The shift edge fault is
-# timed with ideal clocks, so that the fault alone decides the outcome.
+# timed with ideal clocks, so that the fault alone decides the outcome. Flat
+# timing runs in function at SS only, once with clk_core cut to 700 ps and
+# once with slice 5 read from a SPEF that keeps only its first net.
 CHECK_BAD := $(CHECKS)/bad
 CHECK_EXPECT_FAIL := scripts/check_expect_fail.sh
 
@@ -235,3 +283,12 @@ check-bad-inputs:
 	    'group 0 and group 1 edges only 625 ps apart' \
 	    $(CHECK_MAKE) check-shift-edges-top CHECKS=$(CHECK_BAD) CHECK_CLOCKS=ideal CHECK_IDEAL_WIRES=1 \
 	    CHECK_CORNERS=SS CHECK_CLOCK_MODES=shift CHECK_SDC_lltlb_top_shift=tests/cases/shift_phase_early.sdc
+	@$(CHECK_EXPECT_FAIL) 'flat timing, clk_core cut to 700 ps' $(CHECK_BAD)/flat_timing.log \
+	    'func SS: setup slack -[0-9.]+ ps' \
+	    $(CHECK_MAKE) check-flat-timing CHECKS=$(CHECK_BAD) CHECK_FLAT_MODES=func CHECK_CORNERS=SS \
+	    CHECK_SDC_flat_func=tests/cases/flat_core_700ps.sdc
+	@awk '/^\*D_NET/ {nets++} nets < 2' $(CHECK_SLICE_SPEF) > $(CHECK_BAD)/slice_one_net.spef
+	@$(CHECK_EXPECT_FAIL) 'flat timing, slice 5 with the parasitics of one net' $(CHECK_BAD)/flat_parasitics.log \
+	    'func SS: [0-9]+ loaded nets without parasitics in u_slice5' \
+	    $(CHECK_MAKE) check-flat-timing CHECKS=$(CHECK_BAD)/parasitics CHECK_FLAT_MODES=func CHECK_CORNERS=SS \
+	    CHECK_SLICE_SPEF_u_slice5=$(CHECK_BAD)/slice_one_net.spef

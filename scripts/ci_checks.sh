@@ -10,12 +10,9 @@ jobs=${CI_JOBS:-8}
 checks=lock,design,bench,mutants
 
 # Every step runs, so that one landing shows all that fails.
-failed=()
-step() {
-    local name=$1
-    shift
-    echo "CI: $name ($(( (SECONDS - start) / 60 )) min)"
-    "$@" || failed+=("$name")
+source scripts/steps.sh
+step_banner() {
+    echo "CI: $1 ($(( (SECONDS - start) / 60 )) min)"
 }
 
 # SOURCES
@@ -44,8 +41,4 @@ step "floorplan check of the slice" \
     scripts/check_floorplan.py lltlb_slice build/lltlb_slice/place/lltlb_slice.def --pending signoff/pending
 
 echo "CI: finished in $(( (SECONDS - start) / 60 )) min"
-if ((${#failed[@]})); then
-    printf 'CI FAIL: %s\n' "${failed[@]}"
-    exit 1
-fi
-echo "CI PASS"
+steps_verdict "CI FAIL" "CI PASS"

@@ -4,12 +4,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 jobs=${SIGNOFF_JOBS:-6}
 
-failed=()
-step() {
-    local name=$1
-    shift
-    echo "SIGNOFF STEP: $name"
-    "$@" || failed+=("$name")
+source scripts/steps.sh
+step_banner() {
+    echo "SIGNOFF STEP: $1"
 }
 
 # LEVELS
@@ -24,8 +21,4 @@ step "top, shift power" signoff run signoff/lltlb_top.toml -j "$jobs" -D power_v
 # OWN CHECKS
 step "own checks" make check-own
 
-if ((${#failed[@]})); then
-    printf 'SIGNOFF STEPS FAILED: %s\n' "${failed[@]}"
-    exit 1
-fi
-echo "SIGNOFF STEPS PASSED"
+steps_verdict "SIGNOFF STEPS FAILED" "SIGNOFF STEPS PASSED"
