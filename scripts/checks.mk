@@ -31,7 +31,7 @@ BIST_PLUSARGS       ?=
 .PHONY: check-own check-xprop check-xprop-rtl check-xprop-netlist check-scan check-scan-slice \
         check-scan-top check-bist check-bist-slice check-bist-top check-shift-edges \
         check-shift-edges-slice check-shift-edges-top check-clock-timing-slice check-flat-timing \
-        check-targets check-bad-inputs
+        check-scan-ports check-targets check-bad-inputs
 
 # FOUR-STATE RUN
 check-xprop:
@@ -175,7 +175,7 @@ check-shift-edges-top: $(if $(filter ideal,$(CHECK_CLOCKS)),,check-clock-timing-
 # copy of the script, because sta reads a script while it runs it and an
 # edit in the checkout would reach sessions already running.
 CHECK_FLAT_MODES   ?= func shift bist
-CHECK_FLAT_JOBS    ?= 3
+CHECK_FLAT_JOBS    ?= 2
 CHECK_FLAT_TIMEOUT ?= 2400
 CHECK_FLAT_PATHS   ?= 20
 CHECK_SLICE_COPIES ?= $(foreach index,0 1 2 3 4 5 6 7,u_slice$(index))
@@ -214,6 +214,26 @@ check-flat-run-%:
 	    timeout $(CHECK_FLAT_TIMEOUT) $(CHECK_STA) $(CHECK_FLAT_OUT)/check_flat_timing.tcl > $(CHECK_FLAT_OUT)/$*.log 2>&1 \
 	    && echo 0 > $(CHECK_FLAT_OUT)/$*.rc || echo $$? > $(CHECK_FLAT_OUT)/$*.rc
 
+# SCAN PORTS
+# The proof behind the scan port exceptions of function and BIST mode: scan
+# inputs reach only scan inputs of cells and slices, and scan outputs carry
+# only the ends of chains.
+check-scan-ports:
+	@mkdir -p $(CHECKS)/scan_ports
+	@for level in slice top; do \
+	    if [ $$level = slice ]; then netlist=$(CHECK_SLICE_NETLIST); design=lltlb_slice; libs="$(call check_kit_libs,SS)"; \
+	    else netlist=$(CHECK_TOP_NETLIST); design=lltlb_top; libs="$(call check_kit_libs,SS) $(call check_slice_lib,SS)"; fi; \
+	    for file in $$netlist $$libs; do \
+	        test -f $$file || { echo "CHECK SCAN PORTS $$level FAIL: $$file not found"; exit 1; }; \
+	    done; \
+	    env CHECK_LIBS="$$libs" CHECK_NETLISTS=$$netlist CHECK_DESIGN=$$design \
+	        CHECK_REPORT=$(CHECKS)/scan_ports/$$level.txt \
+	        $(CHECK_STA) scripts/check_scan_ports.tcl > $(CHECKS)/scan_ports/$$level.log 2>&1 || \
+	        { grep 'CHECK SCAN PORTS' $(CHECKS)/scan_ports/$$level.log | tail -5; \
+	          echo "CHECK SCAN PORTS $$level FAIL"; exit 1; }; \
+	    tail -1 $(CHECKS)/scan_ports/$$level.log; \
+	done
+
 # TARGETS OF THE LAYOUT
 CHECK_LEFS ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -226,7 +246,8 @@ check-targets:
 
 # ALL OWN CHECKS
 # Every check runs, and the first failure does not stop the others.
-CHECK_OWN := check-xprop check-scan check-bist check-shift-edges check-flat-timing check-targets
+CHECK_OWN := check-xprop check-scan check-scan-ports check-bist check-shift-edges check-flat-timing \
+             check-targets
 
 check-own:
 	@failed=""; for check in $(CHECK_OWN); do \
@@ -292,3 +313,8 @@ check-bad-inputs:
 	    'func SS: [0-9]+ loaded nets without parasitics in u_slice5' \
 	    $(CHECK_MAKE) check-flat-timing CHECKS=$(CHECK_BAD)/parasitics CHECK_FLAT_MODES=func CHECK_CORNERS=SS \
 	    CHECK_SLICE_SPEF_u_slice5=$(CHECK_BAD)/slice_one_net.spef
+	@$(CHECK_EXPECT_FAIL) 'scan port proof, a scan input through logic and a scan output from logic' \
+	    $(CHECK_BAD)/scan_ports.log 'scan_in\[1\] reaches gate/A' \
+	    env CHECK_LIBS="$(call check_kit_libs,SS)" CHECK_NETLISTS=tests/cases/scan_ports_functional.v \
+	    CHECK_DESIGN=scan_ports_functional CHECK_REPORT=$(CHECK_BAD)/scan_ports.txt \
+	    $(CHECK_STA) scripts/check_scan_ports.tcl
