@@ -57,12 +57,15 @@ pdngen
 # VDD and VSS bumps alternate in a checkerboard at the bump pitch. Each bump
 # feeds the M9 straps of its own net that lie under its pad, and those feed
 # points, found on the built straps, are the grid's sources for IR analysis.
-set strap_centers [dict create VDD {} VSS {}]
+# Straps cut short near the die's edges reach only some bump rows, so each
+# strap is kept with its extent.
+set straps [dict create VDD {} VSS {}]
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach wire [$swire getWires] {
             if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
-                dict lappend strap_centers $net_name [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+                dict lappend straps $net_name [list [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}] \
+                    [expr {double([$wire yMin]) / $dbu}] [expr {double([$wire yMax]) / $dbu}]]
             }
         }
     }
@@ -75,9 +78,12 @@ for {set column 0} {$bump_x0 + $column * $bump_pitch < $die_width} {incr column}
         set y [expr {$bump_y0 + $row * $bump_pitch}]
         set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
         set fed 0
-        foreach center [lsort -real -unique [dict get $strap_centers $net_name]] {
-            if {abs($center - $x) <= $bump_pad / 2.0} {
-                dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $center $y]
+        foreach strap [lsort -real -index 0 [dict get $straps $net_name]] {
+            lassign $strap center bottom top
+            set point [format {["M9", %.3f, %.3f]} $center $y]
+            if {abs($center - $x) <= $bump_pad / 2.0 && $y >= $bottom && $y <= $top
+                    && $point ni [dict get $sources $net_name]} {
+                dict lappend sources $net_name $point
                 incr fed
             }
         }

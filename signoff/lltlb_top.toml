@@ -188,15 +188,14 @@ sources.VSS = [
     ["M9", 422.000, 75.000], ["M9", 432.000, 75.000], ["M9", 422.000, 175.000], ["M9", 432.000, 175.000],
     ["M9", 422.000, 275.000], ["M9", 432.000, 275.000], ["M9", 472.000, 25.000], ["M9", 482.000, 25.000],
     ["M9", 472.000, 125.000], ["M9", 482.000, 125.000], ["M9", 472.000, 225.000], ["M9", 482.000, 225.000],
-    ["M9", 472.000, 325.000], ["M9", 482.000, 325.000], ["M9", 522.000, 75.000], ["M9", 524.436, 75.000],
-    ["M9", 532.000, 75.000], ["M9", 522.000, 175.000], ["M9", 524.436, 175.000], ["M9", 532.000, 175.000],
-    ["M9", 522.000, 275.000], ["M9", 524.436, 275.000], ["M9", 532.000, 275.000], ["M9", 572.000, 25.000],
-    ["M9", 582.000, 25.000], ["M9", 572.000, 125.000], ["M9", 582.000, 125.000], ["M9", 572.000, 225.000],
-    ["M9", 582.000, 225.000], ["M9", 572.000, 325.000], ["M9", 582.000, 325.000], ["M9", 622.000, 75.000],
-    ["M9", 632.000, 75.000], ["M9", 622.000, 175.000], ["M9", 632.000, 175.000], ["M9", 622.000, 275.000],
-    ["M9", 632.000, 275.000], ["M9", 672.000, 25.000], ["M9", 682.000, 25.000], ["M9", 672.000, 125.000],
-    ["M9", 682.000, 125.000], ["M9", 672.000, 225.000], ["M9", 682.000, 225.000], ["M9", 672.000, 325.000],
-    ["M9", 682.000, 325.000]
+    ["M9", 472.000, 325.000], ["M9", 482.000, 325.000], ["M9", 522.000, 75.000], ["M9", 532.000, 75.000],
+    ["M9", 522.000, 175.000], ["M9", 524.436, 175.000], ["M9", 532.000, 175.000], ["M9", 522.000, 275.000],
+    ["M9", 524.436, 275.000], ["M9", 532.000, 275.000], ["M9", 572.000, 25.000], ["M9", 582.000, 25.000],
+    ["M9", 572.000, 125.000], ["M9", 582.000, 125.000], ["M9", 572.000, 225.000], ["M9", 582.000, 225.000],
+    ["M9", 572.000, 325.000], ["M9", 582.000, 325.000], ["M9", 622.000, 75.000], ["M9", 632.000, 75.000],
+    ["M9", 622.000, 175.000], ["M9", 632.000, 175.000], ["M9", 622.000, 275.000], ["M9", 632.000, 275.000],
+    ["M9", 672.000, 25.000], ["M9", 682.000, 25.000], ["M9", 672.000, 125.000], ["M9", 682.000, 125.000],
+    ["M9", 672.000, 225.000], ["M9", 682.000, 225.000], ["M9", 672.000, 325.000], ["M9", 682.000, 325.000]
 ]
 
 # OUTLINE
