@@ -131,6 +131,10 @@ $(B)/$(1)/place/$(1).odb: $(B)/$(1)/place/inputs.stamp
 	@echo "placement of $(1)"
 	@$$(call RUN_LAYOUT,flow/place.tcl,place)
 
+# The placement stage writes the placed scan definition beside its database.
+$(B)/$(1)/place/$(1).scan.json: $(B)/$(1)/place/$(1).odb
+	@test -f $$@ || { echo "placement of $(1) wrote no $$@"; exit 1; }
+
 $(B)/$(1)/place/$(1).png: $(B)/$(1)/place/$(1).odb flow/image.tcl $$(SETTINGS_$(1))
 	@echo "picture of the placed $(1)"
 	@FLOW_DEF=$(B)/$(1)/place/$(1).def FLOW_IMAGE=$$(abspath $$@) FLOW_IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$(1)) \
