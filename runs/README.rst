@@ -187,3 +187,27 @@ One row for each run that decided something. Figures are at the slow corner
      -
      - 246,781 die
      - r08_signoff
+   * - r09a
+     - 435a190
+     - slice
+     - routed, whole sign-off (bench mid-change)
+     - +0.001
+     - 0
+     - +0.004
+     - 0
+     - 0 judged
+     - 26,262 synthesized
+     - 21,558 die
+     - r09_top_fixes
+   * - r09b
+     - f6c9914
+     - top
+     - routed, checks in parts
+     - +0.018
+     - 0
+     - +0.016
+     - 0
+     - 0 judged
+     - 27,667 synthesized
+     - 246,781 die
+     - r09_top_fixes
