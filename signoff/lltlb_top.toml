@@ -144,58 +144,79 @@ reason = "the synchronized core reset, taken through two flops on the fabric sid
 # stage fails while the two differ.
 [power]
 sources.VDD = [
-    ["M9", 17.000, 25.000], ["M9", 27.000, 25.000], ["M9", 17.000, 125.000], ["M9", 27.000, 125.000],
-    ["M9", 17.000, 225.000], ["M9", 27.000, 225.000], ["M9", 17.000, 325.000], ["M9", 27.000, 325.000],
-    ["M9", 67.000, 75.000], ["M9", 77.000, 75.000], ["M9", 67.000, 175.000], ["M9", 77.000, 175.000],
-    ["M9", 67.000, 275.000], ["M9", 77.000, 275.000], ["M9", 117.000, 25.000], ["M9", 127.000, 25.000],
-    ["M9", 117.000, 125.000], ["M9", 127.000, 125.000], ["M9", 117.000, 225.000], ["M9", 127.000, 225.000],
-    ["M9", 117.000, 325.000], ["M9", 127.000, 325.000], ["M9", 167.000, 75.000], ["M9", 177.000, 75.000],
-    ["M9", 167.000, 175.000], ["M9", 177.000, 175.000], ["M9", 167.000, 275.000], ["M9", 177.000, 275.000],
-    ["M9", 217.000, 25.000], ["M9", 227.000, 25.000], ["M9", 217.000, 125.000], ["M9", 227.000, 125.000],
-    ["M9", 217.000, 225.000], ["M9", 227.000, 225.000], ["M9", 217.000, 325.000], ["M9", 227.000, 325.000],
-    ["M9", 267.000, 75.000], ["M9", 277.000, 75.000], ["M9", 267.000, 175.000], ["M9", 277.000, 175.000],
-    ["M9", 267.000, 275.000], ["M9", 277.000, 275.000], ["M9", 317.000, 25.000], ["M9", 327.000, 25.000],
-    ["M9", 317.000, 125.000], ["M9", 327.000, 125.000], ["M9", 317.000, 225.000], ["M9", 327.000, 225.000],
-    ["M9", 317.000, 325.000], ["M9", 327.000, 325.000], ["M9", 367.000, 75.000], ["M9", 377.000, 75.000],
-    ["M9", 367.000, 175.000], ["M9", 377.000, 175.000], ["M9", 367.000, 275.000], ["M9", 377.000, 275.000],
-    ["M9", 417.000, 25.000], ["M9", 427.000, 25.000], ["M9", 417.000, 125.000], ["M9", 427.000, 125.000],
-    ["M9", 417.000, 225.000], ["M9", 427.000, 225.000], ["M9", 417.000, 325.000], ["M9", 427.000, 325.000],
-    ["M9", 467.000, 75.000], ["M9", 477.000, 75.000], ["M9", 467.000, 175.000], ["M9", 477.000, 175.000],
-    ["M9", 467.000, 275.000], ["M9", 477.000, 275.000], ["M9", 517.000, 25.000], ["M9", 527.000, 25.000],
-    ["M9", 517.000, 125.000], ["M9", 527.000, 125.000], ["M9", 517.000, 225.000], ["M9", 527.000, 225.000],
-    ["M9", 517.000, 325.000], ["M9", 527.000, 325.000], ["M9", 567.000, 75.000], ["M9", 577.000, 75.000],
-    ["M9", 567.000, 175.000], ["M9", 577.000, 175.000], ["M9", 567.000, 275.000], ["M9", 577.000, 275.000],
-    ["M9", 617.000, 25.000], ["M9", 627.000, 25.000], ["M9", 617.000, 125.000], ["M9", 627.000, 125.000],
-    ["M9", 617.000, 225.000], ["M9", 627.000, 225.000], ["M9", 617.000, 325.000], ["M9", 627.000, 325.000],
-    ["M9", 667.000, 75.000], ["M9", 677.000, 75.000], ["M9", 667.000, 175.000], ["M9", 677.000, 175.000],
-    ["M9", 667.000, 275.000], ["M9", 677.000, 275.000]
+    ["M9", 17.000, 25.000], ["M9", 23.000, 25.000], ["M9", 29.000, 25.000], ["M9", 17.000, 125.000],
+    ["M9", 23.000, 125.000], ["M9", 29.000, 125.000], ["M9", 17.000, 225.000], ["M9", 23.000, 225.000],
+    ["M9", 29.000, 225.000], ["M9", 17.000, 325.000], ["M9", 23.000, 325.000], ["M9", 29.000, 325.000],
+    ["M9", 71.000, 75.000], ["M9", 77.000, 75.000], ["M9", 83.000, 75.000], ["M9", 71.000, 175.000],
+    ["M9", 77.000, 175.000], ["M9", 83.000, 175.000], ["M9", 71.000, 275.000], ["M9", 77.000, 275.000],
+    ["M9", 83.000, 275.000], ["M9", 119.000, 25.000], ["M9", 125.000, 25.000], ["M9", 131.000, 25.000],
+    ["M9", 119.000, 125.000], ["M9", 125.000, 125.000], ["M9", 131.000, 125.000], ["M9", 119.000, 225.000],
+    ["M9", 125.000, 225.000], ["M9", 131.000, 225.000], ["M9", 119.000, 325.000], ["M9", 125.000, 325.000],
+    ["M9", 131.000, 325.000], ["M9", 167.000, 75.000], ["M9", 173.000, 75.000], ["M9", 179.000, 75.000],
+    ["M9", 167.000, 175.000], ["M9", 173.000, 175.000], ["M9", 179.000, 175.000], ["M9", 167.000, 275.000],
+    ["M9", 173.000, 275.000], ["M9", 179.000, 275.000], ["M9", 221.000, 25.000], ["M9", 227.000, 25.000],
+    ["M9", 233.000, 25.000], ["M9", 221.000, 125.000], ["M9", 227.000, 125.000], ["M9", 233.000, 125.000],
+    ["M9", 221.000, 225.000], ["M9", 227.000, 225.000], ["M9", 233.000, 225.000], ["M9", 221.000, 325.000],
+    ["M9", 227.000, 325.000], ["M9", 233.000, 325.000], ["M9", 269.000, 75.000], ["M9", 275.000, 75.000],
+    ["M9", 281.000, 75.000], ["M9", 269.000, 175.000], ["M9", 275.000, 175.000], ["M9", 281.000, 175.000],
+    ["M9", 269.000, 275.000], ["M9", 275.000, 275.000], ["M9", 281.000, 275.000], ["M9", 317.000, 25.000],
+    ["M9", 323.000, 25.000], ["M9", 329.000, 25.000], ["M9", 317.000, 125.000], ["M9", 323.000, 125.000],
+    ["M9", 329.000, 125.000], ["M9", 317.000, 225.000], ["M9", 323.000, 225.000], ["M9", 329.000, 225.000],
+    ["M9", 317.000, 325.000], ["M9", 323.000, 325.000], ["M9", 329.000, 325.000], ["M9", 371.000, 75.000],
+    ["M9", 377.000, 75.000], ["M9", 383.000, 75.000], ["M9", 371.000, 175.000], ["M9", 377.000, 175.000],
+    ["M9", 383.000, 175.000], ["M9", 371.000, 275.000], ["M9", 377.000, 275.000], ["M9", 383.000, 275.000],
+    ["M9", 419.000, 25.000], ["M9", 425.000, 25.000], ["M9", 431.000, 25.000], ["M9", 419.000, 125.000],
+    ["M9", 425.000, 125.000], ["M9", 431.000, 125.000], ["M9", 419.000, 225.000], ["M9", 425.000, 225.000],
+    ["M9", 431.000, 225.000], ["M9", 419.000, 325.000], ["M9", 425.000, 325.000], ["M9", 431.000, 325.000],
+    ["M9", 467.000, 75.000], ["M9", 473.000, 75.000], ["M9", 479.000, 75.000], ["M9", 467.000, 175.000],
+    ["M9", 473.000, 175.000], ["M9", 479.000, 175.000], ["M9", 467.000, 275.000], ["M9", 473.000, 275.000],
+    ["M9", 479.000, 275.000], ["M9", 521.000, 25.000], ["M9", 527.000, 25.000], ["M9", 533.000, 25.000],
+    ["M9", 521.000, 125.000], ["M9", 527.000, 125.000], ["M9", 533.000, 125.000], ["M9", 521.000, 225.000],
+    ["M9", 527.000, 225.000], ["M9", 533.000, 225.000], ["M9", 521.000, 325.000], ["M9", 527.000, 325.000],
+    ["M9", 533.000, 325.000], ["M9", 569.000, 75.000], ["M9", 575.000, 75.000], ["M9", 581.000, 75.000],
+    ["M9", 569.000, 175.000], ["M9", 575.000, 175.000], ["M9", 581.000, 175.000], ["M9", 569.000, 275.000],
+    ["M9", 575.000, 275.000], ["M9", 581.000, 275.000], ["M9", 617.000, 25.000], ["M9", 623.000, 25.000],
+    ["M9", 629.000, 25.000], ["M9", 617.000, 125.000], ["M9", 623.000, 125.000], ["M9", 629.000, 125.000],
+    ["M9", 617.000, 225.000], ["M9", 623.000, 225.000], ["M9", 629.000, 225.000], ["M9", 617.000, 325.000],
+    ["M9", 623.000, 325.000], ["M9", 629.000, 325.000], ["M9", 671.000, 75.000], ["M9", 677.000, 75.000],
+    ["M9", 683.000, 75.000], ["M9", 671.000, 175.000], ["M9", 677.000, 175.000], ["M9", 683.000, 175.000],
+    ["M9", 671.000, 275.000], ["M9", 677.000, 275.000], ["M9", 683.000, 275.000]
 ]
 sources.VSS = [
-    ["M9", 22.000, 75.000], ["M9", 32.000, 75.000], ["M9", 22.000, 175.000], ["M9", 32.000, 175.000],
-    ["M9", 22.000, 275.000], ["M9", 32.000, 275.000], ["M9", 72.000, 25.000], ["M9", 82.000, 25.000],
-    ["M9", 72.000, 125.000], ["M9", 82.000, 125.000], ["M9", 72.000, 225.000], ["M9", 82.000, 225.000],
-    ["M9", 72.000, 325.000], ["M9", 82.000, 325.000], ["M9", 122.000, 75.000], ["M9", 132.000, 75.000],
-    ["M9", 122.000, 175.000], ["M9", 132.000, 175.000], ["M9", 122.000, 275.000], ["M9", 132.000, 275.000],
-    ["M9", 172.000, 25.000], ["M9", 182.000, 25.000], ["M9", 172.000, 125.000], ["M9", 182.000, 125.000],
-    ["M9", 172.000, 225.000], ["M9", 182.000, 225.000], ["M9", 172.000, 325.000], ["M9", 182.000, 325.000],
-    ["M9", 222.000, 75.000], ["M9", 232.000, 75.000], ["M9", 222.000, 175.000], ["M9", 232.000, 175.000],
-    ["M9", 222.000, 275.000], ["M9", 232.000, 275.000], ["M9", 272.000, 25.000], ["M9", 282.000, 25.000],
-    ["M9", 272.000, 125.000], ["M9", 282.000, 125.000], ["M9", 272.000, 225.000], ["M9", 282.000, 225.000],
-    ["M9", 272.000, 325.000], ["M9", 282.000, 325.000], ["M9", 322.000, 75.000], ["M9", 332.000, 75.000],
-    ["M9", 322.000, 175.000], ["M9", 332.000, 175.000], ["M9", 322.000, 275.000], ["M9", 332.000, 275.000],
-    ["M9", 372.000, 25.000], ["M9", 382.000, 25.000], ["M9", 372.000, 125.000], ["M9", 382.000, 125.000],
-    ["M9", 372.000, 225.000], ["M9", 382.000, 225.000], ["M9", 372.000, 325.000], ["M9", 382.000, 325.000],
-    ["M9", 422.000, 75.000], ["M9", 432.000, 75.000], ["M9", 422.000, 175.000], ["M9", 432.000, 175.000],
-    ["M9", 422.000, 275.000], ["M9", 432.000, 275.000], ["M9", 472.000, 25.000], ["M9", 482.000, 25.000],
-    ["M9", 472.000, 125.000], ["M9", 482.000, 125.000], ["M9", 472.000, 225.000], ["M9", 482.000, 225.000],
-    ["M9", 472.000, 325.000], ["M9", 482.000, 325.000], ["M9", 522.000, 75.000], ["M9", 532.000, 75.000],
-    ["M9", 522.000, 175.000], ["M9", 524.436, 175.000], ["M9", 532.000, 175.000], ["M9", 522.000, 275.000],
-    ["M9", 524.436, 275.000], ["M9", 532.000, 275.000], ["M9", 572.000, 25.000], ["M9", 582.000, 25.000],
-    ["M9", 572.000, 125.000], ["M9", 582.000, 125.000], ["M9", 572.000, 225.000], ["M9", 582.000, 225.000],
-    ["M9", 572.000, 325.000], ["M9", 582.000, 325.000], ["M9", 622.000, 75.000], ["M9", 632.000, 75.000],
-    ["M9", 622.000, 175.000], ["M9", 632.000, 175.000], ["M9", 622.000, 275.000], ["M9", 632.000, 275.000],
-    ["M9", 672.000, 25.000], ["M9", 682.000, 25.000], ["M9", 672.000, 125.000], ["M9", 682.000, 125.000],
-    ["M9", 672.000, 225.000], ["M9", 682.000, 225.000], ["M9", 672.000, 325.000], ["M9", 682.000, 325.000]
+    ["M9", 20.000, 75.000], ["M9", 26.000, 75.000], ["M9", 32.000, 75.000], ["M9", 20.000, 175.000],
+    ["M9", 26.000, 175.000], ["M9", 32.000, 175.000], ["M9", 20.000, 275.000], ["M9", 26.000, 275.000],
+    ["M9", 32.000, 275.000], ["M9", 68.000, 25.000], ["M9", 74.000, 25.000], ["M9", 80.000, 25.000],
+    ["M9", 68.000, 125.000], ["M9", 74.000, 125.000], ["M9", 80.000, 125.000], ["M9", 68.000, 225.000],
+    ["M9", 74.000, 225.000], ["M9", 80.000, 225.000], ["M9", 68.000, 325.000], ["M9", 74.000, 325.000],
+    ["M9", 80.000, 325.000], ["M9", 122.000, 75.000], ["M9", 128.000, 75.000], ["M9", 122.000, 175.000],
+    ["M9", 128.000, 175.000], ["M9", 122.000, 275.000], ["M9", 128.000, 275.000], ["M9", 170.000, 25.000],
+    ["M9", 176.000, 25.000], ["M9", 182.000, 25.000], ["M9", 170.000, 125.000], ["M9", 176.000, 125.000],
+    ["M9", 182.000, 125.000], ["M9", 170.000, 225.000], ["M9", 176.000, 225.000], ["M9", 182.000, 225.000],
+    ["M9", 170.000, 325.000], ["M9", 176.000, 325.000], ["M9", 182.000, 325.000], ["M9", 218.000, 75.000],
+    ["M9", 224.000, 75.000], ["M9", 230.000, 75.000], ["M9", 218.000, 175.000], ["M9", 224.000, 175.000],
+    ["M9", 230.000, 175.000], ["M9", 218.000, 275.000], ["M9", 224.000, 275.000], ["M9", 230.000, 275.000],
+    ["M9", 272.000, 25.000], ["M9", 278.000, 25.000], ["M9", 272.000, 125.000], ["M9", 278.000, 125.000],
+    ["M9", 272.000, 225.000], ["M9", 278.000, 225.000], ["M9", 272.000, 325.000], ["M9", 278.000, 325.000],
+    ["M9", 320.000, 75.000], ["M9", 326.000, 75.000], ["M9", 332.000, 75.000], ["M9", 320.000, 175.000],
+    ["M9", 326.000, 175.000], ["M9", 332.000, 175.000], ["M9", 320.000, 275.000], ["M9", 326.000, 275.000],
+    ["M9", 332.000, 275.000], ["M9", 368.000, 25.000], ["M9", 374.000, 25.000], ["M9", 380.000, 25.000],
+    ["M9", 368.000, 125.000], ["M9", 374.000, 125.000], ["M9", 380.000, 125.000], ["M9", 368.000, 225.000],
+    ["M9", 374.000, 225.000], ["M9", 380.000, 225.000], ["M9", 368.000, 325.000], ["M9", 374.000, 325.000],
+    ["M9", 380.000, 325.000], ["M9", 422.000, 75.000], ["M9", 428.000, 75.000], ["M9", 422.000, 175.000],
+    ["M9", 428.000, 175.000], ["M9", 422.000, 275.000], ["M9", 428.000, 275.000], ["M9", 470.000, 25.000],
+    ["M9", 476.000, 25.000], ["M9", 482.000, 25.000], ["M9", 470.000, 125.000], ["M9", 476.000, 125.000],
+    ["M9", 482.000, 125.000], ["M9", 470.000, 225.000], ["M9", 476.000, 225.000], ["M9", 482.000, 225.000],
+    ["M9", 470.000, 325.000], ["M9", 476.000, 325.000], ["M9", 482.000, 325.000], ["M9", 518.000, 75.000],
+    ["M9", 524.000, 75.000], ["M9", 530.000, 75.000], ["M9", 518.000, 175.000], ["M9", 524.000, 175.000],
+    ["M9", 530.000, 175.000], ["M9", 518.000, 275.000], ["M9", 524.000, 275.000], ["M9", 530.000, 275.000],
+    ["M9", 572.000, 25.000], ["M9", 578.000, 25.000], ["M9", 572.000, 125.000], ["M9", 578.000, 125.000],
+    ["M9", 572.000, 225.000], ["M9", 578.000, 225.000], ["M9", 572.000, 325.000], ["M9", 578.000, 325.000],
+    ["M9", 620.000, 75.000], ["M9", 626.000, 75.000], ["M9", 632.000, 75.000], ["M9", 620.000, 175.000],
+    ["M9", 626.000, 175.000], ["M9", 632.000, 175.000], ["M9", 620.000, 275.000], ["M9", 626.000, 275.000],
+    ["M9", 632.000, 275.000], ["M9", 668.000, 25.000], ["M9", 674.000, 25.000], ["M9", 680.000, 25.000],
+    ["M9", 668.000, 125.000], ["M9", 674.000, 125.000], ["M9", 680.000, 125.000], ["M9", 668.000, 225.000],
+    ["M9", 674.000, 225.000], ["M9", 680.000, 225.000], ["M9", 668.000, 325.000], ["M9", 674.000, 325.000],
+    ["M9", 680.000, 325.000]
 ]
 
 # OUTLINE
