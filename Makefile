@@ -12,6 +12,10 @@ SLICE := lltlb_slice
 TOP   := lltlb_top
 
 # KIT
+# The flow's install; the machine's environment names it, and a bare
+# environment gets the usual place.
+FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 NLDM         := $(PLATFORM_DIR)/lib/NLDM
 VTS          := RVT LVT SLVT
