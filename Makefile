@@ -85,6 +85,10 @@ $(B)/$(TOP)/%: LEVEL_BLACKBOXES   = $(SLICE)
 TOP_SYNTH_NEEDS :=
 endif
 
+# The flow's SDC sources the rest of its level's folder and the port budget
+# helper, so the stamps hold them all.
+$(B)/%: LEVEL_SDC_FILES = $(sort $(wildcard $(dir $(LEVEL_SDC))*.sdc)) $(SDC_HELPER_DIR)/sdc.tcl
+
 # Layout stages read these.
 $(B)/%: export FLOW_PLATFORM  = $(PLATFORM_DIR)
 $(B)/%: export FLOW_DESIGN    = $(LEVEL)
@@ -109,7 +113,7 @@ FLOW_PLACE           := flow/place.tcl flow/scan_stitch.tcl flow/report_place.tc
 # when that content changes, and the stage's results depend on the stamp.
 define LEVEL_STAGES
 $(B)/$(1)/synth/inputs.stamp: $(4) FORCE
-	@scripts/flow_stamp $$@ $$(LEVEL_RTL) $$(LEVEL_SDC) $$(CELL_LIBS) $$(LEVEL_MACRO_LIBS) \
+	@scripts/flow_stamp $$@ $$(LEVEL_RTL) $$(LEVEL_SDC_FILES) $$(CELL_LIBS) $$(LEVEL_MACRO_LIBS) \
 	    $$(TECH_LEF) $$(CELL_LEFS) $$(LEVEL_MACRO_LEFS) $$(SYNTH_WORDS)
 
 $(B)/$(1)/synth/$(1).v: $(B)/$(1)/synth/inputs.stamp
@@ -118,7 +122,7 @@ $(B)/$(1)/synth/$(1).v: $(B)/$(1)/synth/inputs.stamp
 	@$$(RUN_SYNTH)
 
 $(B)/$(1)/floorplan/inputs.stamp: $(B)/$(1)/synth/$(1).v $(3) FORCE
-	@scripts/flow_stamp $$@ $$< $$(LEVEL_SDC) $$(FLOW_LEFS) $$(FLOW_LIBS) $(FLOW_COMMON) \
+	@scripts/flow_stamp $$@ $$< $$(LEVEL_SDC_FILES) $$(FLOW_LEFS) $$(FLOW_LIBS) $(FLOW_COMMON) \
 	    $(2) flow/scan_swap.tcl $$(SETTINGS_$(1)) $$(LAYOUT_WORDS)
 
 $(B)/$(1)/floorplan/$(1).odb: export FLOW_NETLIST = $(B)/$(1)/synth/$(1).v
@@ -127,7 +131,7 @@ $(B)/$(1)/floorplan/$(1).odb: $(B)/$(1)/floorplan/inputs.stamp
 	@$$(call RUN_LAYOUT,$$(firstword $(2)),floorplan)
 
 $(B)/$(1)/place/inputs.stamp: $(B)/$(1)/floorplan/$(1).odb FORCE
-	@scripts/flow_stamp $$@ $$< $$(LEVEL_SDC) $$(FLOW_LEFS) $$(FLOW_LIBS) $(FLOW_COMMON) \
+	@scripts/flow_stamp $$@ $$< $$(LEVEL_SDC_FILES) $$(FLOW_LEFS) $$(FLOW_LIBS) $(FLOW_COMMON) \
 	    $(FLOW_PLACE) $$(SETTINGS_$(1)) $$(LAYOUT_WORDS)
 
 $(B)/$(1)/place/$(1).odb: export FLOW_INPUT_DB = $(B)/$(1)/floorplan/$(1).odb
@@ -173,7 +177,7 @@ $(SLICE_VIEWS) &: $(B)/$(SLICE)/views/inputs.stamp
 FLOW_LATE    := $(FLOW_COMMON) flow/corners.tcl flow/report_timing.tcl $(LAYOUT_HOOKS)
 FLOW_CTS_$(SLICE) := flow/cts_slice.tcl flow/cts_repair.tcl
 FLOW_CTS_$(TOP)   := flow/cts_top.tcl flow/trunk_top.tcl flow/cts_repair.tcl
-LATE_WORDS    = $$(LEVEL_SDC) $$(FLOW_LEFS) $$(FLOW_LIBS) $$(FLOW_FAST_LIBS) $(FLOW_LATE) \
+LATE_WORDS    = $$(LEVEL_SDC_FILES) $$(FLOW_LEFS) $$(FLOW_LIBS) $$(FLOW_FAST_LIBS) $(FLOW_LATE) \
                 $$(SETTINGS_$(1)) flow/settings/$(1).tcl
 
 PLATFORM_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -202,11 +206,21 @@ $(B)/$(1)/route/$(1).odb: $(B)/$(1)/route/inputs.stamp
 	@echo "routing of $(1)"
 	@$$(call RUN_LAYOUT,flow/route.tcl,route)
 
-$(B)/$(1)/final/inputs.stamp: $(B)/$(1)/route/$(1).odb $(GDS_CELLS_$(1)) FORCE
+# The ECO stage sits between routing and fill, so that fill, extraction,
+# the GDS and every view follow from its database.
+$(B)/$(1)/eco/inputs.stamp: $(B)/$(1)/route/$(1).odb FORCE
+	@scripts/flow_stamp $$@ $$< $(LATE_WORDS) flow/eco.tcl $$(LAYOUT_WORDS)
+
+$(B)/$(1)/eco/$(1).odb: export FLOW_INPUT_DB = $(B)/$(1)/route/$(1).odb
+$(B)/$(1)/eco/$(1).odb: $(B)/$(1)/eco/inputs.stamp
+	@echo "ECO of $(1)"
+	@$$(call RUN_LAYOUT,flow/eco.tcl,eco)
+
+$(B)/$(1)/final/inputs.stamp: $(B)/$(1)/eco/$(1).odb $(GDS_CELLS_$(1)) FORCE
 	@scripts/flow_stamp $$@ $$< $(LATE_WORDS) flow/final.tcl flow/merge_gds.py $(KLAYOUT_TECH) \
 	    $(GDS_CELLS_$(1)) $$(LAYOUT_WORDS) $(GDS_ALLOW_EMPTY)
 
-$(B)/$(1)/final/$(1).odb $(B)/$(1)/final/$(1).gds &: export FLOW_INPUT_DB = $(B)/$(1)/route/$(1).odb
+$(B)/$(1)/final/$(1).odb $(B)/$(1)/final/$(1).gds &: export FLOW_INPUT_DB = $(B)/$(1)/eco/$(1).odb
 $(B)/$(1)/final/$(1).odb $(B)/$(1)/final/$(1).gds &: $(B)/$(1)/final/inputs.stamp
 	@echo "fill and GDS of $(1)"
 	@$$(call RUN_LAYOUT,flow/final.tcl,final)
@@ -219,17 +233,6 @@ $(B)/$(1)/final/$(1).png: $(B)/$(1)/final/$(1).odb flow/image.tcl
 	@FLOW_DEF=$(B)/$(1)/final/$(1).def FLOW_IMAGE=$$(abspath $$@) FLOW_IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$(1)) \
 	    QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $$(@D)/image.log 2>&1
 
-$(B)/$(1)/eco/inputs.stamp: $(B)/$(1)/final/$(1).odb FORCE
-	@scripts/flow_stamp $$@ $$< $(LATE_WORDS) flow/eco.tcl flow/merge_gds.py $(KLAYOUT_TECH) \
-	    $(GDS_CELLS_$(1)) $$(LAYOUT_WORDS) $(GDS_ALLOW_EMPTY)
-
-$(B)/$(1)/eco/$(1).odb $(B)/$(1)/eco/$(1).gds &: export FLOW_INPUT_DB = $(B)/$(1)/final/$(1).odb
-$(B)/$(1)/eco/$(1).odb $(B)/$(1)/eco/$(1).gds &: $(B)/$(1)/eco/inputs.stamp
-	@echo "ECO of $(1)"
-	@$$(call RUN_LAYOUT,flow/eco.tcl,eco)
-	@$$(GDS_MERGE) --def $(B)/$(1)/eco/$(1).def --top $(1) --tech $(KLAYOUT_TECH) \
-	    --lef $$(FLOW_LEFS) --cells $(GDS_CELLS_$(1)) --allow-empty '$(GDS_ALLOW_EMPTY)' \
-	    --out $(B)/$(1)/eco/$(1).gds > $(B)/$(1)/eco/gds.log 2>&1 || { tail -20 $(B)/$(1)/eco/gds.log; exit 1; }
 endef
 
 $(eval $(call LATE_STAGES,$(SLICE),,))
@@ -414,12 +417,12 @@ route-slice:       $(B)/$(SLICE)/route/$(SLICE).odb
 final-slice:       $(B)/$(SLICE)/final/$(SLICE).gds $(B)/$(SLICE)/final/$(SLICE).png \
                    $(B)/$(SLICE)/final/$(SLICE).scan.json
 views-final-slice: $(SLICE_FINAL_VIEWS)
-eco-slice:         $(B)/$(SLICE)/eco/$(SLICE).gds
+eco-slice:         $(B)/$(SLICE)/eco/$(SLICE).odb
 cts-top:           $(B)/$(TOP)/cts/$(TOP).odb
 route-top:         $(B)/$(TOP)/route/$(TOP).odb
 final-top:         $(B)/$(TOP)/final/$(TOP).gds $(B)/$(TOP)/final/$(TOP).png \
                    $(B)/$(TOP)/final/$(TOP).scan.json
-eco-top:           $(B)/$(TOP)/eco/$(TOP).gds
+eco-top:           $(B)/$(TOP)/eco/$(TOP).odb
 final-images:      $(B)/$(SLICE)/final/$(SLICE).png $(B)/$(TOP)/final/$(TOP).png
 shift-edges-top:   $(SHIFT_EDGE_REPORTS)
 

@@ -2,6 +2,12 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] report_timing.tcl]
 
+# ECO ON THE ROUTED DATABASE
+# Between routing and fill: the violations that stand on the extracted
+# wires (setup, hold, router markers and slews within the margin below)
+# are repaired in place, and only new and resized cells move. With none,
+# the routed database passes through unchanged.
+
 read_kit_corners
 read_db [flow_env FLOW_INPUT_DB]
 read_constraints_built
@@ -25,9 +31,18 @@ set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 drt::check_drc -output_file $reports/drc_before.rpt
 set markers [llength [lsearch -all -regexp [split [read [set file [open $reports/drc_before.rpt]]][close $file] \n] {^\s*violation type:}]]
-puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d DRC markers" $setup_slack $hold_slack $markers]
 
-if {$setup_slack < 0 || $hold_slack < 0 || $markers > 0} {
+# This extraction gives the cuts no resistance, so on a long net with a
+# weak driver it reads the slew up to about a fifth below sign-off's
+# extraction (0.301 against 0.358 ns on a 140 um net of the top). Slews are
+# therefore held to the limit less the margin of the settings: the headroom
+# is the worst pin's slew slack as a share of its limit, over both corners.
+set slew_headroom [expr {100.0 * [sta::max_slew_check_slack_limit]}]
+set slews_short [expr {$slew_headroom < $eco_slew_margin}]
+puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d DRC markers, slew headroom %.1f%% (at least %d%%)" \
+    $setup_slack $hold_slack $markers $slew_headroom $eco_slew_margin]
+
+if {$setup_slack < 0 || $hold_slack < 0 || $markers > 0 || $slews_short} {
     # The cells that stand are locked, so that only new and resized cells
     # move when the rows are legalized.
     set standing [dict create]
@@ -36,8 +51,10 @@ if {$setup_slack < 0 || $hold_slack < 0 || $markers > 0} {
             dict set standing [$inst getName] [[$inst getMaster] getName]
         }
     }
-    remove_fillers
     global_route -start_incremental
+    if {$slews_short} {
+        repair_design -slew_margin $eco_slew_margin
+    }
     if {$setup_slack < 0} {
         repair_timing -setup -setup_margin 0
     }
@@ -59,7 +76,6 @@ if {$setup_slack < 0 || $hold_slack < 0 || $markers > 0} {
     }
     global_route -end_incremental
     detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-    filler_placement $fill_cells
     global_connect
 }
 

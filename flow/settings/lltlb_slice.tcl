@@ -73,5 +73,8 @@ set hold_margin       15
 # ROUTING
 set layer_adjustment  0.25
 set slew_margin       0
+# The routed database's extraction reads long nets' slews up to a fifth
+# below sign-off's, so the ECO stage holds slews 20% under the limit.
+set eco_slew_margin   20
 # Each threshold flavour has its own implant, so each gets its own fillers.
 set fill_cells        {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

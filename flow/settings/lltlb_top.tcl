@@ -111,6 +111,9 @@ set layer_adjustment  0.25
 # Detailed routing adds up to a tenth to the slew of long nets in the walk
 # chain, so repair on the global route keeps that much below the limit.
 set slew_margin       10
+# The routed database's extraction reads long nets' slews up to a fifth
+# below sign-off's, so the ECO stage holds slews 20% under the limit.
+set eco_slew_margin   20
 # The groups' shift edges are balanced again on the routed wires, for 50 ps
 # over the 1.0 ns that the specification asks between any two groups.
 set shift_balance_rounds 3
