@@ -3,6 +3,12 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 jobs=${SIGNOFF_JOBS:-6}
+# SIGNOFF_RECORD=1 writes the levels' figures to runs/signoff.csv, after a
+# change that moves them; commit the file with the change.
+record=()
+if [[ ${SIGNOFF_RECORD:-0} == 1 ]]; then
+    record=(--record)
+fi
 
 source scripts/steps.sh
 step_banner() {
@@ -11,10 +17,10 @@ step_banner() {
 
 # LEVELS
 # The slice first, since the top's levels check reads its verdict.
-step "slice, functional power" signoff run signoff/lltlb_slice.toml -j "$jobs"
+step "slice, functional power" signoff run signoff/lltlb_slice.toml -j "$jobs" "${record[@]}"
 step "slice, shift power" signoff run signoff/lltlb_slice.toml -j "$jobs" -D power_variant=-shift \
     --only power,ir
-step "top, functional power" signoff run signoff/lltlb_top.toml -j "$jobs"
+step "top, functional power" signoff run signoff/lltlb_top.toml -j "$jobs" "${record[@]}"
 step "top, shift power" signoff run signoff/lltlb_top.toml -j "$jobs" -D power_variant=-shift \
     --only power,ir
 
