@@ -148,6 +148,55 @@ foreach port $outputs {
 }
 puts $out "scan outputs [llength $outputs], starts [dict get $starts]"
 
+# ASYNCHRONOUS INPUTS
+# The proof behind the hold false path from the asynchronous inputs: forward
+# from each through buffers and inverters, every end is a pin of a register
+# inside a synchronizer (an instance whose name ends in _sync), and inside
+# one only its own gates lead on. So no hold check that the exception drops
+# guards a register outside the synchronizers.
+set async_ends 0
+foreach name [env_list CHECK_ASYNC_PORTS] {
+    set port [get_ports -quiet $name]
+    if {[llength $port] != 1} {
+        fail "no input port $name in $::env(CHECK_DESIGN)"
+        continue
+    }
+    set front [list $port]
+    set seen [dict create]
+    while {[llength $front] > 0} {
+        set next {}
+        foreach driver $front {
+            set net [net_of $driver]
+            if {[llength $net] == 0} {
+                continue
+            }
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set load_name [get_full_name $load]
+                if {[dict exists $seen $load_name]} {
+                    continue
+                }
+                dict set seen $load_name 1
+                set instance [get_cells -of_objects $load]
+                set cell [cell_of $load]
+                set in_sync [regexp {_sync[/.]} [get_full_name $instance]]
+                set register [regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} $cell]
+                if {$in_sync && $register} {
+                    incr async_ends
+                } elseif {$in_sync || [regexp {^(BUF|HB|INV|CKINV)} $cell]} {
+                    lappend next {*}[get_pins -of_objects $instance -filter "direction == output"]
+                } else {
+                    fail "$name reaches $load_name ($cell)"
+                }
+            }
+            foreach load [get_ports -quiet -of_objects $net -filter "direction == output"] {
+                fail "$name reaches the port [get_full_name $load]"
+            }
+        }
+        set front $next
+    }
+}
+puts $out "asynchronous inputs [llength [env_list CHECK_ASYNC_PORTS]], synchronizer register pins reached $async_ends"
+
 if {$failures > 0} {
     puts $out "CHECK SCAN PORTS FAIL: $failures"
     close $out
@@ -156,4 +205,4 @@ if {$failures > 0} {
 }
 puts $out "CHECK SCAN PORTS PASS"
 close $out
-puts "CHECK SCAN PORTS $::env(CHECK_DESIGN) PASS: [llength $inputs] inputs reach $ends scan inputs only, [llength $outputs] outputs ([dict get $starts])"
+puts "CHECK SCAN PORTS $::env(CHECK_DESIGN) PASS: [llength $inputs] inputs reach $ends scan inputs only, [llength $outputs] outputs ([dict get $starts]); [llength [env_list CHECK_ASYNC_PORTS]] asynchronous inputs reach $async_ends synchronizer register pins only"

@@ -214,19 +214,22 @@ check-flat-run-%:
 	    timeout $(CHECK_FLAT_TIMEOUT) $(CHECK_STA) $(CHECK_FLAT_OUT)/check_flat_timing.tcl > $(CHECK_FLAT_OUT)/$*.log 2>&1 \
 	    && echo 0 > $(CHECK_FLAT_OUT)/$*.rc || echo $$? > $(CHECK_FLAT_OUT)/$*.rc
 
-# SCAN PORTS
+# SCAN AND ASYNCHRONOUS PORTS
 # The proof behind the scan port exceptions of function and BIST mode: scan
 # inputs reach only scan inputs of cells and slices, and scan outputs carry
-# only the ends of chains.
+# only the ends of chains. At the top, the proof behind the hold false path
+# from the asynchronous inputs: they reach only synchronizers.
+CHECK_ASYNC_PORTS_top := rst_core_n rst_fabric_n bist_start
 check-scan-ports:
 	@mkdir -p $(CHECKS)/scan_ports
 	@for level in slice top; do \
-	    if [ $$level = slice ]; then netlist=$(CHECK_SLICE_NETLIST); design=lltlb_slice; libs="$(call check_kit_libs,SS)"; \
-	    else netlist=$(CHECK_TOP_NETLIST); design=lltlb_top; libs="$(call check_kit_libs,SS) $(call check_slice_lib,SS)"; fi; \
+	    if [ $$level = slice ]; then netlist=$(CHECK_SLICE_NETLIST); design=lltlb_slice; libs="$(call check_kit_libs,SS)"; async=""; \
+	    else netlist=$(CHECK_TOP_NETLIST); design=lltlb_top; libs="$(call check_kit_libs,SS) $(call check_slice_lib,SS)"; \
+	        async="$(CHECK_ASYNC_PORTS_top)"; fi; \
 	    for file in $$netlist $$libs; do \
 	        test -f $$file || { echo "CHECK SCAN PORTS $$level FAIL: $$file not found"; exit 1; }; \
 	    done; \
-	    env CHECK_LIBS="$$libs" CHECK_NETLISTS=$$netlist CHECK_DESIGN=$$design \
+	    env CHECK_LIBS="$$libs" CHECK_NETLISTS=$$netlist CHECK_DESIGN=$$design CHECK_ASYNC_PORTS="$$async" \
 	        CHECK_REPORT=$(CHECKS)/scan_ports/$$level.txt \
 	        $(CHECK_STA) scripts/check_scan_ports.tcl > $(CHECKS)/scan_ports/$$level.log 2>&1 || \
 	        { grep 'CHECK SCAN PORTS' $(CHECKS)/scan_ports/$$level.log | tail -5; \
@@ -317,4 +320,9 @@ check-bad-inputs:
 	    $(CHECK_BAD)/scan_ports.log 'scan_in\[1\] reaches gate/A' \
 	    env CHECK_LIBS="$(call check_kit_libs,SS)" CHECK_NETLISTS=tests/cases/scan_ports_functional.v \
 	    CHECK_DESIGN=scan_ports_functional CHECK_REPORT=$(CHECK_BAD)/scan_ports.txt \
+	    $(CHECK_STA) scripts/check_scan_ports.tcl
+	@$(CHECK_EXPECT_FAIL) 'asynchronous input proof, a reset into a register outside its synchronizer' \
+	    $(CHECK_BAD)/async_ports.log 'rst_core_n reaches data_q/RESETN' \
+	    env CHECK_LIBS="$(call check_kit_libs,SS)" CHECK_NETLISTS=tests/cases/async_port_functional.v \
+	    CHECK_DESIGN=async_port_functional CHECK_ASYNC_PORTS=rst_core_n CHECK_REPORT=$(CHECK_BAD)/async_ports.txt \
 	    $(CHECK_STA) scripts/check_scan_ports.tcl

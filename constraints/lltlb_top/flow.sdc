@@ -31,6 +31,8 @@ source $sdc_dir/core_ports.sdc
 source $sdc_dir/walker_port.sdc
 source $sdc_dir/ahb.sdc
 source $sdc_dir/test_ports.sdc
+set_input_delay {*}$core_outside -max $budget [get_ports scan_in[*]]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in[*]]
 source $sdc_dir/async_inputs.sdc
 
 # The chains shift on the phases, so their pins are timed on those here
