@@ -52,7 +52,11 @@ def main():
     if missing:
         sys.exit("merge_gds: no layout for " + ", ".join(sorted(missing)))
 
-    layout.write(args.out)
+    # Without timestamps the same layout gives the same bytes, so a rebuilt
+    # GDS keeps the content hash that sign-off recorded for it.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"merge_gds: wrote {args.out} with {len(list(top.called_cells()))} cells under {args.top}")
 
 
