@@ -360,15 +360,17 @@ HANDOFF_FILES += $(foreach file,$(1).gds $(1).v $(1).spef $(1).scan.json,$(HANDO
 endef
 
 # $(1) level, $(2) mode, $(3) supply net. The shift-mode run is the level's
-# sign-off variant "-shift".
+# sign-off variant "-shift"; the top's functional run is its variant "-func".
+FUNC_VARIANT_$(TOP) := -func
+signoff_run = $(B)/signoff/$(1)$(if $(filter shift,$(2)),-shift,$(FUNC_VARIANT_$(1)))
 define HANDOFF_IR
 $(HANDOFF)/$(1)/ir/$(1)_$(2)_$(3).png $(HANDOFF)/$(1)/ir/$(1)_$(2)_$(3).txt &:
-	@$$(call handoff_need,$(B)/signoff/$(1)$(if $(filter shift,$(2)),-shift)/ir/$(3).voltage.csv \
-	    $(B)/signoff/$(1)$(if $(filter shift,$(2)),-shift)/ir/$(3).log,$(B)/$(1)/final/$(1).odb)
+	@$$(call handoff_need,$(call signoff_run,$(1),$(2))/ir/$(3).voltage.csv \
+	    $(call signoff_run,$(1),$(2))/ir/$(3).log,$(B)/$(1)/final/$(1).odb)
 	@mkdir -p $$(@D)
 	@python3 scripts/ir_map.py --title "$(1) $(3), $(2) mode" --def $(B)/$(1)/final/$(1).def \
-	    --voltage $(B)/signoff/$(1)$(if $(filter shift,$(2)),-shift)/ir/$(3).voltage.csv \
-	    --log $(B)/signoff/$(1)$(if $(filter shift,$(2)),-shift)/ir/$(3).log \
+	    --voltage $(call signoff_run,$(1),$(2))/ir/$(3).voltage.csv \
+	    --log $(call signoff_run,$(1),$(2))/ir/$(3).log \
 	    --png $(HANDOFF)/$(1)/ir/$(1)_$(2)_$(3).png --text $(HANDOFF)/$(1)/ir/$(1)_$(2)_$(3).txt
 
 HANDOFF_FILES += $(HANDOFF)/$(1)/ir/$(1)_$(2)_$(3).png

@@ -21,7 +21,7 @@ step "slice, functional power" signoff run signoff/lltlb_slice.toml -j "$jobs" "
 step "slice, shift power" signoff run signoff/lltlb_slice.toml -j "$jobs" -D power_variant=-shift \
     --only power,ir
 step "top, functional power" signoff run signoff/lltlb_top.toml -j "$jobs" "${record[@]}"
-step "top, shift power" signoff run signoff/lltlb_top.toml -j "$jobs" -D power_variant=-shift \
+step "top, shift power" signoff run signoff/lltlb_top.toml -j "$jobs" -D power_variant=-shift -D slice_variant=-shift \
     --only power,ir
 
 # OWN CHECKS

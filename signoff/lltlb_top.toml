@@ -2,12 +2,15 @@ include = ["signoff/lltlb_top.limits.toml", "signoff/lltlb_top.power$power_varia
 name = "lltlb_top$power_variant"
 design = "design.json"
 
-# The shift-mode IR run is the variant "-shift", after the slice's own:
-#   signoff run signoff/lltlb_top.toml -D power_variant=-shift
+# The functional-power run is the variant "-func", so that a pending row
+# can name it alone (lltlb_top-func). The shift-mode IR run is the variant
+# "-shift", after the slice's own, whose report gives each slice its power:
+#   signoff run signoff/lltlb_top.toml -D power_variant=-shift -D slice_variant=-shift
 # An early run on the placed top takes the slice's placed views:
 #   -D slice_views=build/lltlb_slice/views
 [vars]
-power_variant = ""
+power_variant = "-func"
+slice_variant = ""
 slice_views = "build/lltlb_slice/final"
 
 [files]
@@ -38,7 +41,7 @@ name = "lltlb_slice"
 lef = "$slice_views/lltlb_slice.lef"
 gds = "build/lltlb_slice/final/lltlb_slice.gds"
 lib = { slow = "$slice_views/lltlb_slice_SS.lib", typical = "$slice_views/lltlb_slice_TT.lib", fast = "$slice_views/lltlb_slice_FF.lib" }
-report = "build/signoff/lltlb_slice$power_variant/report.json"
+report = "build/signoff/lltlb_slice$slice_variant/report.json"
 
 # STRUCTURE
 [[allow]]
