@@ -18,8 +18,9 @@ step_banner() {
 # LEVELS
 # The slice first, since the top's levels check reads its verdict.
 step "slice, functional power" signoff run signoff/lltlb_slice.toml -j "$jobs" "${record[@]}"
-step "slice, shift power" signoff run signoff/lltlb_slice.toml -j "$jobs" -D power_variant=-shift \
-    --only power,ir
+# The shift-power run is whole as well: the top counts each slice with the
+# power of the slice's own run of the same variant only if that run passed.
+step "slice, shift power" signoff run signoff/lltlb_slice.toml -j "$jobs" -D power_variant=-shift
 step "top, functional power" signoff run signoff/lltlb_top.toml -j "$jobs" "${record[@]}"
 step "top, shift power" signoff run signoff/lltlb_top.toml -j "$jobs" -D power_variant=-shift -D slice_variant=-shift \
     --only power,ir
