@@ -2,7 +2,9 @@ Runs
 ====
 
 One row for each run that decided something. Figures are at the slow corner
-(SS) unless a column says otherwise. Slack in ns, area in um2.
+(SS) unless a column says otherwise. Slack in ns, area in um2. From r11 on,
+overflow is the global router's total congestion figure (gcell-edge tracks
+over capacity) at the end of global routing.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +213,87 @@ One row for each run that decided something. Figures are at the slow corner
      - 27,667 synthesized
      - 246,781 die
      - r09_top_fixes
+   * - r10a
+     - 855c97f
+     - top
+     - routed, power and IR only (M9 1.6 um at 10 um)
+     - +0.016 (flow)
+     - 0
+     - +0.016 (flow)
+     - 0
+     -
+     -
+     - 246,781 die
+     - r10_top_ir
+   * - r10b
+     - 855c97f with M9 1.5 um at 5 um
+     - top
+     - routed, power and IR only
+     - +0.017 (flow)
+     - 0
+     - +0.015 (flow)
+     - 0
+     -
+     -
+     - 246,781 die
+     - r10_top_ir
+   * - r10c
+     - e0279dd
+     - top
+     - routed, power and IR only (M9 1.9 um at 6 um)
+     - +0.013 (flow)
+     - 0
+     - +0.015 (flow)
+     - 0
+     -
+     -
+     - 246,781 die
+     - r10_top_ir
+   * - r11 slice
+     - e0279dd
+     - slice
+     - whole sign-off, SIGNOFF PASS
+     - +0.001
+     - 0
+     - +0.004 (FF)
+     - 13
+     - 0 judged
+     - 35,497
+     - 21,558 die
+     - r11_signoff
+   * - r11 top
+     - e0279dd
+     - top
+     - whole sign-off, SIGNOFF FAIL (slew, constraints, record; IR open)
+     - +0.015
+     - 0
+     - +0.014 (FF)
+     - 755
+     - 0 judged
+     - 67,389
+     - 246,781 die
+     - r11_signoff
+   * - r12x
+     - 1ff16b5 with three times the M8 straps
+     - top
+     - routed; power, IR, grid and electrical only
+     - +0.011 (flow)
+     - 0
+     - +0.015 (flow)
+     - 783
+     - 0 (router)
+     - 67,076
+     - 246,781 die
+     - r12x_top_m8
+   * - r12y
+     - 36b6512 with four cut columns on the M6-M9 stacks
+     - top
+     - routed; power, IR and grid only
+     - +0.014 (flow)
+     - 0
+     - +0.015 (flow)
+     - 1,219
+     - 0 (router)
+     - 66,997
+     - 246,781 die
+     - r12x_top_m8
