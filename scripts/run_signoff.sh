@@ -20,7 +20,7 @@ step_banner() {
 step "slice, functional power" signoff run signoff/lltlb_slice.toml -j "$jobs" "${record[@]}"
 # The shift-power run is whole as well: the top counts each slice with the
 # power of the slice's own run of the same variant only if that run passed.
-step "slice, shift power" signoff run signoff/lltlb_slice.toml -j "$jobs" -D power_variant=-shift
+step "slice, shift power" signoff run signoff/lltlb_slice.toml -j "$jobs" -D power_variant=-shift "${record[@]}"
 step "top, functional power" signoff run signoff/lltlb_top.toml -j "$jobs" "${record[@]}"
 step "top, shift power" signoff run signoff/lltlb_top.toml -j "$jobs" -D power_variant=-shift -D slice_variant=-shift \
     --only power,ir
