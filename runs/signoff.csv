@@ -24,3 +24,54 @@ lltlb_slice,setup_slack_ns,0.002839
 lltlb_slice,synth_cells,26262
 lltlb_slice,timed_endpoints,51078
 lltlb_slice,wire_length_um,257534
+lltlb_slice-shift,bench_ahb_core_wait_states,6
+lltlb_slice-shift,bench_bist_cycles_from_ctrl,5912
+lltlb_slice-shift,bench_bist_cycles_from_pin,5860
+lltlb_slice-shift,bench_cycles,19108
+lltlb_slice-shift,bench_hit_latency_cycles,9
+lltlb_slice-shift,bench_hit_lookups_per_kcycle,8000
+lltlb_slice-shift,bench_mmt_entries,21
+lltlb_slice-shift,bench_random_lookups_per_kcycle,4961
+lltlb_slice-shift,bench_workload_end_ns,6747
+lltlb_slice-shift,bench_workload_invalidations,128
+lltlb_slice-shift,bench_workload_lookups_per_kcycle,4206
+lltlb_slice-shift,bench_workload_start_ns,3219
+lltlb_slice-shift,bench_workload_walks,120
+lltlb_slice-shift,cell_area_um2,5667.11
+lltlb_slice-shift,core_area_um2,21468.3
+lltlb_slice-shift,die_area_um2,21557.9
+lltlb_slice-shift,excepted_endpoints,0
+lltlb_slice-shift,exceptions,7
+lltlb_slice-shift,hold_slack_ns,0.003706
+lltlb_slice-shift,period_ns,1.176
+lltlb_slice-shift,power_mw,9.18528
+lltlb_slice-shift,setup_slack_ns,0.001049
+lltlb_slice-shift,synth_cells,26262
+lltlb_slice-shift,timed_endpoints,51078
+lltlb_slice-shift,wire_length_um,256392
+lltlb_top-func,bench_ahb_core_wait_states,6
+lltlb_top-func,bench_bist_cycles_from_ctrl,5912
+lltlb_top-func,bench_bist_cycles_from_pin,5860
+lltlb_top-func,bench_cycles,5956
+lltlb_top-func,bench_hit_latency_cycles,9
+lltlb_top-func,bench_hit_lookups_per_kcycle,8000
+lltlb_top-func,bench_mmt_entries,21
+lltlb_top-func,bench_random_lookups_per_kcycle,4961
+lltlb_top-func,bench_workload_end_ns,6747
+lltlb_top-func,bench_workload_invalidations,128
+lltlb_top-func,bench_workload_lookups_per_kcycle,4206
+lltlb_top-func,bench_workload_start_ns,3219
+lltlb_top-func,bench_workload_walks,120
+lltlb_top-func,cell_area_um2,9407.25
+lltlb_top-func,core_area_um2,154404
+lltlb_top-func,die_area_um2,246781
+lltlb_top-func,excepted_endpoints,800
+lltlb_top-func,exceptions,16
+lltlb_top-func,hold_slack_ns,0.016375
+lltlb_top-func,max_delays_ns,1
+lltlb_top-func,period_ns,1.176
+lltlb_top-func,power_mw,216.437
+lltlb_top-func,setup_slack_ns,0.010215
+lltlb_top-func,synth_cells,27678
+lltlb_top-func,timed_endpoints,63971
+lltlb_top-func,wire_length_um,1.35169e+06
