@@ -297,3 +297,27 @@ over capacity) at the end of global routing.
      - 66,997
      - 246,781 die
      - r12x_top_m8
+   * - r12 slice
+     - 8c3030e
+     - slice
+     - whole sign-off in both power modes, SIGNOFF PASS
+     - +0.001
+     - 0
+     - +0.004 (FF)
+     - 13
+     - 0 judged
+     - 35,497
+     - 21,558 die
+     - r12_signoff
+   * - r12 top
+     - 8c3030e
+     - top
+     - whole sign-off, SIGNOFF FAIL (port skew, bist_start in shift; IR open)
+     - +0.010
+     - 0
+     - +0.016 (FF)
+     - 679
+     - 0 judged
+     - 69,763
+     - 246,781 die
+     - r12_signoff
