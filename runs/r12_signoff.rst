@@ -17,7 +17,7 @@ configuration of commit 36b6512 (the top's functional-power run named
 again with ``--record`` from 18:43 to 19:43, since its record check had no
 row); the top's functional-power run with ``--record`` (16:44 to 19:41); the
 top's shift-power IR run, once the slice's shift-power run had passed
-(from 19:43; not finished when this record was written); the own checks (``make check-own``, 16:39 to 17:51).
+(19:43 to 20:16); the own checks (``make check-own``, 16:39 to 17:51).
 The rows for the top's two new misses (commit af75585) came after its run,
 so its verdict was read with the IR row alone.
 
@@ -129,11 +129,22 @@ Top in shift mode
 In r11 and in r12's first attempt the slice's shift-power run was
 ``--only power,ir`` and so PARTIAL, and the top counts a slice with its own
 run's power only if that run passed: the top's shift-mode power (11.9 mW)
-and drop (4.43 mV, 0.70% on VDD in r11; ``PASS ir`` in r12's first attempt)
-counted each slice at its Liberty power alone, and are not the figures
-asked for. The slice's shift-power run now runs whole (SIGNOFF PASS above),
-and the top's shift-power run was started again on it; its result is not in
-this record.
+and drop (4.43 mV, 0.70% on VDD in r11) counted each slice at its Liberty
+power alone. With the slice's shift-power run whole (SIGNOFF PASS above),
+the top's shift-power run gives:
+
+::
+
+    PASS  power        4 of 4 items passed
+            note: each lltlb_slice counts with the 9.185 mW of its own run
+    PASS  ir           2 of 2 items passed
+            drop/VDD: 0.94968 % (at most 1.8), 5.98 mV at u_slice1 (263.574, 110.643)
+            drop/VSS: 0.96095 % (at most 1.8), 6.05 mV at u_slice3 (615.222, 110.353)
+    figures: power_mw=85.387
+    SIGNOFF PARTIAL lltlb_top-shift (not signed off): 2 passed
+
+PARTIAL by design: this run judges power and IR under the shift workload
+alone; every other check is the functional-power run's.
 
 Own checks (all PASS)
 ---------------------

@@ -38,10 +38,10 @@ everything that rests on it are estimates from the macro's abstract model.
 | top hold slack, all modes, SS and FF, routed (slices by their views) | >= 0 | +16.4 ps | r12 | 8c3030e |
 | flat timing across the hierarchy, every mode, SS and FF | setup and hold met | setup +19.6 ps, hold +15.0 ps (own check) | r12 | 8c3030e |
 | top static IR drop, functional peak workload | at most 1.8% | 2.69% VSS, 2.59% VDD (open) | r12 | 8c3030e |
-| top static IR drop, shift workload | at most 1.8% | not measured with the slices' shift power yet: 0.70% with each slice at its Liberty power alone (run r11) | r11 | e0279dd |
+| top static IR drop, shift workload | at most 1.8% | 0.96% VSS, 0.95% VDD (each slice at its own 9.19 mW) | r12 | 8c3030e |
 | slice static IR drop, functional / shift | at most 0.6% | 0.345% / 0.113% | r12 | 8c3030e |
 | power, functional peak workload: slice / top | none stated | 25.90 mW / 216.4 mW | r12 | 8c3030e |
-| power, shift workload: slice / top | none stated | 9.19 mW / not measured with the slices' shift power yet | r12 | 8c3030e |
+| power, shift workload: slice / top | none stated | 9.19 mW / 85.4 mW | r12 | 8c3030e |
 | hit latency, port to port | at most 10 cycles | 9 cycles | bench `latency` | 832b6ca |
 | hit throughput, uniformly interleaved | at least 7,960 per kcycle | 8,000 per kcycle | bench `throughput` | 832b6ca |
 | random slice choices (expected, not a target) | about 4,900 per kcycle | 4,961 per kcycle | bench `random` | 832b6ca |
