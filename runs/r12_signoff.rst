@@ -189,3 +189,15 @@ CI
 
 ``.ci/run`` passed on a clean clone of 36b6512 with an empty HOME and a
 bare environment, at 3 jobs beside this run's sign-off: 56 minutes.
+
+Hand-off
+--------
+
+``make handoff`` after r12 failed (HANDOFF FAIL): the slice's LEF and SS
+and FF Liberty views stood older by date than the slice's final database.
+The GDS change of 8c3030e reran the slice's final stage, which rewrote a
+database of the same content, and the views stage, stamped by content, was
+rightly not redone; the hand-off's staleness test compares dates. The views
+are those of the same layout, but the hand-off set was not gathered. To
+mend: compare the hand-off inputs with the stage stamps rather than by date,
+or let the views stage touch its outputs when its stamp holds.

@@ -70,9 +70,9 @@ the first full pass: the slice is 165.996 x 129.87 um (21,558 um2, routing at
 
 ### Closed and open
 
-- Closed: the RTL at full size at both levels, frozen; the testbench's runs passing on it, with coverage over 98% of lines and branches at both levels; both levels routed to GDS on the frozen outline, with the planned clock trunk, phase nets and group muxes, scan stitched by placement in 132 chains of at most 582 flops with lockup latches between groups, and a scripted ECO stage on the routed database; the slice's whole sign-off, SIGNOFF PASS in both power modes; at the top, timing in every mode and corner, electrical limits, equivalence, gate-level simulation, crossings, constraints and exceptions, LVS as traced, DRC and routing passing at sign-off; the own checks (four-state run, chain shift in every group, the scan and asynchronous port proofs, BIST on all 32 SRAMs, shift edge separation, flat timing in every mode at SS and FF, layout targets), each seen to fail once on a planted fault (`make check-bad-inputs`, run r07; the asynchronous port proof in r12); the hand-off set; CI.
+- Closed: the RTL at full size at both levels, frozen; the testbench's runs passing on it, with coverage over 98% of lines and branches at both levels; both levels routed to GDS on the frozen outline, with the planned clock trunk, phase nets and group muxes, scan stitched by placement in 132 chains of at most 582 flops with lockup latches between groups, and a scripted ECO stage on the routed database; the slice's whole sign-off, SIGNOFF PASS in both power modes; at the top, timing in every mode and corner, electrical limits, equivalence, gate-level simulation, crossings, constraints and exceptions, LVS as traced, DRC and routing passing at sign-off; the own checks (four-state run, chain shift in every group, the scan and asynchronous port proofs, BIST on all 32 SRAMs, shift edge separation, flat timing in every mode at SS and FF, layout targets), each seen to fail once on a planted fault (`make check-bad-inputs`, run r07; the asynchronous port proof in r12); CI.
 - Open, each listed in `signoff/pending`: the top's static IR drop in function (2.69% against 1.8%; runs r10, r12x and r12y tried wider M9, three times the M8 and four cut columns on the slices' stacks, none enough); the top's port skew at SS (65.5 ps against 58.8 ps, new with r12's layout); `bist_start`'s input delay in shift mode (its bound from the pin counts from the clock's source, which the shift mode's port budget check does not accept).
-- Weaknesses seen and not yet mended: the top's global route ends with a congestion figure of 679 (gcell-edge tracks over capacity) before detailed routing, which then finishes with no marker; the slice's one surviving control mutant (`ce_q` of way 2 stuck at 1) and the top's eight survivors are listed in the runs' reports and not yet killed by a sharper test; the flat timing's port budgets count from registers that it picks itself, so its port figures are not comparable with sign-off's; the analysis puts each slice's current on its centre line rather than where the slice's own run finds it; DRC is judged on the windows that sign-off draws, and LVS traces metal to the cells' pins without device extraction, since the kit has no deck; the SRAM's timing and power views are typical only.
+- Weaknesses seen and not yet mended: `make handoff` failed after r12 on the dates of the slice's views, which its staleness test compares although the views stage is stamped by content (see `runs/r12_signoff.rst`); the top's global route ends with a congestion figure of 679 (gcell-edge tracks over capacity) before detailed routing, which then finishes with no marker; the slice's one surviving control mutant (`ce_q` of way 2 stuck at 1) and the top's eight survivors are listed in the runs' reports and not yet killed by a sharper test; the flat timing's port budgets count from registers that it picks itself, so its port figures are not comparable with sign-off's; the analysis puts each slice's current on its centre line rather than where the slice's own run finds it; DRC is judged on the windows that sign-off draws, and LVS traces metal to the cells' pins without device extraction, since the kit has no deck; the SRAM's timing and power views are typical only.
 
 ## Documents
 
