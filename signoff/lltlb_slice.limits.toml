@@ -23,3 +23,15 @@ name = ["clk_core"]
 modes = ["func", "bist"]
 period_ns = 1.176
 uncertainty_ns = [0.008, 0.035]
+
+# Scan capture (test_mode high, scan_en low), on the group's phase.
+[[timing.clock]]
+name = ["clk_shift*"]
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.150]
+
+# Outline fixed at RTL freeze: 165.996 x 129.87 um, routed utilization 53%.
+[[goal]]
+figure = "die_area_um2"
+max = 21558

@@ -33,6 +33,20 @@ modes = ["func", "bist"]
 period_ns = 1.176
 uncertainty_ns = [0.008, 0.035]
 
+# Scan capture (test_mode high, scan_en low), where the groups capture on
+# their phases in order.
+[[timing.clock]]
+name = ["clk_shift*"]
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.150]
+
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["capture"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.035]
+
 [[timing.clock]]
 name = ["clk_fabric"]
 period_ns = 2.0
@@ -70,3 +84,9 @@ min = 7960
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 10
+
+# Outline fixed at RTL freeze: 702.54 x 351.27 um (2:1), from the slice's
+# routed area at 53% and channels of at most 12 um.
+[[goal]]
+figure = "die_area_um2"
+max = 246782
