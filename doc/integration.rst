@@ -32,14 +32,15 @@ Clocks and resets
 -----------------
 
 - ``clk_core`` runs at 850 MHz and ``clk_fabric`` at 500 MHz, asynchronous to each other. In test mode the tester drives ``clk_core`` at 800 MHz and the block derives four 200 MHz shift phases from it.
-- ``test_mode`` may change only while ``clk_core`` is held still.
+- ``test_mode`` and ``scan_en`` may change only while ``clk_core`` is held still. Neither pin is timed to a clock, so a change with ``clk_core`` running can corrupt the phases and the scan flops.
 - Each reset must be held for at least 32 ns with both clocks running.
 
 Test
 ----
 
 - Full scan: 132 chains of at most 600 flops. ``scan_in[14S+13:14S]`` and ``scan_out[14S+13:14S]`` are the chains of slice S, and ``scan_in[131:112]`` the top's own, five per group. The scan definition lists every chain's cells in order with its group.
-- Chains of group G shift on phase G. The tester must load each chain against its group's phase, and the first shift edge after capture is phase 0's.
+- Chains of group G shift on phase G. No chain leaves its group, so there is no lockup latch.
+- Shift with ``scan_en`` high, four ``clk_core`` edges a bit, ending with group 3. Capture with ``scan_en`` low for exactly eight ``clk_core`` edges: the first holds and groups 0 to 3 capture on edges 2, 4, 6 and 8. After ``scan_en`` rises the first edge holds and phase 0 shifts on the second. Pattern generation must model the groups capturing in order, so a path from a lower group to a higher one carries the newly captured value.
 - Memory BIST starts on a rising edge of ``bist_start`` or from the AHB-Lite ``CTRL`` register. ``bist_done`` and ``bist_fail`` hold the result until the next start or a core reset.
 
 Hand-off set

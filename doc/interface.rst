@@ -486,11 +486,31 @@ of a crossing in flight and the reset pipeline to the slices.
 Test
 ----
 
-With ``test_mode`` high the block derives four 200 MHz shift phases from
-``clk_core`` (800 MHz from the tester), rising 1.25 ns apart. Scan group G
-(0 to 3) holds slices G and G + 4 and the top's flops of column G, and shifts on
-phase G. Scan chains 14S to 14S + 13 are the chains of slice S, in group S mod 4,
-and chains 112 + 5G to 116 + 5G are the top's chains of group G. No chain leaves
-its group, so no lockup latch is needed. The first shift edge after capture is
-phase 0's. The chain order, lengths and cell names are given in the scan
-definition that the flow writes with the layout.
+With ``test_mode`` high the block derives four shift phases from ``clk_core``
+(800 MHz from the tester). Scan group G (0 to 3) holds slices G and G + 4 and
+the top's flops of column G, and is clocked by phase G. Scan chains 14S to
+14S + 13 are the chains of slice S, in group S mod 4, and chains 112 + 5G to
+116 + 5G are the top's chains of group G. No chain leaves its group, so no
+lockup latch exists. The chain order, lengths and cell names are given in the
+scan definition that the flow writes with the layout.
+
+``test_mode`` and ``scan_en`` change only while the tester holds ``clk_core``
+still. The phases rise in group order, one ``clk_core`` cycle apart while
+``scan_en`` is high (shift, each phase at 200 MHz) and two cycles apart while it
+is low (capture, each phase at 100 MHz). On the first ``clk_core`` edge after
+``scan_en`` changes no phase rises. The tester therefore works in whole phase
+periods:
+
+- Shift: ``scan_en`` high, four ``clk_core`` edges for each bit of the longest
+  chain. The first edge after test entry raises phase 0, and group 3 shifts
+  last.
+- Capture: ``scan_en`` low for exactly eight ``clk_core`` edges. Edge 1 holds,
+  and groups 0, 1, 2 and 3 capture on edges 2, 4, 6 and 8.
+- Unload: ``scan_en`` high again. Edge 1 holds, and phase 0 rises on edge 2.
+
+Group 0's first capture edge thus comes 2.5 ns after group 3's last shift
+edge, and group 0's first shift edge 2.5 ns after group 3's capture edge.
+Because the groups capture in order, a path from group A to group B delivers
+the value that group A has just captured when A is less than B, and the value
+shifted into A when A is B or greater. A path from group 3 to group 0 thus
+carries the shifted-in value.

@@ -223,12 +223,35 @@ Clocks, test and BIST
 ---------------------
 
 In test mode a two-bit Johnson counter on ``clk_core``, running at 800 MHz,
-gives four 200 MHz phases with 50% duty, rising 1.25 ns apart. Each scan group
-has a clock mux behind the clock-mux wrapper that selects ``clk_core``
-(``test_mode`` = 0) or its phase (``test_mode`` = 1). ``test_mode`` changes only
-while the tester holds ``clk_core`` still, so the muxes need no glitch-free
-switching. The counter and the reset synchronizers are the only unscanned
-flops.
+gives four phases with 50% duty that rise in group order. Each scan group has a
+clock mux behind the clock-mux wrapper that selects ``clk_core``
+(``test_mode`` = 0) or its phase (``test_mode`` = 1). ``test_mode`` and
+``scan_en`` change only while the tester holds ``clk_core`` still, so the muxes
+need no glitch-free switching and no path from either pin is timed. The counter,
+its two pacing flops and the reset synchronizers are the only unscanned flops.
+
+The counter advances on every ``clk_core`` edge while ``scan_en`` is high, so in
+shift the phases rise 1.25 ns apart at 200 MHz. While ``scan_en`` is low it
+advances on every second edge, so in capture the groups capture in order 0 to 3,
+2.5 ns apart, each phase at 100 MHz. A register holds ``scan_en`` from the
+previous edge, and the counter holds on the edge after ``scan_en`` changes,
+with the pacing flop set so that the first capture edge is the second edge
+after the change. One capture is eight ``clk_core`` edges with ``scan_en`` low.
+Group 0's first capture edge then comes 2.5 ns after group 3's last shift edge,
+and group 0's first shift edge 2.5 ns after group 3's capture edge. A counter
+whose divide-by-two ran freely across the change of ``scan_en`` would give 1.25
+ns at one of the two changes.
+
+Because the groups capture in order, a path from group A to group B delivers
+the value that A has just captured when A is less than B, and the value shifted
+into A otherwise. Every path between groups has at least 2.5 ns in capture,
+twice the functional period, so the capture mode meets setup wherever function
+does. Its hold margin between groups is the 2.5 ns spacing less the difference
+of the two groups' insertion delays. The capture mode of the constraints times
+these paths on the phases with a 10 ns period. Within the transitions the
+real spacing is never less than in that mode: the closest pair is group 3's
+last shift edge and group 0's first capture edge, 2.5 ns apart, which the mode
+also gives group 3 to group 0.
 
 Scan group G holds slices G and G + 4 and the top's flops of column G. The
 AHB-Lite registers and the test controller are in group 0, the walker stage at
@@ -240,11 +263,12 @@ phase tree, so that its shift edge is balanced with group 0's at both corners.
 Shift edge budget
 ~~~~~~~~~~~~~~~~~
 
-The phases rise 1.25 ns apart and the specification wants 1.0 ns between any
-two groups' rising edges at their flops. That leaves 0.25 ns for the
-difference between two groups' insertion delays, at every corner and
+In shift the phases rise 1.25 ns apart and the specification wants 1.0 ns
+between any two groups' rising edges at their flops. That leaves 0.25 ns for
+the difference between two groups' insertion delays, at every corner and
 including the fabric flops. Phase 3 to phase 0 of the next period is also 1.25
-ns. The shift trees are therefore built beside the functional H-tree through
+ns. Capture and both changes of ``scan_en`` space the edges 2.5 ns apart, so
+shift binds. The shift trees are therefore built beside the functional H-tree through
 buffers at the same branch points, so that the groups' insertion delays track
 each other across corners. After routing, a balance step measures each
 group's edges on extracted wires at SS and FF and adds buffers ahead of the

@@ -3,6 +3,7 @@ module lltlb_test_ctrl (
     input  wire       clk_core,
     input  wire       clk_fabric,
     input  wire       test_mode,
+    input  wire       scan_en,
     input  wire       rst_core_n,
     input  wire       rst_fabric_n,
     output wire [3:0] group_clk,
@@ -13,18 +14,33 @@ module lltlb_test_ctrl (
 );
 
     reg  [1:0] johnson;                 // unscanned
+    reg        scan_en_q;               // unscanned
+    reg        pace;                    // unscanned
+    wire       advance;
     wire [3:0] phase;
     wire       core_sync_n;
     wire       fabric_sync_n;
 
-    // SHIFT PHASES
+    // SHIFT AND CAPTURE PHASES
     // The counter is held at zero in function so that the phase nets stay
     // still, and so that phase 0 rises on the first edge after test entry.
+    // It advances on every edge in shift and on every second edge in
+    // capture, so that the groups capture 2.5 ns apart. It holds on the edge
+    // after scan_en changes, which keeps 2.5 ns between group 3 and group 0
+    // across both changes.
+    assign advance = (scan_en == scan_en_q) & (scan_en | pace);
+
     always @(posedge clk_core) begin
         if (!test_mode) begin
-            johnson <= 2'b00;
+            johnson   <= 2'b00;
+            scan_en_q <= 1'b1;
+            pace      <= 1'b1;
         end else begin
-            johnson <= {johnson[0], ~johnson[1]};
+            scan_en_q <= scan_en;
+            pace      <= (scan_en != scan_en_q) | ~pace;
+            if (advance) begin
+                johnson <= {johnson[0], ~johnson[1]};
+            end
         end
     end
 

@@ -202,6 +202,7 @@ module lltlb_top (
         .clk_core     (clk_core),
         .clk_fabric   (clk_fabric),
         .test_mode    (test_mode),
+        .scan_en      (scan_en),
         .rst_core_n   (rst_core_n),
         .rst_fabric_n (rst_fabric_n),
         .group_clk    (group_clk),

@@ -23,10 +23,11 @@ GROUP_ROOTS = [
     (re.compile(r"u_test_ctrl[./]group\[(\d)\][./]u_clock_mux[./]"), None),
     (re.compile(r"u_test_ctrl[./]u_fabric_clock_mux[./]"), 0),
 ]
-# Flops that may stay out of the chains: the shift clock counter and the
-# reset synchronizers.
+# Flops that may stay out of the chains: the phase counter with its pacing
+# flops, and the reset synchronizers.
 UNSCANNED_ALLOWED = [
     re.compile(r"u_test_ctrl[./]johnson\["),
+    re.compile(r"u_test_ctrl[./](scan_en_q|pace)\b"),
     re.compile(r"reset_sync[./]stage[12]"),
 ]
 

@@ -52,8 +52,9 @@ set scan_enable_port  scan_en
 set scan_in_port      scan_in
 set scan_out_port     scan_out
 set scan_chain_limit  600
-# The Johnson counter makes the shift clocks and stays out of the chains.
-set scan_exclude      {*u_test_ctrl.johnson*}
+# The phase counter and its pacing flops make the shift clocks and stay out
+# of the chains.
+set scan_exclude      {*u_test_ctrl.johnson* *u_test_ctrl.scan_en_q* *u_test_ctrl.pace*}
 set scan_band         2.16
 # Group g shifts on the mux of group g; the fabric flops shift with group 0.
 # Each group has five chains of the top's own, 112 + 5g to 116 + 5g.
@@ -80,7 +81,8 @@ set max_fanout        24
 # The controllers take the west end of the strip's north half; core 0's
 # ingress and egress keep its south half under their pins.
 set controller_cells  {u_ctrl.* u_ctrl/* u_sequencer.* u_sequencer/* u_order_fifo.* u_idle_monitor.*
-                       u_test_ctrl.johnson* u_test_ctrl.u_*}
+                       u_test_ctrl.johnson* u_test_ctrl.scan_en_q* u_test_ctrl.pace*
+                       u_test_ctrl.u_*}
 set controller_box    {0 37.0 100.0 80.73}
 
 # CLOCK TRUNK
