@@ -136,8 +136,9 @@ Ports
 
 All valid/ready handshakes follow the usual rule: valid and data stay
 unchanged from the cycle valid rises until the cycle in which ready is also
-high. Every ready and valid output of the block is low while its domain's reset
-is asserted, in the same cycle as the assertion. The data outputs
+high. Every ready and valid output of the core ports and the walker port is low
+while its domain's reset is asserted, in the same cycle as the assertion. The
+AHB-Lite slave follows the AHB-Lite protocol instead, as given below. The data outputs
 ``coreC_rsp_data`` and ``walk_req_data`` are zero in every cycle in which their
 valid is low, and ``ahb_hrdata`` is zero outside the data phase of a read, so
 that idle buses do not toggle.
@@ -384,6 +385,18 @@ acknowledge handshake, so their transfers take a few wait states. A transfer to
 a core-side register while the core domain is in reset gets an ERROR response,
 and a write then has no effect.
 
+``ahb_hreadyout`` is high during a fabric reset while no transfer is owed a
+response, so that the bus is never held. An address phase that selects the
+block while ``rst_fabric_n`` is asserted (``ahb_hsel``, ``ahb_htrans`` NONSEQ
+or SEQ and ``ahb_hready`` high) gets the two-cycle ERROR response and has no
+effect. A data phase in progress when the reset asserts, such as a core-side
+write waiting on its handshake, also ends in the two-cycle ERROR response, and
+whether a core-side write took effect is then unknown. An ERROR response whose
+first cycle has passed completes its second cycle. The registers that drive
+``ahb_hreadyout`` and ``ahb_hresp`` are not reset for this reason. They hold a
+known value from the second ``clk_fabric`` edge in reset at which the block is
+not selected.
+
 .. list-table::
    :header-rows: 1
 
@@ -479,7 +492,7 @@ of a crossing in flight and the reset pipeline to the slices.
    * - ``rst_core_n`` alone
      - every core-domain register clears: ports, crossbars, slices, tables, sequencer, counters and BIST results. Outstanding walks and invalidations are lost, and no response is sent for requests in flight. After release, each slice writes valid = 0 into all 256 sets, and the ports take requests only when that is done, about 270 cycles later. The AHB-Lite side keeps running, and a transfer to a core-side register gets ERROR until the release
    * - ``rst_fabric_n`` alone
-     - the AHB-Lite slave and the fabric half of each crossing clear. A core-side register transfer in flight may have completed in the core domain or not. Core traffic goes on undisturbed
+     - the AHB-Lite slave and the fabric half of each crossing clear. A transfer in its data phase ends in ERROR, and a core-side register transfer in flight may have completed in the core domain or not. Transfers during the reset get ERROR. Core traffic goes on undisturbed
    * - both together
      - both of the above; the block starts as after power-up
 

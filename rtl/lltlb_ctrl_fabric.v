@@ -35,12 +35,19 @@ module lltlb_ctrl_fabric #(
     localparam [7:0]  CONFIG_MMT   = MMT_ENTRIES;
 
     reg  [2:0] state;
+    reg  [2:0] next_state;
+    reg        ready_q;                  // HREADYOUT, not reset
+    reg        resp_q;                   // HRESP, not reset
     reg        pending_write;
     reg  [2:0] pending_index;
     wire       acknowledge_sync;
     wire       core_up;
     wire       bus_ready;
+    wire       selected;
     wire       transfer;
+    wire       data_phase;
+    wire       error_first;
+    wire       error_last;
     wire       size_ok;
     wire       address_listed;
     wire       fabric_register;
@@ -64,14 +71,54 @@ module lltlb_ctrl_fabric #(
     );
 
     // ADDRESS PHASE DECODE
-    assign bus_ready       = (state == IDLE) | (state == ERROR_LAST);
-    assign transfer        = ahb_hsel & ahb_htrans_active & ahb_hready & bus_ready;
+    assign bus_ready       = ready_q;
+    assign selected        = ahb_hsel & ahb_htrans_active & ahb_hready & bus_ready;
+    assign transfer        = selected & rst_n;
     assign size_ok         = ahb_hsize == 3'b010;
     assign address_listed  = (ahb_haddr[11:5] == 7'd0) & (ahb_haddr[1:0] == 2'd0);
     assign fabric_register = ahb_haddr[4:3] == 2'd0;
     assign fabric_value    = ahb_haddr[2] ? {8'd0, CONFIG_WAYS, CONFIG_SLICE, CONFIG_MMT} : ID_VALUE;
 
     // SLAVE STATE
+    always @(*) begin
+        next_state = state;
+        case (state)
+            IDLE, ERROR_LAST: begin
+                if (!transfer) begin
+                    next_state = IDLE;
+                end else if (!size_ok || !address_listed) begin
+                    next_state = ERROR_FIRST;
+                end else if (fabric_register) begin
+                    next_state = IDLE;
+                end else if (!core_up) begin
+                    next_state = ERROR_FIRST;
+                end else begin
+                    next_state = LAUNCH;
+                end
+            end
+            LAUNCH: begin
+                if (!core_up) begin
+                    next_state = ERROR_FIRST;
+                end else if (!acknowledge_sync) begin
+                    next_state = WAIT;
+                end
+            end
+            WAIT: begin
+                if (!core_up) begin
+                    next_state = ERROR_FIRST;
+                end else if (acknowledge_sync) begin
+                    next_state = IDLE;
+                end
+            end
+            ERROR_FIRST: begin
+                next_state = ERROR_LAST;
+            end
+            default: begin
+                next_state = IDLE;
+            end
+        endcase
+    end
+
     // The held bus changes only at a launch, with request and the
     // synchronized acknowledge both low, so the core never samples it moving.
     always @(posedge clk) begin
@@ -80,48 +127,15 @@ module lltlb_ctrl_fabric #(
             request    <= 1'b0;
             ahb_hrdata <= 32'd0;
         end else begin
-            case (state)
-                IDLE, ERROR_LAST: begin
-                    ahb_hrdata <= 32'd0;
-                    if (!transfer) begin
-                        state <= IDLE;
-                    end else if (!size_ok || !address_listed) begin
-                        state <= ERROR_FIRST;
-                    end else if (fabric_register) begin
-                        state      <= IDLE;
-                        ahb_hrdata <= ahb_hwrite ? 32'd0 : fabric_value;
-                    end else if (!core_up) begin
-                        state <= ERROR_FIRST;
-                    end else begin
-                        state <= LAUNCH;
-                    end
-                end
-                LAUNCH: begin
-                    if (!core_up) begin
-                        state <= ERROR_FIRST;
-                    end else if (!acknowledge_sync) begin
-                        state   <= WAIT;
-                        request <= 1'b1;
-                    end
-                end
-                WAIT: begin
-                    if (!core_up) begin
-                        state   <= ERROR_FIRST;
-                        request <= 1'b0;
-                    end else if (acknowledge_sync) begin
-                        state      <= IDLE;
-                        request    <= 1'b0;
-                        ahb_hrdata <= held_write ? 32'd0 : core_rdata;
-                    end
-                end
-                ERROR_FIRST: begin
-                    state <= ERROR_LAST;
-                end
-                default: begin
-                    state   <= IDLE;
-                    request <= 1'b0;
-                end
-            endcase
+            state   <= next_state;
+            request <= next_state == WAIT;
+            if (state == WAIT && next_state == IDLE && !held_write) begin
+                ahb_hrdata <= core_rdata;
+            end else if (transfer && next_state == IDLE && !ahb_hwrite) begin
+                ahb_hrdata <= fabric_value;
+            end else if (state != WAIT) begin
+                ahb_hrdata <= 32'd0;
+            end
         end
     end
 
@@ -141,8 +155,21 @@ module lltlb_ctrl_fabric #(
         end
     end
 
-    // RESPONSE
-    assign ahb_hreadyout = bus_ready & rst_n;
-    assign ahb_hresp     = (state == ERROR_FIRST) | (state == ERROR_LAST);
+    // RESPONSE REGISTERS
+    // HREADYOUT and HRESP are not reset. An address phase taken during reset,
+    // or a data phase that the reset cuts off, must still end in the two-cycle
+    // ERROR response, because the master has seen it accepted.
+    assign data_phase  = (state == LAUNCH) | (state == WAIT);
+    assign error_first = rst_n ? next_state == ERROR_FIRST : selected | data_phase;
+    assign error_last  = rst_n ? (next_state == ERROR_LAST) | (~ready_q & resp_q & (state == IDLE))
+                               : (~ready_q & resp_q) | (state == ERROR_FIRST);
+
+    always @(posedge clk) begin
+        ready_q <= ~error_first & (!rst_n | (next_state == IDLE) | (next_state == ERROR_LAST));
+        resp_q  <= error_first | error_last;
+    end
+
+    assign ahb_hreadyout = ready_q;
+    assign ahb_hresp     = resp_q;
 
 endmodule
