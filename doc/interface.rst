@@ -389,7 +389,10 @@ and a write then has no effect.
 response, so that the bus is never held. An address phase that selects the
 block while ``rst_fabric_n`` is asserted (``ahb_hsel``, ``ahb_htrans`` NONSEQ
 or SEQ and ``ahb_hready`` high) gets the two-cycle ERROR response and has no
-effect. A data phase in progress when the reset asserts, such as a core-side
+effect. The release passes a two-flop synchronizer, so this holds for address
+phases sampled up to the second rising edge of ``clk_fabric`` after
+``rst_fabric_n`` rises. A master that must not see these errors waits three
+``clk_fabric`` cycles after the release. A data phase in progress when the reset asserts, such as a core-side
 write waiting on its handshake, also ends in the two-cycle ERROR response, and
 whether a core-side write took effect is then unknown. An ERROR response whose
 first cycle has passed completes its second cycle. The registers that drive
