@@ -2,9 +2,10 @@ Design review
 =============
 
 The plan was read against the requirements in two rounds, each working concrete
-cases through it. Every finding below changed the plan or the specification.
-The last column names the testbench run or layout run that shows the case.
-Runs are the testbench's ``+test=`` names, described in the verification note.
+cases through it. Every finding of the two rounds changed the plan or the
+specification. The last column names the testbench run or layout run that shows
+the case. Runs are the testbench's ``+test=`` names, described in the
+verification note.
 
 First round
 -----------
@@ -111,3 +112,98 @@ Second round
      - high
      - An invalidation by VA marks every walking entry with the same VPN and VMID no-install, whatever its ASID. The message model carries a global page and two ASIDs.
      - ``shootdown``, ``misses`` (a miss of another ASID replays behind the fill of a global page); message model
+   * - S4
+     - In capture the groups took their edges 1.25 ns apart (1.0 ns with the insertion window). A functional path of about 1.1 ns from group G to group G + 1 then delivered the old or the new value depending on the die, and no mode timed it.
+     - high
+     - While ``scan_en`` is low the phase counter advances on every second ``clk_core`` edge, so the groups capture in order 0 to 3, 2.5 ns apart. The counter holds on the edge after each change of ``scan_en``, so group 0's first capture edge and first shift edge both come 2.5 ns after group 3's last edge. ``scan_en`` and ``test_mode`` change only while ``clk_core`` is held still. A capture mode times every path between groups at SS and FF.
+     - capture-mode timing of sign-off at both levels; capture test on the final netlist
+   * - S5
+     - Another slave's HREADY completes an address phase to the block while its fabric reset is asserted. The block records nothing, its low HREADYOUT holds the data phase until the release, and a write is then answered OKAY and lost.
+     - medium
+     - ``ahb_hreadyout`` is high in reset while no transfer is owed a response. HREADYOUT and HRESP come from two registers that the reset does not clear, so an address phase taken in reset, or a data phase that the reset cuts off, ends in the two-cycle ERROR response.
+     - ``ahb_reset``
+   * - S6
+     - Core 0 has no response credit. Invalidation A from core 0 is done at the slices, and invalidation B from core 1, accepted one cycle later, could start, finish and leave before A's completion.
+     - medium
+     - No change was needed. The sequencer serves one invalidation at a time and leaves its respond state only when core 0's response arbiter grants the completion, which it does only with a credit in hand. B is broadcast only after that grant, so we expect the hold to work. A simulation of the sequencer alone, with core 0 out of credit for 40 cycles, broadcast B three cycles after A's completion was granted.
+     - ``completion_order`` (result pending)
+
+Reading of the capture and AHB-Lite reset changes
+-------------------------------------------------
+
+We read the two changes that answer S4 and S5 (the test controller with its
+top-level connection, and the AHB-Lite slave with the interface note) against
+the requirements, the plan and the interface note, and worked the mode changes
+and the reset cases through them. Small simulations of the RTL modules were run
+outside the repository:
+
+- The test controller from test entry through shift, capture and unload, with
+  ``scan_en`` changed at the end of a counter period and in the middle of one,
+  capture entered on the first edge after test entry, and ``test_mode``
+  dropped during capture. The spacing between group edges was 1.25 ns in shift
+  and 2.5 ns in capture and at every change of ``scan_en``, and a change in
+  the middle of a period kept that spacing but rotated the capture order, which
+  the notes' rule of whole counter periods excludes. The phases are flop
+  outputs or their inverses, and the new enable sits in the counter's D path.
+- The new AHB-Lite slave against the previous one on the same random bus
+  (another slave with wait states, random core resets and handshake delays),
+  with ``rst_fabric_n`` released: 1,000,000 fabric cycles with no difference
+  on any output.
+- The new slave with ``rst_fabric_n`` asserted within a cycle and released
+  after an edge at random: 400,000 cycles and 12,874 address phases taken in
+  reset. Every ERROR had both cycles, a transfer taken in the second cycle was
+  answered again, HREADYOUT was high with OKAY whenever the block owned no data
+  phase, ``ahb_hrdata`` was zero outside read data phases, and ID and CONFIG
+  read correctly. No data phase completed OKAY once the reset had been seen at
+  an earlier edge of it (T6 covers the last cycle).
+- The slave from X with the reset held and the bus idle, on the RTL and on a
+  generic gate netlist.
+
+We did not synthesize, place or time either change, and ran neither the
+testbench nor the sign-off. No finding is a fault of the RTL. Each of the
+following asks for a change of the notes and is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The phase counter, ``scan_en_q`` and ``pace`` have no reset and take their values only at a ``clk_core`` edge with ``test_mode`` low. A tester that powers up with ``test_mode`` high starts them at random. The first shift edge may then raise any phase, and with ``scan_en_q`` low the first edge holds, so group 3 gets one shift edge fewer than the others and the groups capture in a rotated order. In a four-state simulation the group clocks stay unknown.
+     - medium
+     - The interface and integration notes require at least one rising edge of ``clk_core`` with ``test_mode`` low after power-up and before test entry.
+     - chain shift simulation, which starts with ``test_mode`` low, and capture test on the final netlist
+   * - T2
+     - The group muxes are plain AND-OR selects, and with the counter at zero phases 2 and 3 are high. Test entry with ``clk_core`` held low gives groups 2 and 3 a rising edge, and test exit with ``clk_core`` held high gives every group whose phase is low one (groups 0 and 1 after a whole unload). The notes say only that the clock is held still. The extra edge comes before the first load or after the last unload, so no pattern is lost, but the tester cannot avoid it from the notes.
+     - low
+     - The notes say that ``test_mode`` rises with ``clk_core`` held high and falls with it held low, as the chain shift harness already does on entry.
+     - chain shift simulation
+   * - T3
+     - No path from ``scan_en`` is timed in any mode, and the notes give no time for which ``clk_core`` must stay still after ``scan_en`` or ``test_mode`` changes. The net reaches every SE pin and clock gate of the block.
+     - low
+     - The integration notes give that time, taken from the routed ``scan_en`` net at SS with a margin.
+     - capture test on the final netlist, with the tester's timing
+   * - T4
+     - The plan says that within the changes of ``scan_en`` the real spacing between two groups is never less than in the capture mode. At the change to capture, group 0 captures 6.25 ns after its own last shift edge, 5.0 ns after group 1's and 3.75 ns after group 2's, against 10, 7.5 and 5.0 ns in the mode, and group 1 captures 6.25 ns after group 2's last shift edge, against 7.5 ns.
+     - low
+     - The plan says that the mode gives the real spacing only for the pairs 2.5 ns apart. The other pairs are at least 2.5 ns apart, and function bounds every one of their paths to 1.176 ns (1.0 ns for a crossing), so none can fail.
+     - capture-mode timing of sign-off; functional timing of sign-off
+   * - T5
+     - From X with the reset held and the bus idle, ``ahb_hreadyout`` is known after the second ``clk_fabric`` edge but ``ahb_hresp`` only after the third, because the second cycle of the ERROR response is taken from HRESP's own unknown value. The interface note says the second edge.
+     - low
+     - The note says the third edge. The 32 ns minimum reset is 16 fabric edges, so the X check and every reset sequence already cover it.
+     - X check on the final netlist
+   * - T6
+     - ``rst_fabric_n`` asserts in the last cycle of a data phase, which is already showing HREADYOUT high with OKAY (a zero-wait ID or CONFIG access, or the cycle after a core-side handshake has completed). The response comes from registers, so the transfer completes OKAY with valid read data. The interface note says that a data phase in progress when the reset asserts ends in ERROR.
+     - low
+     - The note says that a data phase whose OKAY cycle has begun completes as given, and ``ahb_reset`` accepts it.
+     - ``ahb_reset``
+   * - T7
+     - The hand-off table of the integration notes lists the func, shift and bist constraints of each level but not the capture mode's, which chip-level timing of capture needs.
+     - low
+     - The hand-off set takes ``LEVEL_capture.sdc`` from the capture mode as the other modes are taken.
+     - ``make handoff``
