@@ -161,7 +161,9 @@ outside the repository:
 
 We did not synthesize, place or time either change, and ran neither the
 testbench nor the sign-off. No finding is a fault of the RTL. Each of the
-following asks for a change of the notes and is still open.
+following asked for a change of the notes. T1 to T6 are now in the plan, the
+interface note and the integration notes as the fix column gives them, and
+T7 in the hand-off set.
 
 .. list-table::
    :header-rows: 1

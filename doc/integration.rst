@@ -32,7 +32,8 @@ Clocks and resets
 -----------------
 
 - ``clk_core`` runs at 850 MHz and ``clk_fabric`` at 500 MHz, asynchronous to each other. In test mode the tester drives ``clk_core`` at 800 MHz and the block derives four 200 MHz shift phases from it.
-- ``test_mode`` and ``scan_en`` may change only while ``clk_core`` is held still. Neither pin is timed to a clock, so a change with ``clk_core`` running can corrupt the phases and the scan flops.
+- ``test_mode`` and ``scan_en`` may change only while ``clk_core`` is held still, and it stays still for at least 10 ns after the change. Neither pin is timed to a clock, so a change with ``clk_core`` running can corrupt the phases and the scan flops.
+- ``test_mode`` rises with ``clk_core`` held high and falls with it held low, since the group clock muxes have no glitch protection. At least one ``clk_core`` edge with ``test_mode`` low must come between power-up and test entry, because the phase counter has no reset.
 - Each reset must be held for at least 32 ns with both clocks running.
 
 Test

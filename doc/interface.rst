@@ -392,13 +392,17 @@ or SEQ and ``ahb_hready`` high) gets the two-cycle ERROR response and has no
 effect. The release passes a two-flop synchronizer, so this holds for address
 phases sampled up to the second rising edge of ``clk_fabric`` after
 ``rst_fabric_n`` rises. A master that must not see these errors waits three
-``clk_fabric`` cycles after the release. A data phase in progress when the reset asserts, such as a core-side
+``clk_fabric`` cycles after the release.
+
+A data phase that is still waiting when the reset asserts, such as a core-side
 write waiting on its handshake, also ends in the two-cycle ERROR response, and
-whether a core-side write took effect is then unknown. An ERROR response whose
-first cycle has passed completes its second cycle. The registers that drive
-``ahb_hreadyout`` and ``ahb_hresp`` are not reset for this reason. They hold a
-known value from the second ``clk_fabric`` edge in reset at which the block is
-not selected.
+whether a core-side write took effect is then unknown. A data phase whose last
+cycle (HREADYOUT high with OKAY) has begun when the reset asserts completes as
+given, with its read data. An ERROR response whose first cycle has passed
+completes its second cycle. The registers that drive ``ahb_hreadyout`` and
+``ahb_hresp`` are not reset for this reason. From an unknown state, with the
+block not selected, they are known after the third ``clk_fabric`` edge in
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -511,7 +515,12 @@ lockup latch exists. The chain order, lengths and cell names are given in the
 scan definition that the flow writes with the layout.
 
 ``test_mode`` and ``scan_en`` change only while the tester holds ``clk_core``
-still. The phases rise in group order, one ``clk_core`` cycle apart while
+still, for at least 10 ns after the change. ``test_mode`` rises with
+``clk_core`` held high and falls with it held low, because the group clock
+muxes have no glitch protection. The phase counter and its two pacing flops
+have no reset and take their start values on ``clk_core`` edges with
+``test_mode`` low, so at least one ``clk_core`` edge with ``test_mode`` low
+must come between power-up and test entry. The phases rise in group order, one ``clk_core`` cycle apart while
 ``scan_en`` is high (shift, each phase at 200 MHz) and two cycles apart while it
 is low (capture, each phase at 100 MHz). On the first ``clk_core`` edge after
 ``scan_en`` changes no phase rises. The tester therefore works in whole phase

@@ -248,10 +248,12 @@ into A otherwise. Every path between groups has at least 2.5 ns in capture,
 twice the functional period, so the capture mode meets setup wherever function
 does. Its hold margin between groups is the 2.5 ns spacing less the difference
 of the two groups' insertion delays. The capture mode of the constraints times
-these paths on the phases with a 10 ns period. Within the transitions the
-real spacing is never less than in that mode: the closest pair is group 3's
-last shift edge and group 0's first capture edge, 2.5 ns apart, which the mode
-also gives group 3 to group 0.
+these paths on the phases with a 10 ns period. At the change into capture
+that mode gives the real spacing only for pairs 2.5 ns apart, the closest being
+group 3's last shift edge and group 0's first capture edge. Other pairs are
+closer than the mode assumes (group 2's last shift edge to group 0's capture
+is 3.75 ns against 5.0 ns), but at least 2.5 ns apart, and functional timing
+bounds every one of their paths to 1.176 ns, so none can fail.
 
 Scan group G holds slices G and G + 4 and the top's flops of column G. The
 AHB-Lite registers and the test controller are in group 0, the walker stage at
