@@ -2,6 +2,7 @@
 
 import argparse
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -278,7 +279,7 @@ def chain_models(args):
             names = {position: raw for position, raw in paths}
             chains[number] = {"group": int(entry["group"]), "profile": profile,
                               "out_inversions": out_inversions, "names": names}
-    return chains
+    return design, chains
 
 
 # BENCH DATA
@@ -293,7 +294,14 @@ def prepare(args):
     args.netlist, args.definition, args.slice_netlist, args.slice_definition = \
         lib.snapshot(inputs, os.path.join(args.out, "inputs"))
 
-    chains = chain_models(args)
+    design, chains = chain_models(args)
+    muxes = {}
+    for name in design.netlist.instances:
+        found = re.fullmatch(r"u_test_ctrl[./]group\[(\d)\][./]u_clock_mux[./]u_mux", scan.plain(name))
+        if found:
+            muxes[int(found.group(1))] = name
+    if sorted(muxes) != list(range(GROUPS)):
+        raise lib.CheckError(f"group clock muxes {sorted(muxes)} in the netlist, expected 0 to 3")
     positions = {}
     for number, chain in chains.items():
         for position, raw in chain["names"].items():
@@ -329,7 +337,7 @@ def prepare(args):
             "loaded": loaded, "expected": expected[register] >> bit & 1, "checked": checked,
         })
 
-    write_data(args.out, chains, streams, depth, watched)
+    write_data(args.out, chains, streams, depth, watched, muxes)
     models = lib.kit_model_files()
     netlists = [args.netlist, args.slice_netlist]
     wrappers = os.path.join(args.out, "flavours.v")
@@ -351,7 +359,7 @@ def prepare(args):
     return 0
 
 
-def write_data(out, chains, streams, depth, watched):
+def write_data(out, chains, streams, depth, watched, muxes):
     numbers = sorted(chains)
     lines = [
         f"localparam int DEPTH = {depth};",
@@ -379,7 +387,10 @@ def write_data(out, chains, streams, depth, watched):
                      f"watch_chain[{index}] = {item['chain']}; watch_shift[{index}] = {item['shift']}; "
                      f"watch_invert[{index}] = {item['invert']}; watch_loaded[{index}] = {item['loaded']}; "
                      f"watch_expected[{index}] = {item['expected']}; watch_checked[{index}] = {item['checked']};")
-    lines += ["end", "", "task automatic peek_cells(output logic values [WATCHED]);"]
+    lines += ["end", "", "wire [3:0] group_clock;"]
+    for group, name in sorted(muxes.items()):
+        lines.append(f"assign group_clock[{group}] = {scan.escaped(['dut', name])}.Y;")
+    lines += ["", "task automatic peek_cells(output logic values [WATCHED]);"]
     for index, item in enumerate(watched):
         lines.append(f"  values[{index}] = !{scan.escaped(item['path'])}.QN;")
     lines += ["endtask", ""]

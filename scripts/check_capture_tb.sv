@@ -14,6 +14,10 @@ module check_capture_tb;
   wire  [CHAINS-1:0] scan_out;
 
   int problems = 0;
+  int core_edges = 0;
+  int last_shift = -1;
+  int edge_offset [$];
+  int edge_group [$];
   logic captured [WATCHED];
   logic unloaded [WATCHED];
   bit seen [WATCHED];
@@ -44,6 +48,16 @@ module check_capture_tb;
     .bist_start(1'b0), .bist_done(), .bist_fail()
   );
 
+  // GROUP EDGES
+  // Every rising edge of a group clock from the last load shift on to the
+  // first unload shift, by clk_core edge after the last load shift.
+  for (genvar group = 0; group < 4; group++)
+    always @(posedge group_clock[group])
+      if (last_shift >= 0 && core_edges > last_shift && core_edges <= last_shift + 10) begin
+        edge_offset.push_back(core_edges - last_shift);
+        edge_group.push_back(group);
+      end
+
   task automatic problem(input string text);
     problems++;
     if (problems <= 40)
@@ -51,7 +65,8 @@ module check_capture_tb;
   endtask
 
   task automatic cycle();
-    #HALF_PERIOD clk_core = 1'b1;
+    #HALF_PERIOD core_edges++;
+    clk_core = 1'b1;
     #HALF_PERIOD clk_core = 1'b0;
   endtask
 
@@ -96,6 +111,21 @@ module check_capture_tb;
     end
   endtask
 
+  // Groups 0 to 3 capture on edges 2, 4, 6 and 8, edges 1 and 9 hold the
+  // counter, and group 0 shifts again on edge 10.
+  task automatic check_edges();
+    string seen_edges = "";
+    bit    wrong = edge_offset.size() != 5;
+    for (int index = 0; index < edge_offset.size(); index++) begin
+      seen_edges = {seen_edges, $sformatf(" %0d:%0d", edge_group[index], edge_offset[index])};
+      if (index < 5 && (edge_offset[index] != 2 * index + 2 || edge_group[index] != index % 4))
+        wrong = 1'b1;
+    end
+    $display("CAPTURE group:edge after the last load shift%s", seen_edges);
+    if (wrong)
+      problem("group edges differ from 0:2 1:4 2:6 3:8 0:10");
+  endtask
+
   task automatic finish_run();
     int checked = 0;
     for (int index = 0; index < WATCHED; index++)
@@ -129,6 +159,7 @@ module check_capture_tb;
         drive_group(group, shift + 1);
       end
     check_load();
+    last_shift = core_edges;
 
     // CAPTURE
     // scan_en falls and rises with clk_core held low. The first of the
@@ -153,6 +184,7 @@ module check_capture_tb;
         cycle();
         sample_group(group, shift);
       end
+    check_edges();
     check_capture();
     finish_run();
   end
