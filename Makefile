@@ -324,30 +324,54 @@ check-bad-scan-definition:
 # HAND-OFF
 # What chip integration takes, gathered into build/handoff/LEVEL from the
 # final layouts and the sign-off's IR runs. It builds no layout, so that the
-# set stays the one that was signed off. An input that is missing, or older
-# than its level's final database, fails it with the file named.
+# set stays the one that was signed off. An input that is missing or stale
+# fails it with the file named. Staleness is judged by content, as make
+# judges the stages: a file is stale when the stamp of the stage that made
+# it no longer holds the content of every file that it names, or when the
+# file is older than that stamp, which is rewritten only when the content
+# changes. A stage rerun on the same content is no cause to fail. An IR run
+# is judged by the hashes that sign-off recorded of the files that it read
+# from the build.
 HANDOFF       := $(B)/handoff
-HANDOFF_MODES := func shift bist
+HANDOFF_MODES := func shift capture bist
 IR_MODES      := func shift
 IR_NETS       := VDD VSS
 
-# $(1) inputs, $(2) the database that they must be newer than, if any
+# The files of lines "file PATH HASH" on standard input whose content
+# differs from the hash
+handoff_changed = while read -r kind path digest; do \
+        [ "$$kind" = file ] || continue; \
+        [ -f "$$path" ] && [ "$$(sha256sum < "$$path" | cut -d' ' -f1)" = "$$digest" ] || echo "$$path"; \
+    done
+
+# $(1) inputs, $(2) the stamp of the stage that made them, if any
 handoff_need = missing=0; for input in $(1); do \
         [ -f $$input ] || { echo "HANDOFF MISSING: $$input"; missing=1; continue; }; \
-        $(if $(2),[ $$input -nt $(2) ] || { echo "HANDOFF STALE: $$input is older than $(2)"; missing=1; };) \
-    done; [ $$missing = 0 ]
+        $(if $(2),[ $(2) -nt $$input ] && { echo "HANDOFF STALE: $$input is older than its stamp $(2)"; missing=1; };) \
+    done; \
+    $(if $(2),if [ -f $(2) ]; then \
+        for changed in $$($(handoff_changed) < $(2)); do \
+            echo "HANDOFF STALE: $$changed changed since $(2) was written for $(notdir $(1))"; missing=1; \
+        done; \
+    else echo "HANDOFF MISSING: $(2)"; missing=1; fi;) \
+    [ $$missing = 0 ]
+
+# $(1) the report of a sign-off run
+handoff_run_inputs = python3 -c 'import json, sys; \
+    [print("file", path, digest) for path, digest in json.load(open(sys.argv[1]))["inputs"].items() \
+     if path.startswith("$(B)/")]' $(1)
 
 # $(1) level, $(2) the libraries of its macros at SS
 define HANDOFF_LEVEL
 $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef $(HANDOFF)/$(1)/$(1).scan.json: \
     $(HANDOFF)/$(1)/%:
-	@$$(call handoff_need,$(B)/$(1)/final/$$*,$(B)/$(1)/final/$(1).odb)
+	@$$(call handoff_need,$(B)/$(1)/final/$$*,$(B)/$(1)/final/inputs.stamp)
 	@mkdir -p $$(@D) && cp $(B)/$(1)/final/$$* $$@
 
 # One SDC a mode, read on the routed netlist and written out flat, so that
 # it no longer sources the port budget helpers.
 $(HANDOFF)/$(1)/$(1)_%.sdc:
-	@$$(call handoff_need,$(B)/$(1)/final/$(1).v $(B)/$(1)/final/$(1).spef,$(B)/$(1)/final/$(1).odb)
+	@$$(call handoff_need,$(B)/$(1)/final/$(1).v $(B)/$(1)/final/$(1).spef,$(B)/$(1)/final/inputs.stamp)
 	@$$(call handoff_need,constraints/$(1)/$$*.sdc $(2))
 	@mkdir -p $$(@D) $(HANDOFF)/logs
 	@SDC_LIBS="$$(CELL_LIBS) $(2)" SDC_NETLIST=$(B)/$(1)/final/$(1).v SDC_DESIGN=$(1) \
@@ -366,7 +390,12 @@ signoff_run = $(B)/signoff/$(1)$(if $(filter shift,$(2)),-shift,$(FUNC_VARIANT_$
 define HANDOFF_IR
 $(HANDOFF)/$(1)/ir/$(1)_$(2)_$(3).png $(HANDOFF)/$(1)/ir/$(1)_$(2)_$(3).txt &:
 	@$$(call handoff_need,$(call signoff_run,$(1),$(2))/ir/$(3).voltage.csv \
-	    $(call signoff_run,$(1),$(2))/ir/$(3).log,$(B)/$(1)/final/$(1).odb)
+	    $(call signoff_run,$(1),$(2))/ir/$(3).log $(call signoff_run,$(1),$(2))/report.json)
+	@inputs=$$$$($$(call handoff_run_inputs,$(call signoff_run,$(1),$(2))/report.json)) && [ -n "$$$$inputs" ] \
+	    || { echo "HANDOFF STALE: $(call signoff_run,$(1),$(2))/report.json records no file of the build"; exit 1; }; \
+	stale=0; for changed in $$$$($$(handoff_changed) <<< "$$$$inputs"); do \
+	    echo "HANDOFF STALE: $$$$changed changed since the run $(call signoff_run,$(1),$(2)) read it"; stale=1; \
+	done; [ $$$$stale = 0 ]
 	@mkdir -p $$(@D)
 	@python3 scripts/ir_map.py --title "$(1) $(3), $(2) mode" --def $(B)/$(1)/final/$(1).def \
 	    --voltage $(call signoff_run,$(1),$(2))/ir/$(3).voltage.csv \
@@ -384,7 +413,7 @@ $(foreach level,$(SLICE) $(TOP),$(foreach mode,$(IR_MODES),$(foreach net,$(IR_NE
 # The slice's abstract and timing views go with it.
 $(HANDOFF)/$(SLICE)/$(SLICE).lef $(HANDOFF)/$(SLICE)/$(SLICE)_SS.lib $(HANDOFF)/$(SLICE)/$(SLICE)_FF.lib: \
     $(HANDOFF)/$(SLICE)/%:
-	@$(call handoff_need,$(B)/$(SLICE)/final/$*,$(B)/$(SLICE)/final/$(SLICE).odb)
+	@$(call handoff_need,$(B)/$(SLICE)/final/$*,$(B)/$(SLICE)/final/views.stamp)
 	@mkdir -p $(@D) && cp $(B)/$(SLICE)/final/$* $@
 
 HANDOFF_FILES += $(foreach file,$(SLICE).lef $(SLICE)_SS.lib $(SLICE)_FF.lib,$(HANDOFF)/$(SLICE)/$(file))
@@ -396,6 +425,29 @@ handoff:
 	@$(MAKE) --no-print-directory -k $(HANDOFF_FILES) \
 	    || { echo "HANDOFF FAIL: the inputs named above are missing or stale"; exit 1; }
 	@echo "HANDOFF PASS: $(words $(HANDOFF_FILES)) files and their IR notes in $(HANDOFF)"
+
+# The hand-off must fail on a slice view whose final database has changed
+# since the view was made, and pass after a rerun of the final stage that
+# rewrote the same database. The case is a small copy of the slice's final
+# folder: a database, a view and the views' stamp.
+HANDOFF_BAD := $(CHECKS)/bad_handoff
+handoff_bad = $(MAKE) --no-print-directory B=$(HANDOFF_BAD) $(HANDOFF_BAD)/handoff/$(SLICE)/$(SLICE).lef
+
+.PHONY: check-bad-handoff
+check-bad-inputs: check-bad-handoff
+check-bad-handoff:
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/$(SLICE)/final
+	@echo "routed database" > $(HANDOFF_BAD)/$(SLICE)/final/$(SLICE).odb
+	@scripts/flow_stamp $(HANDOFF_BAD)/$(SLICE)/final/views.stamp $(HANDOFF_BAD)/$(SLICE)/final/$(SLICE).odb
+	@sleep 1 && echo "abstract" > $(HANDOFF_BAD)/$(SLICE)/final/$(SLICE).lef
+	@sleep 1 && cp $(HANDOFF_BAD)/$(SLICE)/final/$(SLICE).odb $(HANDOFF_BAD)/$(SLICE)/final/rerun.odb
+	@mv $(HANDOFF_BAD)/$(SLICE)/final/rerun.odb $(HANDOFF_BAD)/$(SLICE)/final/$(SLICE).odb
+	@rm -rf $(HANDOFF_BAD)/handoff && $(handoff_bad) > $(HANDOFF_BAD)/same.log 2>&1 \
+	    || { cat $(HANDOFF_BAD)/same.log; echo "the hand-off fails on a database rewritten with the same content"; exit 1; }
+	@echo "rerouted database" > $(HANDOFF_BAD)/$(SLICE)/final/$(SLICE).odb
+	@rm -rf $(HANDOFF_BAD)/handoff
+	@$(CHECK_EXPECT_FAIL) 'hand-off, slice abstract made from a database that has changed since' \
+	    $(HANDOFF_BAD)/changed.log 'HANDOFF STALE: .*$(SLICE).odb changed since .*views.stamp' $(handoff_bad)
 
 # TARGETS
 .PHONY: all synth-slice floorplan-slice place-slice views-slice synth-top floorplan-top \
