@@ -6,6 +6,8 @@ SHELL         := /bin/bash
 include tools/tools.mk
 -include tools/sim.mk
 -include scripts/checks.mk
+-include scripts/ir.mk
+-include scripts/capture.mk
 
 B     := build
 SLICE := lltlb_slice
@@ -494,14 +496,28 @@ ci-flow: $(B)/$(SLICE)/checks/checks.txt
 # What CI runs: the slice's flow and its proof, and the top's synthesis.
 ci: ci-flow equiv-slice synth-top
 
-# Every level from the committed files to GDS and views, then the whole
-# sign-off and the project's own checks, then the hand-off set. The hand-off
-# is gathered even after a failed sign-off, and either failure fails the
-# target.
+# SIGN-OFF
+# Every level from the committed files to GDS and views, then the sign-off
+# runs and the project's own checks as targets of their own, then the
+# hand-off set. Under make -j the slice's two runs and the own checks start
+# together, and each of the top's runs once the slice's run of the same
+# power variant has passed. Each step leaves its log and exit status in
+# build/signoff/steps, and the verdict fails on a step that failed or never
+# ran. The hand-off is gathered even after a failed step.
+SIGNOFF_STEPS := $(addprefix signoff-,slice-func slice-shift top-func top-shift own-checks)
+
+.PHONY: $(SIGNOFF_STEPS)
+$(SIGNOFF_STEPS): signoff-%:
+	@scripts/run_signoff.sh $*
+
+signoff-top-func: signoff-slice-func
+signoff-top-shift: signoff-slice-shift
+
 signoff: final-slice views-final-slice final-top
-	status=0; scripts/run_signoff.sh || status=$$?; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	exit $$status
+	@scripts/run_signoff.sh --clear
+	-@$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
+	-@scripts/run_signoff.sh handoff
+	@scripts/run_signoff.sh --verdict
 
 # The test command: sign-off of the sources, bench and mutants at both
 # levels, the CI flow, early sign-off and the floorplan check.

@@ -1,5 +1,9 @@
 #!/usr/bin/env bash
 # Sign-off of every level on the final layouts, then the project's own checks.
+# Usage: run_signoff.sh [--clear | --verdict | STEP]
+# With no argument every step runs in turn. make signoff runs each STEP as a
+# target of its own, so that make -j runs them side by side, and then asks
+# for the verdict of their records.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 jobs=${SIGNOFF_JOBS:-6}
@@ -11,21 +15,76 @@ if [[ ${SIGNOFF_RECORD:-0} == 1 ]]; then
 fi
 
 source scripts/steps.sh
+steps_dir=build/signoff/steps
 step_banner() {
     echo "SIGNOFF STEP: $1"
 }
 
-# LEVELS
-# The slice first, since the top's levels check reads its verdict.
-step "slice, functional power" signoff run signoff/lltlb_slice.toml -j "$jobs" "${record[@]}"
-# The shift-power run is whole as well: the top counts each slice with the
-# power of the slice's own run of the same variant only if that run passed.
-step "slice, shift power" signoff run signoff/lltlb_slice.toml -j "$jobs" -D power_variant=-shift "${record[@]}"
-step "top, functional power" signoff run signoff/lltlb_top.toml -j "$jobs" "${record[@]}"
-step "top, shift power" signoff run signoff/lltlb_top.toml -j "$jobs" -D power_variant=-shift -D slice_variant=-shift \
-    --only power,ir
+# STEPS
+# The top's levels check reads the verdict of the slice's run of the same
+# power variant, so each top run comes after that slice run. The shift-power
+# slice run is whole as well: the top counts each slice with the power of
+# the slice's own run only if that run passed. Flat timing peaks near 10 GB
+# a session, as a top run does, so beside the sign-off runs it times one
+# session at a time.
+declare -A names=(
+    [slice-func]="slice, functional power"
+    [slice-shift]="slice, shift power"
+    [top-func]="top, functional power"
+    [top-shift]="top, shift power"
+    [own-checks]="own checks"
+    [handoff]="hand-off"
+)
+order=(slice-func slice-shift top-func top-shift own-checks)
 
-# OWN CHECKS
-step "own checks" make check-own
+run_step() {
+    local name=${names[$1]}
+    case $1 in
+        slice-func)
+            step "$name" signoff run signoff/lltlb_slice.toml -j "$jobs" "${record[@]}" ;;
+        slice-shift)
+            step "$name" signoff run signoff/lltlb_slice.toml -j "$jobs" -D power_variant=-shift "${record[@]}" ;;
+        top-func)
+            step "$name" signoff run signoff/lltlb_top.toml -j "$jobs" "${record[@]}" ;;
+        top-shift)
+            step "$name" signoff run signoff/lltlb_top.toml -j "$jobs" -D power_variant=-shift \
+                -D slice_variant=-shift --only power,ir ;;
+        own-checks)
+            step "$name" make --no-print-directory check-own CHECK_FLAT_JOBS="${SIGNOFF_FLAT_JOBS:-1}" ;;
+        handoff)
+            step "$name" make --no-print-directory handoff ;;
+    esac
+}
 
-steps_verdict "SIGNOFF STEPS FAILED" "SIGNOFF STEPS PASSED"
+verdict() {
+    local key labels=()
+    for key in "${order[@]}" handoff; do
+        labels+=("${names[$key]}")
+    done
+    failed=()
+    steps_verdict "SIGNOFF STEPS FAILED" "SIGNOFF STEPS PASSED" "${labels[@]}"
+}
+
+case ${1:-} in
+    "")
+        rm -rf "$steps_dir"
+        slice_func=1
+        slice_shift=1
+        run_step slice-func && slice_func=0
+        run_step slice-shift && slice_shift=0
+        ((slice_func)) || run_step top-func
+        ((slice_shift)) || run_step top-shift
+        run_step own-checks
+        run_step handoff
+        verdict ;;
+    --clear)
+        rm -rf "$steps_dir" ;;
+    --verdict)
+        verdict ;;
+    *)
+        if [[ -z ${names[$1]:-} ]]; then
+            echo "run_signoff.sh: no step $1 (${!names[*]})"
+            exit 2
+        fi
+        run_step "$1" ;;
+esac
