@@ -179,6 +179,8 @@ $(SLICE_VIEWS) &: $(B)/$(SLICE)/views/inputs.stamp
 FLOW_LATE    := $(FLOW_COMMON) flow/corners.tcl flow/report_timing.tcl $(LAYOUT_HOOKS)
 FLOW_CTS_$(SLICE) := flow/cts_slice.tcl flow/cts_repair.tcl
 FLOW_CTS_$(TOP)   := flow/cts_top.tcl flow/trunk_top.tcl flow/cts_repair.tcl
+# The top's routing stage balances the shift edges with the measuring script.
+FLOW_ROUTE_$(TOP) := flow/report_shift_edges.tcl
 LATE_WORDS    = $$(LEVEL_SDC_FILES) $$(FLOW_LEFS) $$(FLOW_LIBS) $$(FLOW_FAST_LIBS) $(FLOW_LATE) \
                 $$(SETTINGS_$(1)) flow/settings/$(1).tcl
 
@@ -201,7 +203,7 @@ $(B)/$(1)/cts/$(1).odb: $(B)/$(1)/cts/inputs.stamp
 	@$$(call RUN_LAYOUT,$(firstword $(FLOW_CTS_$(1))),cts)
 
 $(B)/$(1)/route/inputs.stamp: $(B)/$(1)/cts/$(1).odb FORCE
-	@scripts/flow_stamp $$@ $$< $(LATE_WORDS) flow/route.tcl $$(LAYOUT_WORDS)
+	@scripts/flow_stamp $$@ $$< $(LATE_WORDS) flow/route.tcl $(FLOW_ROUTE_$(1)) $$(LAYOUT_WORDS)
 
 $(B)/$(1)/route/$(1).odb: export FLOW_INPUT_DB = $(B)/$(1)/cts/$(1).odb
 $(B)/$(1)/route/$(1).odb: $(B)/$(1)/route/inputs.stamp
@@ -241,18 +243,20 @@ $(eval $(call LATE_STAGES,$(SLICE),,))
 $(eval $(call LATE_STAGES,$(TOP),,$(TOP_SLICE_VIEWS)))
 
 # SHIFT EDGES
-# The groups' shift edges and the clock latency of the routed top, on its
-# extracted wires, one corner a session as sign-off times them.
+# The groups' shift and capture edges and the clock latency of the routed
+# top, on its extracted wires, one corner a session as sign-off times them.
 SHIFT_EDGE_CORNERS := SS FF
+SHIFT_EDGE_MODES   := shift capture func
 SHIFT_EDGE_REPORTS := $(foreach corner,$(SHIFT_EDGE_CORNERS),$(B)/$(TOP)/shift_edges/shift_edges_$(corner).txt)
 
 $(SHIFT_EDGE_REPORTS) &: export FLOW_INPUT_DB = $(B)/$(TOP)/final/$(TOP).odb
 $(SHIFT_EDGE_REPORTS) &: export FLOW_SPEF = $(B)/$(TOP)/final/$(TOP).spef
-$(SHIFT_EDGE_REPORTS) &: $(B)/$(TOP)/final/$(TOP).odb flow/shift_edges_top.tcl flow/report_shift_edges.tcl
+$(SHIFT_EDGE_REPORTS) &: $(B)/$(TOP)/final/$(TOP).odb flow/shift_edges_top.tcl flow/report_shift_edges.tcl \
+    $(foreach mode,$(SHIFT_EDGE_MODES),constraints/$(TOP)/$(mode).sdc)
 	@echo "shift edges of $(TOP)"
 	@mkdir -p $(@D)
-	@$(foreach corner,$(SHIFT_EDGE_CORNERS),$(foreach mode,shift func, \
-	    FLOW_VIEW_CORNER=$(corner)$(if $(filter func,$(mode)),_func) FLOW_SDC=constraints/$(TOP)/$(mode).sdc \
+	@$(foreach corner,$(SHIFT_EDGE_CORNERS),$(foreach mode,$(SHIFT_EDGE_MODES), \
+	    FLOW_VIEW_CORNER=$(corner)$(if $(filter-out shift,$(mode)),_$(mode)) FLOW_SDC=constraints/$(TOP)/$(mode).sdc \
 	    FLOW_LIBS="$(call kit_libs,$(corner)) $(SLICE_VIEW_DIR)/$(SLICE)_$(corner).lib" \
 	    $(call RUN_LAYOUT,flow/shift_edges_top.tcl,shift_edges_$(corner)_$(mode));))
 

@@ -7,14 +7,13 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check_lib as lib
 
-SEPARATION_PS = 1000.0
-PHASES = 4
+SCHEMES = ("shift", "capture", "shift-to-capture", "capture-to-shift")
 
 
 def read_report(path):
     lib.need_file(path, "timing report")
     data = {"clocks": {}, "sinks": {}, "fabric": [], "network": [], "blocks": [], "parasitics": None,
-            "ended": False}
+            "ended": False, "path": path}
     with open(path) as handle:
         for line in handle:
             words = line.split()
@@ -51,6 +50,33 @@ def read_report(path):
     return data
 
 
+def edge_report_of(path):
+    return os.path.splitext(path)[0] + ".edges.txt"
+
+
+def read_edges(path):
+    lib.need_file(path, "edge measurement")
+    edges = {"groups": [], "pairs": [], "worst": None, "limit": None}
+    pair = re.compile(r"(\S+)\s+group (\d) to group (\d)\s+([-\d.]+) ps nominal\s+([-\d.]+) ps apart, (met|MISSED)$")
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 5 and words[0].isdigit():
+                edges["groups"].append((int(words[0]), float(words[1]), float(words[2])))
+                continue
+            match = pair.match(line.strip())
+            if match:
+                scheme, first, second, nominal, gap, verdict = match.groups()
+                edges["pairs"].append((scheme, int(first), int(second), float(nominal), float(gap), verdict))
+                continue
+            match = re.match(r"worst separation ([-\d.]+) ps against ([-\d.]+) ps$", line.strip())
+            if match:
+                edges["worst"], edges["limit"] = float(match.group(1)), float(match.group(2))
+    if edges["worst"] is None:
+        raise lib.CheckError(f"{path} is cut short")
+    return edges
+
+
 def phase_of(clock):
     match = re.fullmatch(r"clk_shift(\d)", clock)
     return int(match.group(1)) if match else None
@@ -85,7 +111,7 @@ def add_slices(data, slice_data, corner, problems):
 def judge_corner(data, args, lines, slice_data):
     mode = data.get("mode", "")
     corner = f"{mode} {data['corner']}".strip()
-    shift = mode == "shift"
+    phases = mode in ("shift", "capture")
     problems = []
     slices = None
     if args.ideal_clocks:
@@ -93,16 +119,13 @@ def judge_corner(data, args, lines, slice_data):
             data["sinks"].setdefault(clock, []).append((pin.split("/")[0] + " flops", early, late, slew))
     else:
         slices = add_slices(data, slice_data, corner, problems)
-    period = None
     groups = {}
     for clock, entries in sorted(data["sinks"].items()):
-        if shift and phase_of(clock) is None and clock != "clk_shift":
+        if phases and phase_of(clock) is None and clock != "clk_shift":
             continue
         if clock not in data["clocks"] or data["clocks"][clock][0] <= 0:
             problems.append(f"{corner}: {clock} has no period")
             continue
-        if phase_of(clock) is not None or clock == "clk_shift":
-            period = data["clocks"][clock][0]
         groups[clock] = entries
 
     # INSERTION AND SKEW
@@ -115,7 +138,7 @@ def judge_corner(data, args, lines, slice_data):
         slew = max(entry[3] for entry in entries)
         lines.append(f"  {clock:<12} {len(entries):>6} {edge:>7.0f} {early - edge:>16.1f} {late - edge:>8.1f} "
                      f"{late - early:>7.1f} {slew:>15.1f}")
-    if data["fabric"] and shift:
+    if data["fabric"] and phases:
         early, late = spread(data["fabric"])
         slew = max(entry[3] for entry in data["fabric"])
         edge = data["clocks"].get("clk_shift0", (0.0, 0.0))[1]
@@ -126,32 +149,24 @@ def judge_corner(data, args, lines, slice_data):
         lines.append(f"  sinks count each slice once: {slices}")
 
     # EDGE SEPARATION
-    # Each group's edges span from its earliest to its latest arrival. Two
-    # groups are as far apart as the nearest points of their spans, taken
-    # round the shift period.
-    if args.level == "top" and shift:
-        phases = {phase_of(clock): entries for clock, entries in groups.items()}
-        missing = [phase for phase in range(PHASES) if phase not in phases]
-        if missing:
-            problems.append(f"{corner}: no registers on phase " + ", ".join(str(p) for p in missing))
-        sets = [(f"group {phase}", spread(phases[phase])) for phase in sorted(phases)]
-        if data["fabric"]:
-            sets.append(("fabric", spread(data["fabric"])))
-        worst = None
-        for first in range(len(sets)):
-            for second in range(first + 1, len(sets)):
-                (name_a, (early_a, late_a)), (name_b, (early_b, late_b)) = sets[first], sets[second]
-                if {name_a, name_b} == {"group 0", "fabric"}:
-                    continue
-                gap = min(max(0.0, early_b + turn * period - late_a, early_a - late_b - turn * period)
-                          for turn in range(-3, 4))
-                if worst is None or gap < worst[0]:
-                    worst = (gap, name_a, name_b)
-                if gap < SEPARATION_PS:
-                    problems.append(f"{corner}: {name_a} and {name_b} edges only {gap:.0f} ps apart")
-        if worst:
-            lines.append(f"  closest edges: {worst[1]} and {worst[2]}, {worst[0]:.0f} ps apart "
-                         f"(at least {SEPARATION_PS:.0f})")
+    # The flow's measuring script reports the groups' edges beside the
+    # clock report, in shift and in capture alike.
+    if args.level == "top" and mode in ("shift", "capture"):
+        edges = read_edges(edge_report_of(data["path"]))
+        lines.append("  latency from clk_core to the flops, early to late: " +
+                     ", ".join(f"group {group} {early:.0f} to {late:.0f}" for group, early, late in edges["groups"]))
+        for scheme in SCHEMES:
+            pairs = [pair for pair in edges["pairs"] if pair[0] == scheme]
+            if not pairs:
+                problems.append(f"{corner}: no {scheme} edges in the measurement")
+                continue
+            closest = min(pairs, key=lambda pair: pair[4])
+            lines.append(f"  {scheme + ':':<17} closest group {closest[1]} to group {closest[2]}, "
+                         f"{closest[4]:.0f} ps apart ({closest[3]:.0f} nominal)")
+        for scheme, first, second, nominal, gap, verdict in edges["pairs"]:
+            if verdict != "met":
+                problems.append(f"{corner}: {scheme} group {first} to group {second} only {gap:.0f} ps apart")
+        lines.append(f"  worst separation {edges['worst']:.0f} ps, at least {edges['limit']:.0f}")
 
     # CLOCK NETWORK SLEW
     if data["network"]:
@@ -218,7 +233,8 @@ def main():
     corners = ", ".join(os.path.basename(path) for path in args.reports)
     if args.level == "slice":
         return lib.verdict(name, True, f"one group, clock tree reported ({corners}{note})")
-    return lib.verdict(name, True, f"every pair of groups at least {SEPARATION_PS:.0f} ps apart ({corners}{note})")
+    return lib.verdict(name, True, f"every two groups' edges in shift, capture and between them at least "
+                                   f"the limit apart ({corners}{note})")
 
 
 if __name__ == "__main__":

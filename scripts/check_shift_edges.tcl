@@ -127,3 +127,12 @@ foreach pin [get_pins -hierarchical *] {
 }
 puts $out "end"
 close $out
+
+# EDGE SEPARATION
+# The top's four groups are measured by the flow's own script, the one that
+# its balance step reads, with the rule's limit.
+if {[llength [get_clocks -quiet {clk_shift0 clk_shift1 clk_shift2 clk_shift3}]] == 4} {
+    set shift_edge_limit $::env(CHECK_EDGE_LIMIT)
+    set shift_edge_report $::env(CHECK_EDGE_REPORT)
+    source [file join [file dirname [info script]] .. flow report_shift_edges.tcl]
+}

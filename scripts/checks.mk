@@ -99,9 +99,12 @@ check-bist-top:
 
 # SHIFT EDGES AND CLOCK TREES
 # Timing from the routed netlists and their parasitics at SS and FF: the
-# shift edge rule in shift mode, and insertion, skew and slew of every clock
-# in shift and function. The top is timed on the slices' views, and each
-# slice's own insertion delay comes from the slice's run. An early run on a
+# edge rule in shift and capture, and insertion, skew and slew of every
+# clock in shift, capture and function. The top is timed on the slices'
+# views. The table of clock trees adds each slice's own insertion delay from
+# the slice's run, and counts from each clock's own source; the edges are
+# measured by the flow's script from clk_core, through the test controller's
+# counter and the phase trunks, with the slices' views. An early run on a
 # layout without parasitics needs CHECK_IDEAL_WIRES=1, and CHECK_CLOCKS=ideal
 # leaves out the clock trees altogether.
 CHECK_STA           ?= sta -no_splash -exit
@@ -112,11 +115,14 @@ CHECK_CLOCKS        ?= propagated
 CHECK_IDEAL_WIRES   ?=
 CHECK_CLOCK_SLEW_PS ?=
 CHECK_CORNERS       ?= SS FF
-CHECK_CLOCK_MODES   ?= shift func
-CHECK_SDC_lltlb_slice_shift ?= constraints/lltlb_slice/shift.sdc
-CHECK_SDC_lltlb_slice_func  ?= constraints/lltlb_slice/func.sdc
-CHECK_SDC_lltlb_top_shift   ?= constraints/lltlb_top/shift.sdc
-CHECK_SDC_lltlb_top_func    ?= constraints/lltlb_top/func.sdc
+CHECK_CLOCK_MODES   ?= shift capture func
+CHECK_EDGE_LIMIT_PS ?= 1000
+CHECK_SDC_lltlb_slice_shift   ?= constraints/lltlb_slice/shift.sdc
+CHECK_SDC_lltlb_slice_capture ?= constraints/lltlb_slice/capture.sdc
+CHECK_SDC_lltlb_slice_func    ?= constraints/lltlb_slice/func.sdc
+CHECK_SDC_lltlb_top_shift     ?= constraints/lltlb_top/shift.sdc
+CHECK_SDC_lltlb_top_capture   ?= constraints/lltlb_top/capture.sdc
+CHECK_SDC_lltlb_top_func      ?= constraints/lltlb_top/func.sdc
 
 check_kit_libs = $(foreach vt,RVT LVT SLVT, \
     $(CHECK_NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -130,13 +136,14 @@ check_slice_lib = $(firstword $(wildcard $(CHECK_SLICE_DIR)/lltlb_slice_$(1).lib
 # $(1) level, $(2) design, $(3) netlist, $(4) parasitics, $(5) more
 # libraries, $(6) mode, $(7) corner
 check_clock_timing = mkdir -p $(CHECKS)/shift_edges/$(1) && \
-    for file in $(3) $(5) $(if $(CHECK_IDEAL_WIRES),,$(4)); do \
+    for file in $(3) $(5) $(if $(CHECK_IDEAL_WIRES),,$(4)) $(CHECK_SDC_$(2)_$(6)); do \
         test -f $$file || { echo "CHECK SHIFT EDGES $(1) FAIL: $$file not found"; exit 1; }; \
     done && \
     env CHECK_LEVEL=$(1) CHECK_DESIGN=$(2) CHECK_MODE=$(6) CHECK_CORNER=$(7) \
         CHECK_LIBS="$(call check_kit_libs,$(7)) $(5)" CHECK_NETLISTS="$(3)" \
         CHECK_SPEF="$(if $(CHECK_IDEAL_WIRES),,$(4))" CHECK_SDC=$(CHECK_SDC_$(2)_$(6)) \
         CHECK_CLOCKS=$(CHECK_CLOCKS) CHECK_REPORT=$(CHECKS)/shift_edges/$(1)/$(6)_$(7).txt \
+        CHECK_EDGE_LIMIT=$(CHECK_EDGE_LIMIT_PS) CHECK_EDGE_REPORT=$(CHECKS)/shift_edges/$(1)/$(6)_$(7).edges.txt \
         $(CHECK_STA) scripts/check_shift_edges.tcl > $(CHECKS)/shift_edges/$(1)/$(6)_$(7).log 2>&1 || \
         { tail -5 $(CHECKS)/shift_edges/$(1)/$(6)_$(7).log; \
           echo "CHECK SHIFT EDGES $(1) FAIL: timing run in $(6) at $(7) failed"; exit 1; }
@@ -304,7 +311,7 @@ check-bad-inputs:
 	@$(CHECK_MAKE) check-shift-edges-top CHECKS=$(CHECK_BAD)/ideal CHECK_CLOCKS=ideal CHECK_IDEAL_WIRES=1 \
 	    CHECK_CORNERS=SS CHECK_CLOCK_MODES=shift
 	@$(CHECK_EXPECT_FAIL) 'shift edges, phase 1 built 625 ps after phase 0' $(CHECK_BAD)/shift_edges.log \
-	    'group 0 and group 1 edges only 625 ps apart' \
+	    'shift SS: shift group 0 to group 1 only [0-9]+ ps apart' \
 	    $(CHECK_MAKE) check-shift-edges-top CHECKS=$(CHECK_BAD) CHECK_CLOCKS=ideal CHECK_IDEAL_WIRES=1 \
 	    CHECK_CORNERS=SS CHECK_CLOCK_MODES=shift CHECK_SDC_lltlb_top_shift=tests/cases/shift_phase_early.sdc
 	@$(CHECK_EXPECT_FAIL) 'flat timing, clk_core cut to 700 ps' $(CHECK_BAD)/flat_timing.log \
