@@ -152,6 +152,8 @@ def judge_run(args, mode, corner, lines, problems, table):
             lines.append(f"  {check:<5} {slack:>9.1f}  {endpoint}  from {startpoint}")
     for clock, pin in data["references"]:
         lines.append(f"  port budgets of {clock} count from {pin}")
+        if pin.split("/")[0] in args.copies:
+            problems.append(f"{name}: port budgets of {clock} count from a slice's flop, {pin}")
 
     # CLOCK ARRIVAL AT THE SLICE FLOPS
     views = {}

@@ -101,12 +101,38 @@ if {$mode eq "bist"} {
     set_case_analysis 0 [get_pins [lmap copy $copies {string cat $copy "/u_bist.select*/QN"}]]
 }
 
+# PORT BUDGETS
+# Sign-off times the top with the slices as macros, so its port budgets
+# count from the mean clock arrival at the top's own registers. Flat, the
+# helper that the constraints source would also count the slices' flops and
+# move every budget by their insertion delay. Each time the helper is
+# sourced, its register list is cut to the top's own registers.
+proc top_registers_only {command code result operation} {
+    if {$code != 0 || [file normalize [lindex $command end]] ne [file normalize $::env(CHECK_SDC_HELPER)]} {
+        return
+    }
+    if {[info commands ::clock_arrival::all_latencies] ne ""} {
+        rename ::clock_arrival::all_latencies {}
+    }
+    rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+    proc ::clock_arrival::latencies {{skip {}}} {
+        dict map {clock pins} [all_latencies $skip] {
+            dict filter $pins script {pin corners} {
+                expr {[lindex [split [sta::get_full_name $pin] /] 0] ni $::copies}
+            }
+        }
+    }
+}
+trace add execution source leave top_registers_only
+
 # TOP CONSTRAINTS
-# The top's SDC is read as sign-off reads it, after the tree, so that port
-# budgets count from the mean clock arrival at the registers. Flat, those
-# registers include the slices' own flops.
+# The top's SDC is read as sign-off reads it, after the tree.
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
+trace remove execution source leave top_registers_only
+if {[info commands ::clock_arrival::all_latencies] eq ""} {
+    error "$::env(CHECK_SDC) did not source the port budget helper $::env(CHECK_SDC_HELPER)"
+}
 foreach clock [all_clocks] {
     if {![$clock is_propagated]} {
         set_propagated_clock $clock

@@ -181,16 +181,18 @@ check-shift-edges-top: $(if $(filter ideal,$(CHECK_CLOCKS)),,check-clock-timing-
 # of time leaves its exit status for the judging script. The sessions run a
 # copy of the script, because sta reads a script while it runs it and an
 # edit in the checkout would reach sessions already running.
-CHECK_FLAT_MODES   ?= func shift bist
+CHECK_FLAT_MODES   ?= func shift capture bist
 CHECK_FLAT_JOBS    ?= 2
 CHECK_FLAT_TIMEOUT ?= 2400
 CHECK_FLAT_PATHS   ?= 20
 CHECK_SLICE_COPIES ?= $(foreach index,0 1 2 3 4 5 6 7,u_slice$(index))
 CHECK_FLAT_OUT      = $(CHECKS)/flat_timing
 CHECK_FLAT_RUNS     = $(foreach mode,$(CHECK_FLAT_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)_$(corner)))
+CHECK_SDC_HELPER   ?= /opt/signoff/sdc.tcl
 CHECK_SDC_flat_func  ?= constraints/lltlb_top/func.sdc
 CHECK_SDC_flat_shift ?= constraints/lltlb_top/shift.sdc
 CHECK_SDC_flat_bist  ?= constraints/lltlb_top/bist.sdc
+CHECK_SDC_flat_capture ?= constraints/lltlb_top/capture.sdc
 
 # A copy takes CHECK_SLICE_SPEF unless CHECK_SLICE_SPEF_<copy> names another.
 check_copy_spef = $(or $(CHECK_SLICE_SPEF_$(1)),$(CHECK_SLICE_SPEF))
@@ -216,6 +218,7 @@ check-flat-run-%:
 	    CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
 	    CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) CHECK_SLICE_SPEFS="$(CHECK_FLAT_SPEFS)" \
 	    CHECK_SDC=$(CHECK_SDC_flat_$(call check_run_mode,$*)) CHECK_SLICE_DERATE=constraints/lltlb_slice/derate.sdc \
+	    CHECK_SDC_HELPER=$(CHECK_SDC_HELPER) \
 	    CHECK_PATHS=$(CHECK_FLAT_PATHS) CHECK_REPORT=$(CHECK_FLAT_OUT)/$*.txt \
 	    /usr/bin/time -f 'peak_kb %M elapsed_s %e' -o $(CHECK_FLAT_OUT)/$*.time \
 	    timeout $(CHECK_FLAT_TIMEOUT) $(CHECK_STA) $(CHECK_FLAT_OUT)/check_flat_timing.tcl > $(CHECK_FLAT_OUT)/$*.log 2>&1 \
