@@ -17,9 +17,10 @@ check-capture:
 	@$(call CHECK_SIMULATE,$(CAPTURE_OUT),check_capture_tb,)
 	@$(CHECK_PYTHON) scripts/check_capture.py judge --out $(CAPTURE_OUT)
 
-# Targets for the own checks and the bad inputs
-CHECK_CAPTURE     := check-capture
-CHECK_BAD_CAPTURE := check-bad-capture
+# The capture check joins the own checks, and its bad inputs those of the
+# other checks.
+CHECK_OWN += check-capture
+check-bad-inputs: check-bad-capture
 
 # BAD INPUTS
 # The same netlist judged against a model in which groups 1 and 2 capture
