@@ -1769,6 +1769,103 @@ module lltlb_tb;
     inv_asid_two_slices_one_late();
     phase("inv_order_ports_slice_blocked");
     inv_order_ports_slice_blocked();
+    phase("inv_behind_queued_hits");
+    inv_behind_queued_hits();
+    phase("kept_walks_full_table");
+    kept_walks_full_table();
+  endtask
+
+  // QUEUED OLD HITS
+  // One core without credit back-pressures a slice until hits wait in the slice's own response
+  // queue, behind the column return FIFO, and another port invalidates the page. The credits come
+  // back one at a time, so the completion has every chance to pass a queued old hit.
+  localparam int QUEUED_HITS    = 24;    // 8 credits, egress, 5 FIFO entries, output register and a queue
+  localparam int CREDIT_SPACING = 24;
+
+  task automatic inv_behind_queued_hits();
+    bit [15:0] vm;
+    bit [35:0] p;
+    longint    shoot;
+    longint    hits [$];
+    int        owner;
+    int        sender;
+    vm = 16'h006A;
+    for (int s = 0; s < 8; s++) begin
+      owner = (s + 3) % 8;
+      sender = (s + 4) % 8;
+      p = page(s, 8'h5A, 14);
+      lookup_wait(owner, vm, 16'h0009, p, ACC_LOAD);
+      credit_hold[owner] = 1'b1;
+      hits.delete();
+      for (int k = 0; k < QUEUED_HITS; k++)
+        hits.push_back(lookup(owner, vm, 16'h0009, p, ACC_LOAD));
+      wait_cycles(120);
+      model.pages.remap(vm, 16'h0009, p);
+      shoot = inv_va(sender, vm, 16'h0009, p);
+      wait_cycles(150);
+      if (answer_of.exists(shoot))
+        fail($sformatf("slice %0d: completion while hits of the page waited for core credit", s));
+      while (core[owner].outstanding() > 0 || core[owner].queue.size() > 0) begin
+        credit_hold[owner] = 1'b0;
+        wait_cycles(1);
+        credit_hold[owner] = 1'b1;
+        wait_cycles(CREDIT_SPACING);
+      end
+      credit_hold[owner] = 1'b0;
+      wait_answer(shoot, 2000);
+      foreach (hits[k])
+        wait_answer(hits[k], 2000);
+      wait_idle(2000, "queued old hits");
+      lookup_wait(owner, vm, 16'h0009, p, ACC_LOAD);
+      if (status_of(request_serial - 1) != 2'd0)
+        fail($sformatf("slice %0d: no translation after the queued old hits", s));
+    end
+  endtask
+
+  // FULL TABLE ACROSS AN ASID SWEEP
+  // Every slice's table is filled with held walks, alternately covered by an invalidation by
+  // ASID and not (another ASID, or the same ASID under another VMID). The second pass swaps
+  // the two, so every entry holds an uncovered walk once. Uncovered fills must be installed.
+  task automatic kept_walks_full_table();
+    bit [15:0] va;
+    bit [15:0] vb;
+    bit [15:0] vm [8][24];
+    bit [15:0] as [8][24];
+    bit [35:0] p [8][24];
+    bit        covered [8][24];
+    longint    shoot;
+    va = 16'h006B;
+    vb = 16'h006C;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int s = 0; s < 8; s++)
+        for (int k = 0; k < mmt_entries; k++) begin
+          covered[s][k] = (k + pass) % 2 == 0;
+          vm[s][k] = (!covered[s][k] && k % 4 == 1) ? vb : va;
+          as[s][k] = (!covered[s][k] && k % 4 != 1) ? 16'h0012 : 16'h0011;
+          p[s][k] = page(s, 8'h20 + 8'(k), 20 + pass);
+          hold_fills(vm[s][k], p[s][k]);
+          void'(lookup(s, vm[s][k], as[s][k], p[s][k], ACC_LOAD));
+        end
+      for (int s = 0; s < 8; s++)
+        for (int k = 0; k < mmt_entries; k++)
+          wait_walks(vm[s][k], as[s][k], p[s][k], 1, 2000);
+      shoot = inv_asid(0, va, 16'h0011);
+      wait_cycles(100);
+      for (int s = 0; s < 8; s++)
+        for (int k = 0; k < mmt_entries; k++)
+          release_fills(vm[s][k], p[s][k]);
+      wait_answer(shoot, 5000);
+      wait_idle(4000, "full table across an ASID sweep");
+      for (int s = 0; s < 8; s++)
+        for (int k = 0; k < mmt_entries; k++)
+          void'(lookup((s + 1) % 8, vm[s][k], as[s][k], p[s][k], ACC_LOAD));
+      wait_idle(4000, "full table across an ASID sweep");
+      for (int s = 0; s < 8; s++)
+        for (int k = 0; k < mmt_entries; k++)
+          expect_walks(vm[s][k], as[s][k], p[s][k], covered[s][k] ? 2 : 1,
+                       covered[s][k] ? "walk covered by an invalidation by ASID, full table"
+                                     : "walk not covered by an invalidation by ASID, full table");
+    end
   endtask
 
   task automatic ahb_invalidate_all_background();
@@ -3062,3 +3159,4 @@ module lltlb_tb;
   endtask
 
 endmodule
+
