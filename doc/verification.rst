@@ -422,3 +422,90 @@ Limits
   netlist.
 - Replacement is judged only in the sets looked up one request at a time in
   the misses run, and only through which pages hit afterwards.
+
+Mutant survivors
+----------------
+
+Sign-off run r12 left eight survivors in the top's draw of mutants and one in
+the slice's. We added two directed phases to the shootdown run for the two that
+change what the ports show. The bench already has the twelve runs that the
+sign-off command allows, so both went into an existing run rather than a new
+one:
+
+- ``inv_behind_queued_hits``: in each slice in turn, one core holds back its
+  credits while it sends 24 hits to one page, which fills its egress register,
+  the column return FIFO and the slice's output register and leaves the rest
+  in the slice's own response queue. Another port remaps the page and
+  invalidates it by VA. The held core then returns one credit every 24 cycles,
+  so a completion that does not wait for the queued old hits overtakes them,
+  and the reference model rejects the first old hit after it.
+- ``kept_walks_full_table``: every slice's table is filled with
+  ``MMT_ENTRIES`` held walks, alternately covered by an invalidation by ASID
+  and not (another ASID, or the same ASID under another VMID), and the ASID
+  sweep runs while all of them are held. A second pass swaps the covered and
+  uncovered walks, so every entry holds an uncovered walk once. Each uncovered
+  fill must be installed (one walk) and each covered one not (two).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - survivor (r12)
+     - what it changes
+     - answer
+   * - top 14, ``lltlb_slice_response.v:50``, ``empty`` stuck at 1 in slice 7
+     - the slice reports an invalidation done while old hits still wait in
+       its response queue
+     - caught by ``inv_behind_queued_hits``
+   * - top 91, ``lltlb_slice_mmt.v:102``, the ASID and VMID compare of table
+       entry 13 stuck at 1 in slice 3
+     - any invalidation by ASID marks the walk in that entry no-install
+     - caught by ``kept_walks_full_table``
+   * - top 3, ``lltlb_ctrl_counter.v:60``, saturation compare of
+       ``STRAY_FILLS``'s upper half
+     - the count wraps instead of saturating after 2\ :sup:`32` stray fills
+     - not reachable: the register can only be cleared, and the walker port
+       takes at most one fill a cycle
+   * - top 6, ``lltlb_request_arbiter.v:46``, reset value of slice 3's live
+       flag
+     - slice 3 counts as live through reset and tag initialization
+     - no port change: the ports open only when all eight slices are live,
+       and slice 7, in the same column with the same reset pipeline, clock
+       and tag initialization, becomes live in the same cycle
+   * - top 93, ``lltlb_slice_bist.v:111``, chip enable of slice 0's BIST
+       engine stuck at 0
+     - BIST never selects the SRAMs, so it reads and compares nothing
+     - no port change with the fault-free SRAM model, because the tag
+       initialization after BIST rewrites every word; see below
+   * - top 101, ``lltlb_slice_pipe.v:461``, write term of
+       ``sweep_in_flight`` inverted in slice 0
+     - a sweep counts as settled once its last write is issued, three cycles
+       early
+     - no port change: sweep reads go out in threes ahead of their writes,
+       and the last read of a 256-set sweep or of an invalidation by VA stands
+       alone, so the early end always falls on the last write, which reaches
+       the SRAM pins before any later slot
+   * - top 103, ``lltlb_slice.v:434``, start of slice 1's BIST busy flag
+       stuck at 0
+     - the slice reports idle while its own BIST engine runs
+     - no port change: the BIST controller reads the idle flags only before
+       it starts the engines
+   * - top 109, ``lltlb_slice_mmt.v:150``, ``~filling`` stuck at 1 in slice
+       2's fill check
+     - a fill would be checked against an entry whose fill is being answered
+     - equivalent: a fill is checked only when no fill is active, and an
+       entry is marked filling only while its own fill is active
+   * - slice 103, ``lltlb_slice_way.v:33``, chip enable register of way 2
+       stuck at 1
+     - the SRAM is read in every cycle, 3.0 mW instead of 0.2 mW when idle
+     - power only
+
+Survivors 93 and 103 of the top and the slice's survivor change only the SRAM
+pins or a slice's internal idle flag. The rules they break (an SRAM is
+deselected in every cycle in which it is not accessed, BIST reads and writes
+every word of every way, and a slice is not idle while its BIST engine runs) can
+only be stated inside the block. We tried a checker bound to the SRAM macro
+model from the testbench, but the sign-off design check counts a bind as
+reaching inside the design, so the bench does not have it. These rules need
+assertions in the RTL, which the mutant check cannot use either, since it reads
+the RTL without its assertions.
