@@ -446,6 +446,11 @@ one:
   uncovered walks, so every entry holds an uncovered walk once. Each uncovered
   fill must be installed (one walk) and each covered one not (two).
 
+With them the sign-off mutant check, on the same draw, catches 28 of 30
+mutants over all modules and 16 of 20 in control logic at the top, against 27
+and 15 before, and 30 of 30 and 19 of 20 at the slice, as before. The
+shootdown run grew from 13,937 to 22,502 cycles (about 7 s).
+
 .. list-table::
    :header-rows: 1
    :widths: 30 40 30
