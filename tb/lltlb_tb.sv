@@ -55,8 +55,21 @@ module lltlb_tb;
   wire          bist_done;
   wire          bist_fail;
 
-  // The block is the only slave, so its ready is the bus ready.
-  assign ahb_hready = ahb_hreadyout;
+  // SHARED BUS
+  // With bus_shared set, a second slave sits on the bus and HREADY comes from the slave that owns
+  // the data phase, as the decoder and multiplexor of an AHB-Lite system give it.
+  bit           bus_shared;
+  logic         other_hsel;
+  logic         other_hreadyout;
+  int           other_waits;    // wait states of the second slave's next transfer
+  int           other_left;
+  logic [1:0]   bus_owner;      // data phase: 0 none (default slave), 1 the block, 2 the second slave
+  wire          bus_hready;
+
+  assign bus_hready = bus_owner == 2'd1 ? ahb_hreadyout : bus_owner == 2'd2 ? other_hreadyout : 1'b1;
+
+  // Otherwise the block is the only slave, so its ready is the bus ready.
+  assign ahb_hready = bus_shared ? bus_hready : ahb_hreadyout;
 
   lltlb_top dut (
     .clk_core(clk_core), .clk_fabric(clk_fabric), .rst_core_n(rst_core_n), .rst_fabric_n(rst_fabric_n),
@@ -269,6 +282,8 @@ module lltlb_tb;
   bit             ahb_result_error;
   realtime        ahb_result_time;
   longint         fabric_release_cycle;
+  bit             ahb_reset_hit;
+  longint         ahb_taken_cycle;
   int             ahb_wait_states;
   int             ahb_max_wait_states;
 
@@ -837,10 +852,12 @@ module lltlb_tb;
   // FABRIC EDGE: AHB-Lite monitor
   always @(posedge clk_fabric) begin : fabric_edge
     logic        hreadyout_s;
+    logic        hready_s;
     logic        hresp_s;
     logic [31:0] hrdata_s;
     fabric_cycle = fabric_cycle + 1;
     hreadyout_s = ahb_hreadyout;
+    hready_s = ahb_hready;
     hresp_s = ahb_hresp;
     hrdata_s = ahb_hrdata;
     if (verbose && (ahb_hsel || ahb_data_phase || !hreadyout_s || hresp_s || hrdata_s != 0))
@@ -850,8 +867,6 @@ module lltlb_tb;
     if (!fabric_judge && in_fabric_reset && $realtime - core_reset_at > 2.5 * 2.0 * fabric_half_ns)
       fabric_judge = 1'b1;
     if (fabric_judge) begin
-      if (!rst_fabric_n && hreadyout_s !== 1'b0)
-        fail("ahb_hreadyout high in fabric reset");
       if (rst_fabric_n && $isunknown({hreadyout_s, hresp_s, hrdata_s}))
         fail("unknown value on an AHB-Lite output");
       if (rst_fabric_n && !ahb_data_phase && fabric_cycle - fabric_release_cycle > 8) begin
@@ -864,37 +879,38 @@ module lltlb_tb;
         fail($sformatf("ahb_hrdata %08h in the data phase of a write", hrdata_s));
     end
 
-    if (!rst_fabric_n) begin
-      if (ahb_data_phase)
-        ahb_abort = 1'b1;
-      ahb_data_phase = 1'b0;
-    end else begin
-      if (ahb_data_phase) begin
-        if (hresp_s && !hreadyout_s)
-          ahb_error_first = 1'b1;
-        else if (hreadyout_s) begin
-          if (hresp_s && !ahb_error_first)
-            fail("AHB-Lite ERROR response without its first cycle (hresp high, hreadyout low)");
-          if (!hresp_s && ahb_error_first)
-            fail("AHB-Lite ERROR response started and ended OKAY");
-          ahb_result_data = hrdata_s;
-          ahb_result_error = hresp_s;
-          ahb_result_time = $realtime;
-          ahb_result_ready = 1'b1;
-          ahb_data_phase = 1'b0;
-        end else begin
-          if (ahb_error_first)
-            fail("AHB-Lite ERROR response not finished in its second cycle");
-          ahb_wait_states++;
-        end
+    // The slave keeps answering through a fabric reset. A transfer that the reset reaches ends in
+    // ERROR, and the master sees it as aborted.
+    if (ahb_data_phase) begin
+      if (hresp_s && !hreadyout_s)
+        ahb_error_first = 1'b1;
+      else if (hreadyout_s) begin
+        if (hresp_s && !ahb_error_first)
+          fail("AHB-Lite ERROR response without its first cycle (hresp high, hreadyout low)");
+        if (!hresp_s && ahb_error_first)
+          fail("AHB-Lite ERROR response started and ended OKAY");
+        ahb_result_data = hrdata_s;
+        ahb_result_error = hresp_s;
+        ahb_result_time = $realtime;
+        ahb_result_ready = 1'b1;
+        ahb_data_phase = 1'b0;
+        ahb_abort = ahb_reset_hit;
+      end else begin
+        if (ahb_error_first)
+          fail("AHB-Lite ERROR response not finished in its second cycle");
+        ahb_wait_states++;
       end
-      if (ahb_hsel && ahb_htrans == 2'b10 && hreadyout_s && !ahb_data_phase && !ahb_result_ready) begin
-        ahb_addr_taken = 1'b1;
-        ahb_data_phase = 1'b1;
-        ahb_data_write = ahb_hwrite;
-        ahb_error_first = 1'b0;
-        ahb_wait_states = 0;
-      end
+    end
+    if (ahb_data_phase && !rst_fabric_n)
+      ahb_reset_hit = 1'b1;
+    if (ahb_hsel && ahb_htrans == 2'b10 && hready_s && !ahb_data_phase && !ahb_result_ready) begin
+      ahb_addr_taken = 1'b1;
+      ahb_data_phase = 1'b1;
+      ahb_data_write = ahb_hwrite;
+      ahb_error_first = 1'b0;
+      ahb_wait_states = 0;
+      ahb_reset_hit = !rst_fabric_n || fabric_cycle - fabric_release_cycle <= 2;
+      ahb_taken_cycle = fabric_cycle;
     end
   end
 
@@ -906,6 +922,9 @@ module lltlb_tb;
       @(negedge clk_fabric);
     ahb_busy = 1'b1;
     @(negedge clk_fabric);
+    // The block answers ERROR until its reset synchronizer lets go, two edges after a release.
+    while (rst_fabric_n && fabric_cycle - fabric_release_cycle < 2)
+      @(negedge clk_fabric);
     ahb_addr_taken = 1'b0;
     ahb_result_ready = 1'b0;
     ahb_abort = 1'b0;
@@ -2996,6 +3015,464 @@ module lltlb_tb;
       expect_walks(16'h00E0, 16'h0001, page(c, 9, 1), 1, "lookup after test mode and reset");
   endtask
 
+  // AHB-LITE IN RESET
+  // The block's own synchronizer keeps it in reset for two edges after rst_fabric_n rises, so
+  // those edges count as reset here. Judged from the bus alone, in every run.
+  localparam int RESET_ERROR_WAITS = 4;   // wait states allowed once the reset has reached a transfer
+  localparam real CORE_SIDE_SETTLE_NS = 12.0;
+
+  int  watch_released;
+  bit  watch_data_phase;
+  bit  watch_error_due;
+  int  watch_due_waits;
+
+  always @(posedge clk_fabric) begin : ahb_reset_watch
+    logic        hready_s;
+    logic        hreadyout_s;
+    logic        hresp_s;
+    logic [31:0] hrdata_s;
+    bit          in_reset;
+    hready_s = ahb_hready;
+    hreadyout_s = ahb_hreadyout;
+    hresp_s = ahb_hresp;
+    hrdata_s = ahb_hrdata;
+    if (!rst_fabric_n)
+      watch_released = 0;
+    else if (watch_released < 3)
+      watch_released++;
+    in_reset = watch_released < 3;
+
+    // The response registers are not reset, so they may be unknown for the first few edges.
+    if (fabric_judge && !shifting) begin
+      if ($isunknown({hreadyout_s, hresp_s, hrdata_s}) && $realtime > RESET_MIN_NS)
+        fail("unknown value on an AHB-Lite output");
+      else if (in_reset && !watch_data_phase && (!hreadyout_s || hresp_s || hrdata_s != 32'd0))
+        fail($sformatf("AHB-Lite idle response in fabric reset: hreadyout %b hresp %b hrdata %08h", hreadyout_s,
+                       hresp_s, hrdata_s));
+    end
+
+    // A transfer taken in reset, or still in its data phase at an edge in reset, must end in ERROR.
+    if (watch_data_phase) begin
+      if (hreadyout_s) begin
+        if (fabric_judge && !hresp_s && watch_error_due)
+          fail("AHB-Lite transfer answered OKAY after the fabric reset reached it");
+        watch_data_phase = 1'b0;
+      end else if (!hresp_s && watch_error_due) begin
+        watch_due_waits++;
+        if (fabric_judge && watch_due_waits > RESET_ERROR_WAITS)
+          fail($sformatf("AHB-Lite transfer still waiting %0d cycles after the fabric reset reached it",
+                         watch_due_waits));
+      end
+      if (watch_data_phase && in_reset && !watch_error_due) begin
+        watch_error_due = 1'b1;
+        watch_due_waits = 0;
+      end
+    end
+    if (ahb_hsel && ahb_htrans[1] && hready_s) begin
+      watch_data_phase = 1'b1;
+      watch_error_due = in_reset;
+      watch_due_waits = 0;
+    end
+  end
+
+  // SECOND SLAVE AND BUS MULTIPLEXOR
+  initial begin
+    bus_shared = 1'b0;
+    other_hsel = 1'b0;
+    other_hreadyout = 1'b1;
+    other_waits = 0;
+    other_left = 0;
+    bus_owner = 2'd0;
+  end
+
+  always @(posedge clk_fabric) begin : second_slave
+    if (other_hsel && ahb_htrans[1] && ahb_hready)
+      other_left = other_waits;
+    else if (other_left > 0)
+      other_left--;
+    other_hreadyout <= other_left == 0;
+    if (ahb_hready)
+      bus_owner <= ahb_hsel && ahb_htrans[1] ? 2'd1 : other_hsel && ahb_htrans[1] ? 2'd2 : 2'd0;
+  end
+
+  task automatic bus_share(bit on);
+    while (ahb_busy)
+      @(negedge clk_fabric);
+    @(negedge clk_fabric);
+    bus_shared = on;
+  endtask
+
+  // One transfer to the block whose address phase is taken at fabric edge `at` (0 for the next
+  // free one). With waits >= 0 it follows a transfer to the second slave with that many wait
+  // states, so the block sees its address phase held while HREADY is low.
+  task automatic bus_transfer(longint at, int waits, bit write, bit [11:0] addr, bit [31:0] wdata,
+                              output bit [31:0] rdata, output bit error, output bit in_reset);
+    int lead;
+    lead = waits >= 0 ? waits + 2 : 1;
+    while (ahb_busy)
+      @(negedge clk_fabric);
+    ahb_busy = 1'b1;
+    @(negedge clk_fabric);
+    if (at == 0)
+      at = fabric_cycle + lead;
+    if (fabric_cycle > at - lead)
+      fail($sformatf("bench error: transfer for fabric edge %0d started too late", at));
+    while (fabric_cycle < at - lead)
+      @(negedge clk_fabric);
+
+    // second slave
+    if (waits >= 0) begin
+      other_waits = waits;
+      other_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr = 12'hE00;
+      ahb_hwrite = 1'b1;
+      ahb_hsize = 3'd2;
+      @(negedge clk_fabric);
+      other_hsel = 1'b0;
+      ahb_hwdata = 32'hA5A5_5A5A;
+    end
+
+    // the block
+    ahb_addr_taken = 1'b0;
+    ahb_result_ready = 1'b0;
+    ahb_abort = 1'b0;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = addr;
+    ahb_hwrite = write;
+    ahb_hsize = 3'd2;
+    if (verbose)
+      $display("%0.3f bus write %0d addr %03h for edge %0d behind %0d waits", $realtime, write, addr, at, waits);
+    while (!ahb_addr_taken)
+      @(negedge clk_fabric);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_haddr = 12'(addr + 12'h040);
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = write ? wdata : 32'd0;
+    while (!ahb_result_ready)
+      @(negedge clk_fabric);
+    ahb_hwdata = 32'd0;
+    rdata = ahb_result_data;
+    error = ahb_result_error;
+    in_reset = ahb_reset_hit;
+    if (ahb_taken_cycle != at)
+      fail($sformatf("bench error: address phase taken at fabric edge %0d, planned for %0d", ahb_taken_cycle, at));
+    ahb_result_ready = 1'b0;
+    ahb_abort = 1'b0;
+    ahb_busy = 1'b0;
+  endtask
+
+  // expected value of a read that answers OKAY
+  function automatic bit [31:0] register_value(bit [11:0] addr);
+    case (addr)
+      REG_ID:          return 32'h4C4C_5442;
+      REG_CONFIG:      return {24'h000408, 8'(mmt_entries)};
+      REG_STRAY_FILLS: return 32'(model.stray_fills);
+      default:         return 32'd0;
+    endcase
+  endfunction
+
+  function automatic bit listed(bit [11:0] addr);
+    return addr[11:5] == 7'd0 && addr[1:0] == 2'd0;
+  endfunction
+
+  task automatic test_ahb_reset();
+    bus_share(1'b1);
+    phase("ahb_reset_release");
+    ahb_release_sweep(1'b0, REG_ID, 32'd0);
+    ahb_release_sweep(1'b0, REG_STRAY_FILLS, 32'd0);
+    ahb_release_sweep(1'b1, REG_PARITY_ERRORS, 32'd0);
+    ahb_release_sweep(1'b0, REG_CONFIG, 32'd0);
+    phase("ahb_reset_held");
+    ahb_in_fabric_reset();
+    phase("ahb_reset_cut");
+    ahb_reset_cut(1'b1, REG_CTRL, 32'h0000_0001, 16, 0.9);
+    ahb_reset_cut(1'b0, REG_STATUS, 32'd0, 16, 0.9);
+    ahb_reset_cut(1'b0, 12'h020, 32'd0, 10, 0.4);
+    phase("ahb_reset_core");
+    ahb_in_core_reset();
+    ahb_core_release_sweep(1'b0, REG_STRAY_FILLS);
+    ahb_core_release_sweep(1'b1, REG_PARITY_ERRORS);
+    ahb_core_release_sweep(1'b0, REG_ID);
+    wait_ports_ready(TAG_INIT_MAX_CYCLES);
+    ahb_check(REG_STATUS, 32'd0, "STATUS after the AHB-Lite reset cases");
+    ahb_check(REG_PARITY_ERRORS, 32'd0, "PARITY_ERRORS after the AHB-Lite reset cases");
+    bus_share(1'b0);
+  endtask
+
+  // A transfer taken at each fabric edge from four before to six after the release of
+  // rst_fabric_n. Edges up to the second after the release are in reset and answer ERROR.
+  task automatic ahb_release_sweep(bit write, bit [11:0] addr, bit [31:0] wdata);
+    for (int k = -4; k <= 6; k++) begin
+      longint    release_edge;
+      int        waits;
+      bit [31:0] data;
+      bit        error;
+      bit        in_reset;
+      bit        want_error;
+      waits = addr == REG_CONFIG ? -1 : (k + 4 + int'(addr[4:2])) % 4;
+      @(negedge clk_fabric);
+      fabric_reset_begin();
+      release_edge = fabric_cycle + 18;
+      fork
+        begin
+          while (fabric_cycle < release_edge)
+            @(negedge clk_fabric);
+          #(0.15 + 0.35 * real'((k + 4) % 3));
+          fabric_reset_end();
+        end
+        bus_transfer(release_edge + k, waits, write, addr, wdata, data, error, in_reset);
+      join
+      want_error = k <= 2 || !listed(addr);
+      if (in_reset != (k <= 2))
+        fail($sformatf("bench error: transfer at edge %0d of the release counted %s reset", k, in_reset ? "in" : "out of"));
+      if (error != want_error)
+        fail($sformatf("%s of %03h taken at edge %0d after the fabric reset release: %s, expected %s",
+                       write ? "write" : "read", addr, k, error ? "ERROR" : "OKAY", want_error ? "ERROR" : "OKAY"));
+      else if (!error && !write && data != register_value(addr))
+        fail($sformatf("read of %03h taken at edge %0d after the fabric reset release gave %08h, expected %08h",
+                       addr, k, data, register_value(addr)));
+      repeat (4)
+        @(negedge clk_fabric);
+    end
+  endtask
+
+  // Address phases taken while the fabric reset is held, behind the default slave and behind
+  // the second slave: all answer ERROR, and the writes have no effect.
+  task automatic ahb_in_fabric_reset();
+    bit [11:0] addr [8];
+    bit        write [8];
+    bit [31:0] data;
+    bit        error;
+    bit        in_reset;
+    realtime   start;
+    addr = '{REG_ID, REG_CONFIG, REG_STATUS, REG_CTRL, REG_ERR_INJECT, 12'h020, REG_STATUS, REG_STRAY_FILLS};
+    write = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0};
+    @(negedge clk_fabric);
+    fabric_reset_begin();
+    start = $realtime;
+    repeat (3)
+      @(negedge clk_fabric);
+    for (int i = 0; i < 8; i++) begin
+      bus_transfer(0, i % 5 - 1, write[i], addr[i], write[i] ? 32'h0000_0071 : 32'd0, data, error, in_reset);
+      if (!error)
+        fail($sformatf("%s of %03h taken in fabric reset answered OKAY", write[i] ? "write" : "read", addr[i]));
+    end
+    while ($realtime - start < RESET_MIN_NS)
+      @(negedge clk_fabric);
+    fabric_reset_end();
+    ahb_check(REG_STATUS, 32'd0, "STATUS after writes in fabric reset");
+    ahb_check(REG_PARITY_ERRORS, 32'd0, "PARITY_ERRORS after writes in fabric reset");
+  endtask
+
+  // The fabric reset asserted at steps through one transfer, from 0.3 ns after its address phase
+  // is taken. Once an edge in reset has seen it still waiting, it must end in ERROR.
+  task automatic ahb_reset_cut(bit write, bit [11:0] addr, bit [31:0] wdata, int steps, real step_ns);
+    int okay;
+    int error_count;
+    okay = 0;
+    error_count = 0;
+    for (int i = 0; i < steps; i++) begin
+      longint    at;
+      bit [31:0] data;
+      bit        error;
+      bit        in_reset;
+      @(negedge clk_fabric);
+      at = fabric_cycle + 4;
+      fork
+        begin
+          while (fabric_cycle < at - 1)
+            @(negedge clk_fabric);
+          #(1.3 + real'(i) * step_ns);
+          fabric_reset_begin();
+          #(RESET_MIN_NS);
+          fabric_reset_end();
+        end
+        bus_transfer(at, i % 3, write, addr, wdata, data, error, in_reset);
+      join
+      if (error)
+        error_count++;
+      else
+        okay++;
+      repeat (4)
+        @(negedge clk_fabric);
+      ahb_clear_command();
+    end
+    $display("reset in a transfer to %03h: %0d ERROR, %0d OKAY (finished before the reset)", addr, error_count,
+             okay);
+    if (error_count == 0)
+      fail($sformatf("no transfer to %03h met the fabric reset", addr));
+  endtask
+
+  // An invalidate-all write cut by the reset may have reached the core side or not.
+  task automatic ahb_clear_command();
+    bit [31:0] status;
+    int        polls;
+    ahb_read(REG_STATUS, status);
+    polls = 0;
+    while (status[0] && !status[1]) begin
+      wait_cycles(50);
+      ahb_read(REG_STATUS, status);
+      polls++;
+      if (polls > 100)
+        fail("invalidate-all still busy after a fabric reset cut its write");
+    end
+    if (status[1])
+      ahb_write(REG_STATUS, 32'h0000_0002);
+    ahb_check(REG_STATUS, 32'd0, "STATUS after a fabric reset in a transfer");
+  endtask
+
+  // In a core reset the fabric-side registers answer and the core-side ones answer ERROR.
+  task automatic ahb_in_core_reset();
+    bit [11:0] addr [10];
+    bit        write [10];
+    bit [31:0] data;
+    bit        error;
+    bit        in_reset;
+    bit        want_error;
+    realtime   start;
+    addr = '{REG_ID, REG_STATUS, REG_CONFIG, REG_BIST_RESULT, REG_PARITY_ERRORS, REG_STRAY_FILLS, REG_CTRL,
+             REG_ERR_INJECT, REG_ID, REG_CTRL};
+    write = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1, 1'b1, 1'b1};
+    @(negedge clk_fabric);
+    core_reset_begin();
+    start = $realtime;
+    #(CORE_SIDE_SETTLE_NS);
+    for (int i = 0; i < 10; i++) begin
+      bus_transfer(0, i % 5 - 1, write[i], addr[i], i == 9 ? 32'h0000_0003 : 32'h0000_0071, data, error, in_reset);
+      want_error = addr[i][4:3] != 2'd0;
+      if (error != want_error)
+        fail($sformatf("%s of %03h in core reset: %s, expected %s", write[i] ? "write" : "read", addr[i],
+                       error ? "ERROR" : "OKAY", want_error ? "ERROR" : "OKAY"));
+      else if (!error && !write[i] && data != register_value(addr[i]))
+        fail($sformatf("read of %03h in core reset gave %08h", addr[i], data));
+    end
+    while ($realtime - start < RESET_MIN_NS)
+      @(negedge clk_fabric);
+    core_reset_end();
+    wait_ports_ready(TAG_INIT_MAX_CYCLES);
+    ahb_check(REG_STATUS, 32'd0, "STATUS after CTRL writes in core reset");
+  endtask
+
+  // A transfer taken at each fabric edge from four before to nine after the release of
+  // rst_core_n. A core-side register answers ERROR before the release and OKAY from 12 ns after
+  // it; between the two the crossing may give either. A fabric-side one always answers.
+  task automatic ahb_core_release_sweep(bit write, bit [11:0] addr);
+    bit fabric_side;
+    int first_okay;
+    fabric_side = addr[4:3] == 2'd0;
+    first_okay = 99;
+    for (int k = -4; k <= 9; k++) begin
+      longint    release_edge;
+      realtime   delay;
+      bit [31:0] data;
+      bit        error;
+      bit        in_reset;
+      delay = 0.15 + 0.35 * real'((k + 4) % 3);
+      @(negedge clk_fabric);
+      core_reset_begin();
+      release_edge = fabric_cycle + 18;
+      fork
+        begin
+          while (fabric_cycle < release_edge)
+            @(negedge clk_fabric);
+          #(delay);
+          core_reset_end();
+        end
+        bus_transfer(release_edge + k, (k + 4) % 4, write, addr, 32'd0, data, error, in_reset);
+      join
+      if (!error && first_okay == 99)
+        first_okay = k;
+      if (fabric_side && error)
+        fail($sformatf("%s of %03h at edge %0d of the core reset release answered ERROR", write ? "write" : "read",
+                       addr, k));
+      else if (!fabric_side && k <= 0 && !error)
+        fail($sformatf("%s of %03h at edge %0d before the core reset release answered OKAY", write ? "write" : "read",
+                       addr, k));
+      else if (!fabric_side && 1.0 - delay + 2.0 * real'(k - 1) > CORE_SIDE_SETTLE_NS && error)
+        fail($sformatf("%s of %03h at edge %0d, %0.2f ns after the core reset release, answered ERROR",
+                       write ? "write" : "read", addr, k, 1.0 - delay + 2.0 * real'(k - 1)));
+      if (!error && !write && data != register_value(addr))
+        fail($sformatf("read of %03h at edge %0d of the core reset release gave %08h", addr, k, data));
+      repeat (4)
+        @(negedge clk_fabric);
+    end
+    $display("core reset release: %03h first answered OKAY at edge %0d", addr, first_okay);
+  endtask
+
+  // COMPLETION ORDER WITHOUT RESPONSE CREDIT
+  // Core 0 has spent every credit when it sends invalidation A, and core 1 sends B one cycle
+  // later. A's completion waits for a credit, and B's must not leave before it.
+  task automatic test_completion_order();
+    for (int round = 0; round < 4; round++)
+      completion_order_round(round);
+  endtask
+
+  task automatic completion_order_round(int round);
+    bit [15:0] vm;
+    bit [35:0] warm;
+    longint    hits [$];
+    longint    first;
+    longint    second;
+    int        hold;
+    vm = 16'h00F0 + 16'(round);
+    warm = page(round, 8'h30, 4);
+    lookup_wait(0, vm, 16'h0001, warm, ACC_LOAD);
+    wait_cycles(20);
+
+    // spend core 0's credits on hits and keep them
+    credit_hold[0] = 1'b1;
+    for (int k = 0; k < core[0].credits; k++)
+      hits.push_back(lookup(0, vm, 16'h0001, warm, ACC_LOAD));
+    foreach (hits[i])
+      wait_answer(hits[i], 2000);
+    wait_cycles(10);
+    if (core[0].block_credits != 0)
+      fail($sformatf("bench error: the block still holds %0d credits of core0", core[0].block_credits));
+
+    // A by VA, VA, ASID and VA; B by VA, VA in A's slice, VA and VMID
+    case (round)
+      0: first = inv_va(0, vm, 16'h0001, page(1, 9, 4));
+      1: first = inv_va(0, vm, 16'h0001, page(2, 9, 4));
+      2: first = inv_asid(0, vm, 16'h0001);
+      default: first = inv_va(0, vm, 16'h0001, page(4, 9, 4));
+    endcase
+    wait_cycles(1);
+    case (round)
+      0: second = inv_va(1, vm, 16'h0002, page(5, 9, 4));
+      1: second = inv_va(1, vm, 16'h0002, page(2, 10, 4));
+      2: second = inv_va(1, vm, 16'h0002, page(6, 9, 4));
+      default: second = inv_vmid(1, 16'h00FF);
+    endcase
+    hold = round >= 2 ? 800 : 300;
+    wait_cycles(4);
+    if (!accept_cycle.exists(first) || !accept_cycle.exists(second) ||
+        accept_cycle[second] - accept_cycle[first] != 1)
+      fail("bench error: the two invalidations were not accepted one cycle apart");
+    wait_cycles(hold);
+    if (answer_of.exists(first))
+      fail("core0's completion left without a credit");
+    if (answer_of.exists(second))
+      fail($sformatf("core1's completion left at cycle %0d, before that of core0's older invalidation, which waits for a credit",
+                     answer_cycle[second]));
+
+    // one credit for core 0
+    credit_hold[0] = 1'b0;
+    wait_cycles(1);
+    credit_hold[0] = 1'b1;
+    wait_answer(first, 200);
+    wait_answer(second, 2000);
+    if (answer_cycle[second] <= answer_cycle[first])
+      fail($sformatf("core1's completion at cycle %0d, not after core0's at cycle %0d", answer_cycle[second],
+                     answer_cycle[first]));
+    $display("completion order round %0d: core0 at cycle %0d, core1 at cycle %0d, credit given after %0d cycles",
+             round, answer_cycle[first], answer_cycle[second], hold);
+    credit_hold[0] = 1'b0;
+    wait_idle(2000, "completion order");
+  endtask
+
   // RUN SELECTION
   initial begin : run
     #0.2;
@@ -3024,8 +3501,23 @@ module lltlb_tb;
       "reset_sweep": test_reset_sweep();
       "races":      test_races();
       "shift":      test_shift();
+      "ahb_reset":  test_ahb_reset();
+      "completion_order": test_completion_order();
       default:      fail($sformatf("unknown test %s", test));
     endcase
+
+    // A second test in the same run keeps the run count within the sign-off limit of twelve.
+    begin : then_run
+      string then_test;
+      if ($value$plusargs("then=%s", then_test)) begin
+        phase(then_test);
+        case (then_test)
+          "ahb_reset":        test_ahb_reset();
+          "completion_order": test_completion_order();
+          default:            fail($sformatf("unknown test %s", then_test));
+        endcase
+      end
+    end
     wait_idle(20000, "end of run");
     finish_run();
   end
