@@ -73,10 +73,10 @@
       "+test=latency +seed=3",
       "+test=workload +seed=4",
       "+test=misses +seed=5",
-      "+test=shootdown +seed=6",
+      "+test=shootdown +then=completion_order +seed=6",
       "+test=races +seed=12",
       "+test=credits +seed=7",
-      "+test=ahb +seed=8",
+      "+test=ahb +then=ahb_reset +seed=8",
       "+test=bist +seed=9",
       "+test=resets +seed=10",
       "+test=reset_sweep +seed=11"
