@@ -3042,9 +3042,10 @@ module lltlb_tb;
       watch_released++;
     in_reset = watch_released < 3;
 
-    // The response registers are not reset, so they may be unknown for the first few edges.
-    if (fabric_judge && !shifting) begin
-      if ($isunknown({hreadyout_s, hresp_s, hrdata_s}) && $realtime > RESET_MIN_NS)
+    // The response registers are not reset, so they are judged once the first reset has been
+    // held for its minimum length, like the other data outputs.
+    if (fabric_judge && !shifting && $realtime > RESET_MIN_NS) begin
+      if ($isunknown({hreadyout_s, hresp_s, hrdata_s}))
         fail("unknown value on an AHB-Lite output");
       else if (in_reset && !watch_data_phase && (!hreadyout_s || hresp_s || hrdata_s != 32'd0))
         fail($sformatf("AHB-Lite idle response in fabric reset: hreadyout %b hresp %b hrdata %08h", hreadyout_s,
@@ -3267,7 +3268,7 @@ module lltlb_tb;
     ahb_check(REG_PARITY_ERRORS, 32'd0, "PARITY_ERRORS after writes in fabric reset");
   endtask
 
-  // The fabric reset asserted at steps through one transfer, from 0.3 ns after its address phase
+  // The fabric reset asserted at steps through one transfer, from 0.25 ns after its address phase
   // is taken. Once an edge in reset has seen it still waiting, it must end in ERROR.
   task automatic ahb_reset_cut(bit write, bit [11:0] addr, bit [31:0] wdata, int steps, real step_ns);
     int okay;
@@ -3280,12 +3281,13 @@ module lltlb_tb;
       bit        error;
       bit        in_reset;
       @(negedge clk_fabric);
-      at = fabric_cycle + 4;
+      at = fabric_cycle + 6;
       fork
         begin
           while (fabric_cycle < at - 1)
             @(negedge clk_fabric);
-          #(1.3 + real'(i) * step_ns);
+          // Offsets of an odd number of 0.05 ns steps never fall on a clock edge.
+          #(1.25 + real'(i) * step_ns);
           fabric_reset_begin();
           #(RESET_MIN_NS);
           fabric_reset_end();
