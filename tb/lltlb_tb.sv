@@ -880,37 +880,39 @@ module lltlb_tb;
     end
 
     // The slave keeps answering through a fabric reset. A transfer that the reset reaches ends in
-    // ERROR, and the master sees it as aborted.
-    if (ahb_data_phase) begin
-      if (hresp_s && !hreadyout_s)
-        ahb_error_first = 1'b1;
-      else if (hreadyout_s) begin
-        if (hresp_s && !ahb_error_first)
-          fail("AHB-Lite ERROR response without its first cycle (hresp high, hreadyout low)");
-        if (!hresp_s && ahb_error_first)
-          fail("AHB-Lite ERROR response started and ended OKAY");
-        ahb_result_data = hrdata_s;
-        ahb_result_error = hresp_s;
-        ahb_result_time = $realtime;
-        ahb_result_ready = 1'b1;
-        ahb_data_phase = 1'b0;
-        ahb_abort = ahb_reset_hit;
-      end else begin
-        if (ahb_error_first)
-          fail("AHB-Lite ERROR response not finished in its second cycle");
-        ahb_wait_states++;
+    // ERROR, and the master sees it as aborted. The bus is still while the chains shift.
+    if (!shifting) begin
+      if (ahb_data_phase) begin
+        if (hresp_s && !hreadyout_s)
+          ahb_error_first = 1'b1;
+        else if (hreadyout_s) begin
+          if (hresp_s && !ahb_error_first)
+            fail("AHB-Lite ERROR response without its first cycle (hresp high, hreadyout low)");
+          if (!hresp_s && ahb_error_first)
+            fail("AHB-Lite ERROR response started and ended OKAY");
+          ahb_result_data = hrdata_s;
+          ahb_result_error = hresp_s;
+          ahb_result_time = $realtime;
+          ahb_result_ready = 1'b1;
+          ahb_data_phase = 1'b0;
+          ahb_abort = ahb_reset_hit;
+        end else begin
+          if (ahb_error_first)
+            fail("AHB-Lite ERROR response not finished in its second cycle");
+          ahb_wait_states++;
+        end
       end
-    end
-    if (ahb_data_phase && !rst_fabric_n)
-      ahb_reset_hit = 1'b1;
-    if (ahb_hsel && ahb_htrans == 2'b10 && hready_s && !ahb_data_phase && !ahb_result_ready) begin
-      ahb_addr_taken = 1'b1;
-      ahb_data_phase = 1'b1;
-      ahb_data_write = ahb_hwrite;
-      ahb_error_first = 1'b0;
-      ahb_wait_states = 0;
-      ahb_reset_hit = !rst_fabric_n || fabric_cycle - fabric_release_cycle <= 2;
-      ahb_taken_cycle = fabric_cycle;
+      if (ahb_data_phase && !rst_fabric_n)
+        ahb_reset_hit = 1'b1;
+      if (ahb_hsel && ahb_htrans == 2'b10 && hready_s && !ahb_data_phase && !ahb_result_ready) begin
+        ahb_addr_taken = 1'b1;
+        ahb_data_phase = 1'b1;
+        ahb_data_write = ahb_hwrite;
+        ahb_error_first = 1'b0;
+        ahb_wait_states = 0;
+        ahb_reset_hit = !rst_fabric_n || fabric_cycle - fabric_release_cycle <= 2;
+        ahb_taken_cycle = fabric_cycle;
+      end
     end
   end
 
