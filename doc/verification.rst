@@ -22,7 +22,7 @@ and walker inputs on the falling edge of ``clk_core`` and the AHB-Lite inputs on
 the falling edge of ``clk_fabric``, so no input changes where the design samples
 it.
 
-The bench has three kinds of agent:
+The bench has four kinds of agent:
 
 - Eight core agents. Each presents requests with valid/ready, holding valid and
   data until ready, and takes a fresh request ID from those it has no answer
@@ -34,8 +34,18 @@ The bench has three kinds of agent:
   and answers with one fill after a random delay, in any order. It can hold the
   fills of chosen pages, send stray fills on command, and abandons every walk
   while ``rst_core_n`` is asserted.
-- An AHB-Lite master with single NONSEQ transfers. The block is the only
-  slave, so ``ahb_hready`` is its own ``ahb_hreadyout``.
+- An AHB-Lite master with single NONSEQ transfers. In most runs the block is
+  the only slave, so ``ahb_hready`` is its own ``ahb_hreadyout``. After a
+  fabric reset the master starts no transfer until the block's synchronizer
+  has let go (the third ``clk_fabric`` edge after the release), since the
+  block answers ERROR until then.
+- In the ``ahb_reset`` test, a second slave on the same bus. The bench then
+  plays the decoder and multiplexor of an AHB-Lite system: ``ahb_hready`` is
+  the ``HREADYOUT`` of whichever slave owns the data phase, or high from the
+  default slave when none does. The second slave inserts 0 to 3 wait states of
+  its own and answers OKAY. A transfer to the block can follow one to the
+  second slave, so that the block sees its address phase held while
+  ``ahb_hready`` is low and taken at the edge where the other data phase ends.
 
 Reference model
 ---------------
@@ -96,8 +106,15 @@ Checks in every run
   one no-install. No slice has more than ``MMT_ENTRIES`` walks in flight.
   ``MMT_ENTRIES`` is read from ``CONFIG`` at the start of each run.
 - A walk request, once valid, stays valid and unchanged until it is taken.
-- Every ready and valid output is low at every edge while its reset is
-  asserted, from the edge after the assertion.
+- Every ready and valid output of the core ports and the walker port is low
+  at every edge while its reset is asserted, from the edge after the
+  assertion. The AHB-Lite slave is held to the AHB-Lite rules instead.
+- While the fabric reset is asserted, and for the two edges after its release
+  that the block's synchronizer adds, the idle slave answers OKAY with
+  ``ahb_hreadyout`` high and ``ahb_hrdata`` zero. A transfer whose address
+  phase is taken in that time, or whose data phase is still waiting at an edge
+  in it, must end in ERROR and never OKAY, with at most 4 wait states once
+  the reset has reached it. This is judged from the bus alone in every run.
 - ``coreC_rsp_data`` and ``walk_req_data`` are zero while their valid is low.
   ``ahb_hrdata`` is zero outside the data phase of a read, and an idle slave
   answers OKAY with ``ahb_hreadyout`` high. An ERROR response takes its two
@@ -129,7 +146,7 @@ last.
 Test plan
 ---------
 
-The R rows are the design review's first round and S1 to S3 its second.
+The R rows are the design review's first round and S1 to S6 its second.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +201,7 @@ The R rows are the design review's first round and S1 to S3 its second.
        walk requests three cycles in four.
      - S2, with the merge, replay, fill and permission rows
    * - ``shootdown``
-     - ``+test=shootdown +seed=6``
+     - ``+test=shootdown +then=completion_order +seed=6``
      - Invalidations by VA, ASID and VMID and invalidate-all from several ports,
        several in one cycle, while one slice is blocked by a full table of held
        walks, with completion order checked against acceptance order. Each kind clears what
@@ -195,7 +212,7 @@ The R rows are the design review's first round and S1 to S3 its second.
        lack of core credit, released core by core. A global and a private page
        walked under ASID 7 across an invalidation by VA under ASID 5. The
        protocol model cases of the shootdown (listed below) that need no
-       sweep over the fill timing.
+       sweep over the fill timing. Then the ``completion_order`` test.
      - R2, R6, S1, S3, with the invalidation rows
    * - ``races``
      - ``+test=races +seed=12``
@@ -215,7 +232,7 @@ The R rows are the design review's first round and S1 to S3 its second.
        At rest the block must hold exactly the credits each core gave.
      - R5, with the credit rules
    * - ``ahb``
-     - ``+test=ahb +seed=8``
+     - ``+test=ahb +then=ahb_reset +seed=8``
      - Every register and its reset value, writes to read-only registers, ERROR
        for every size but 2 and for unlisted and unaligned addresses, a
        transfer that is not selected. ``ERR_INJECT`` on the tag word, the entry
@@ -224,7 +241,8 @@ The R rows are the design review's first round and S1 to S3 its second.
        The page is then written bad again into the way just cleared, and an
        invalidation by VA that reads it first must add one more. Stray fills
        for a free index and for a walking entry with another VPN. ``STATUS`` bit 1 write-1-to-clear, and a
-       second invalidate-all while the first is busy is ignored.
+       second invalidate-all while the first is busy is ignored. Then the
+       ``ahb_reset`` test.
      - counters, register map
    * - ``bist``
      - ``+test=bist +seed=9``
@@ -242,8 +260,10 @@ The R rows are the design review's first round and S1 to S3 its second.
        write to ``ERR_INJECT`` in core reset has no effect. Fabric reset alone
        in mid-transfer, four times at other offsets, with core hits going on at
        no less than half their rate. Both resets together. The fabric reset
-       asserted in each cycle of a core-side register transfer. Ports and the
-       AHB-Lite master present a transfer from the first cycle after release.
+       asserted in each cycle of a core-side register transfer. The ports
+       present a request from the first cycle after release, and the AHB-Lite
+       master a transfer from the first cycle in which the block is out of
+       reset.
      - R7, R10, with the reset table
    * - ``reset_sweep``
      - ``+test=reset_sweep +seed=11``
@@ -251,6 +271,61 @@ The R rows are the design review's first round and S1 to S3 its second.
        of a core-side register transfer (eight offsets 2.13 ns apart, each at
        another phase of both clocks), with lookups in flight.
      - R10
+
+The sign-off command takes at most twelve runs, so two tests follow another
+in one run, named by ``+then=``. Each can also run alone with ``+test=``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 50 18
+
+   * - test
+     - plusargs alone
+     - what it shows
+     - covers
+   * - ``ahb_reset``
+     - ``+test=ahb_reset +seed=14``
+     - With the second slave on the bus, one transfer taken at each fabric
+       edge from four before to six after the release of ``rst_fabric_n``,
+       eleven resets for each of an ``ID`` read, a ``STRAY_FILLS`` read, a
+       ``PARITY_ERRORS`` write and a ``CONFIG`` read (the last behind the
+       default slave, the others behind 0 to 3 wait states of the second
+       slave). Edges up to the second after the release must give ERROR, and
+       later ones the register's answer. Eight transfers in one held fabric
+       reset, an invalidate-all and an ``ERR_INJECT`` write among them, all
+       ERROR and without effect. The fabric reset asserted at 0.9 ns steps
+       through an invalidate-all write and a ``STATUS`` read waiting on their
+       handshake (16 steps each), and at 0.4 ns steps through the ERROR
+       response to an unlisted address (10 steps). What the reset meets must
+       end in ERROR. In a held core reset, ``ID`` and ``CONFIG`` answer and every
+       core-side register gets ERROR, and ``CTRL`` writes there start nothing.
+       One transfer at each fabric edge from four before to nine after the
+       release of ``rst_core_n``, for a ``STRAY_FILLS`` read, a
+       ``PARITY_ERRORS`` write and an ``ID`` read.
+     - S5, with the reset table
+   * - ``completion_order``
+     - ``+test=completion_order +seed=15``
+     - Core 0 spends its eight credits on hits and keeps them. It then sends
+       invalidation A, and core 1 sends B, accepted one cycle later. Neither
+       completion may leave for 300 cycles (800 where A or B sweeps a whole
+       slice). Core 0 then returns one credit, and B's completion must leave
+       in a later cycle than A's. Four rounds: A and B by VA in two slices, by
+       VA in one slice, A by ASID with B by VA, and A by VA with B by VMID.
+     - S6, with the invalidation rows
+
+Both tests pass on the RTL with the AHB-Lite reset change, in Verilator and
+in the four-state simulator. In the ``ahb`` run the fabric reset turned 12
+of the 16 invalidate-all writes and 14 of the 16 ``STATUS`` reads into ERROR,
+and the others had finished OKAY before an edge in reset saw them. A
+core-side register first answered OKAY at the fourth or fifth fabric edge
+after the release of ``rst_core_n``. On the RTL from before the change the
+test failed at once. ``ahb_hreadyout`` was low in reset, address phases taken
+by the second slave's ``HREADY`` in reset were answered OKAY after the
+release, and a transfer taken in a held reset waited until the release.
+
+``completion_order`` passed on the unchanged RTL, so the case was already
+handled. In every round B's completion left 22 to 536 cycles after A's, and
+neither left while core 0 had no credit.
 
 One more run is not among the twelve that the sign-off command repeats. The
 power and IR checks in shift mode name it by its plusargs.
@@ -368,10 +443,13 @@ Figures from the runs on the RTL, Verilator, ``clk_core`` at 1.176 ns.
      - 5860
      - recorded, from the start to ``bist_done``
 
-All twelve runs took 21 s together in the sign-off command's own build, on a
-machine shared with other jobs. In the four-state simulator every run also
-passes, from unknown registers and, for the reset run, from a random start
-state of the design.
+All twelve runs took 27 s together in the sign-off command's own build, on a
+machine shared with other jobs (the ``ahb`` run with ``ahb_reset`` 4.7 s, the
+``shootdown`` run with ``completion_order`` 3.7 s). In the four-state
+simulator every run also passed, from unknown registers and, for the reset
+run, from a random start state of the design. After the AHB-Lite reset change
+the reset run from a random start and the ``ahb`` and ``shootdown`` runs with
+their ``+then`` tests were run there again and pass.
 
 Running
 -------
@@ -382,6 +460,10 @@ The runs are make targets of the simulator include in ``tools/``::
     make -f tools/sim.mk bench-shootdown  # one run
     make -f tools/sim.mk bench-4state     # the reset run in four states from a random start
 
+The include's ``ahb`` and ``shootdown`` targets still run without their
+``+then`` tests. The form that the sign-off command runs is given on the
+command line, for example
+``make -f tools/sim.mk bench-ahb BENCH_ARGS_ahb="+test=ahb +then=ahb_reset +seed=8"``.
 A run passes when its last line before the simulator's own report is
 ``BENCH PASS``. ``+verbose`` prints every handshake, and ``+window=N`` sets the
 throughput window per core (1,024 by default, which fills all 8,192
@@ -414,8 +496,17 @@ Limits
   that the directed cases did not reach.
 - Most checks were seen to fail, on the sign-off mutants or on deliberately
   broken copies of a behavioural model of the block used to bring the bench
-  up. The two-cycle ERROR rule, the idle AHB-Lite response, the BIST pins in
-  core reset and the unknown-value checks were never seen to fail.
+  up. The idle AHB-Lite response in reset and the rule that a transfer met by
+  the fabric reset ends in ERROR were seen to fail on the RTL before its
+  AHB-Lite reset change. The two-cycle ERROR shape, the BIST pins in core
+  reset and the unknown-value checks were never seen to fail, and neither
+  was the completion order check of ``completion_order``, since the RTL
+  already keeps that order.
+- The bound of 4 wait states for a transfer that the fabric reset has met is
+  the bench's own. The interface note asks only that it ends in ERROR.
+- Around the release of ``rst_core_n`` a core-side register may answer either
+  way for 12 ns, since the release crosses two synchronizers. Only the shape
+  of the response and a read's value are judged there.
 - The shift run only drives the chains. The RTL has no chains (``scan_out``
   is tied low), so nothing on the outputs is judged while it shifts, and the
   chains themselves are checked by the scan shift simulation on the final
