@@ -3028,6 +3028,15 @@ module lltlb_tb;
   bit  watch_error_due;
   int  watch_due_waits;
 
+  initial begin
+    watch_released = 0;
+    watch_data_phase = 1'b0;
+    watch_error_due = 1'b0;
+    watch_due_waits = 0;
+    ahb_reset_hit = 1'b0;
+    ahb_taken_cycle = 0;
+  end
+
   always @(posedge clk_fabric) begin : ahb_reset_watch
     logic        hready_s;
     logic        hreadyout_s;
