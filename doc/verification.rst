@@ -325,7 +325,8 @@ release, and a transfer taken in a held reset waited until the release.
 
 ``completion_order`` passed on the unchanged RTL, so the case was already
 handled. In every round B's completion left 22 to 536 cycles after A's, and
-neither left while core 0 had no credit.
+neither left while core 0 had no credit. With a sequencer that does not wait
+for the completion's grant, B's completion left first and the run failed.
 
 One more run is not among the twelve that the sign-off command repeats. The
 power and IR checks in shift mode name it by its plusargs.
@@ -498,10 +499,10 @@ Limits
   broken copies of a behavioural model of the block used to bring the bench
   up. The idle AHB-Lite response in reset and the rule that a transfer met by
   the fabric reset ends in ERROR were seen to fail on the RTL before its
-  AHB-Lite reset change. The two-cycle ERROR shape, the BIST pins in core
-  reset and the unknown-value checks were never seen to fail, and neither
-  was the completion order check of ``completion_order``, since the RTL
-  already keeps that order.
+  AHB-Lite reset change. The order checks of ``completion_order`` failed on a
+  copy of the RTL, kept out of the repository, whose sequencer took a
+  completion as sent without its grant. The two-cycle ERROR shape, the BIST
+  pins in core reset and the unknown-value checks were never seen to fail.
 - The bound of 4 wait states for a transfer that the fabric reset has met is
   the bench's own. The interface note asks only that it ends in ERROR.
 - Around the release of ``rst_core_n`` a core-side register may answer either
