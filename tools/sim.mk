@@ -14,10 +14,10 @@ BENCH_ARGS_random     := +test=random +seed=2
 BENCH_ARGS_latency    := +test=latency +seed=3
 BENCH_ARGS_workload   := +test=workload +seed=4
 BENCH_ARGS_misses     := +test=misses +seed=5
-BENCH_ARGS_shootdown  := +test=shootdown +seed=6
+BENCH_ARGS_shootdown  := +test=shootdown +then=completion_order +seed=6
 BENCH_ARGS_races      := +test=races +seed=12
 BENCH_ARGS_credits    := +test=credits +seed=7
-BENCH_ARGS_ahb        := +test=ahb +seed=8
+BENCH_ARGS_ahb        := +test=ahb +then=ahb_reset +seed=8
 BENCH_ARGS_bist       := +test=bist +seed=9
 BENCH_ARGS_resets     := +test=resets +seed=10
 BENCH_ARGS_reset_sweep := +test=reset_sweep +seed=11
