@@ -212,8 +212,11 @@ The R rows are the design review's first round and S1 to S6 its second.
        lack of core credit, released core by core. A global and a private page
        walked under ASID 7 across an invalidation by VA under ASID 5. The
        protocol model cases of the shootdown (listed below) that need no
-       sweep over the fill timing. Then the ``completion_order`` test.
-     - R2, R6, S1, S3, with the invalidation rows
+       sweep over the fill timing. Old hits held in every slice's own response
+       queue across an invalidation, and every slice's table filled with held
+       walks across an invalidation by ASID. Then the ``completion_order``
+       test.
+     - R2, R6, S1, S3, S6, with the invalidation rows
    * - ``races``
      - ``+test=races +seed=12``
      - An invalidation by VA of a remapped page accepted in each cycle from 16
@@ -461,14 +464,55 @@ The runs are make targets of the simulator include in ``tools/``::
     make -f tools/sim.mk bench-shootdown  # one run
     make -f tools/sim.mk bench-4state     # the reset run in four states from a random start
 
-The include's ``ahb`` and ``shootdown`` targets still run without their
-``+then`` tests. The form that the sign-off command runs is given on the
-command line, for example
-``make -f tools/sim.mk bench-ahb BENCH_ARGS_ahb="+test=ahb +then=ahb_reset +seed=8"``.
+The include's ``ahb`` and ``shootdown`` targets run their ``+then`` tests as
+the sign-off command does.
 A run passes when its last line before the simulator's own report is
 ``BENCH PASS``. ``+verbose`` prints every handshake, and ``+window=N`` sets the
 throughput window per core (1,024 by default, which fills all 8,192
 entries).
+
+Scan capture
+------------
+
+The capture check (``make check-capture``) runs one capture on the top's
+netlist, with the slices' netlists, in the simulator without timing.
+``clk_core`` runs at 1.25 ns. With the clock held, ``test_mode`` and
+``scan_en`` rise, and every chain is loaded in 582 whole counter periods. With
+the clock held low, ``scan_en`` falls for exactly eight cycles and then rises,
+and every chain is unloaded.
+
+Every flop is loaded with zero except the registers below, which keeps the
+slices' outputs, the other column FIFOs and the sequencer idle. A model takes
+the capture edges in the order 0, 1, 2, 3 and gives 128 register bits. The
+bench reads them in the cells after the capture and again at ``scan_out``. It
+also checks that the group clocks rise on ``clk_core`` edges 2, 4, 6 and 8
+after the last load shift, and group 0 again on edge 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - groups
+     - launching register (loaded, captured)
+     - capturing register (loaded, expected)
+   * - 0 to 1, 1 to 2, 2 to 3
+     - ``u_ctrl.u_regs.slice_inject_valid`` (22, 80) and ``_kind`` (1, 2) from an ``ERR_INJECT`` access in progress, then ``control_stage[1]`` and ``[2]``
+     - ``control_stage[1..3].inject_valid_q`` (44, 04, 08, expected 80), ``inject_kind_q`` (3, 0, 1, expected 2)
+   * - 3 to 0
+     - ``u_column_fifo3.read_pointer`` (2, 3), a pop for core 0
+     - ``u_egress0.data_q`` (0, expected slot 2's data 5a3c96f00ff0c3a5, slot 3 holding its complement)
+   * - 3 to 2, 2 to 1, 1 to 0
+     - ``control_stage[3..1].parity_error_q`` (88, 44, 22)
+     - stage 2 = 88, stage 1 = 44, ``u_parity_errors.event_reg`` = 22
+   * - 0 to 2, 2 to 3
+     - ``u_egress0.credit_count`` (2, 1)
+     - ``u_response_arbiter0.priority_mask`` 1f0, then the FIFO's read pointer 3
+
+``make check-bad-capture`` must fail twice: against a model with groups 1 and
+2 swapped, and on a copy of the netlist whose test controller captures on every
+cycle. The check shows the capture order and the functional paths, not their
+timing, which the capture mode of the constraints covers. Only the top's
+registers are checked, and the model's assumption that the slices and the
+sequencer stay idle from the all-zero load is shown only by the outcome.
 
 Limits
 ------
@@ -489,12 +533,9 @@ Limits
   held" is not checked.
 - ``bist_fail`` and ``BIST_RESULT`` are only seen at zero, since the SRAM model
   has no fault to inject.
-- In the sign-off mutant check the runs caught 27 of 30 mutants drawn over all
-  modules and 14 of 20 in control logic. The survivors are a counter's
-  saturation (not reachable in a short run), the reset value of an arbiter
-  flop, the enables of the BIST engines (not visible with a fault-free SRAM)
-  and four in the slice's response queue, table marking and sweep control
-  that the directed cases did not reach.
+- In the sign-off mutant check of run r12 the runs caught 27 of 30 mutants
+  drawn over all modules and 15 of 20 in control logic at the top. With the
+  two shootdown phases added since, 28 of 30 and 16 of 20 (see below).
 - Most checks were seen to fail, on the sign-off mutants or on deliberately
   broken copies of a behavioural model of the block used to bring the bench
   up. The idle AHB-Lite response in reset and the rule that a transfer met by
