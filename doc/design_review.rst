@@ -125,8 +125,8 @@ Second round
    * - S6
      - Core 0 has no response credit. Invalidation A from core 0 is done at the slices, and invalidation B from core 1, accepted one cycle later, could start, finish and leave before A's completion.
      - medium
-     - No change was needed. The sequencer serves one invalidation at a time and leaves its respond state only when core 0's response arbiter grants the completion, which it does only with a credit in hand. B is broadcast only after that grant, so we expect the hold to work. A simulation of the sequencer alone, with core 0 out of credit for 40 cycles, broadcast B three cycles after A's completion was granted.
-     - ``completion_order`` (result pending)
+     - No change was needed. The sequencer serves one invalidation at a time and leaves its respond state only when core 0's response arbiter grants the completion, which it does only with a credit in hand. B is broadcast only after that grant. A simulation of the sequencer alone, with core 0 out of credit for 40 cycles, broadcast B three cycles after A's completion was granted.
+     - ``completion_order``: passes on the unchanged RTL (B's completion left 22 to 536 cycles after A's), and fails on a copy whose sequencer takes a completion as sent without its grant
 
 Reading of the capture and AHB-Lite reset changes
 -------------------------------------------------
