@@ -18,5 +18,6 @@ source $sdc_dir/ahb.sdc
 source $sdc_dir/test_ports.sdc
 source $sdc_dir/scan_ports_capture.sdc
 source $sdc_dir/async_inputs.sdc
+source $sdc_dir/bist_start.sdc
 
 source $sdc_dir/crossings.sdc

@@ -6,4 +6,5 @@ set_clock_uncertainty -setup 35 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # SHIFT PHASES
+set phase_period [expr {4 * $core_period}]
 source [file join [file dirname [info script]] shift_phases.sdc]

@@ -12,6 +12,8 @@ set_clock_groups -physically_exclusive -group {clk_core clk_fabric} \
 
 # In shift, paths between groups end at D inputs that scan_en masks, so only
 # their hold is repaired here; their setup is timed in function on clk_core.
+# In capture the same paths get at least 2.5 ns, which the functional
+# 1.176 ns repair covers, so the flow carries no capture phases.
 foreach launch {0 1 2 3} {
     foreach capture {0 1 2 3} {
         if {$launch != $capture} {
@@ -34,16 +36,17 @@ source $sdc_dir/test_ports.sdc
 set_input_delay {*}$core_outside -max $budget [get_ports scan_in[*]]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in[*]]
 source $sdc_dir/async_inputs.sdc
+source $sdc_dir/bist_start.sdc
 
 # The chains shift on the phases, so their pins are timed on those here
 # as in shift mode, in place of the functional budget above.
 set budget [expr {0.2 * 5000}]
 foreach group {0 1 2 3} {
-    set shift_outside($group) [at_mean_arrival clk_shift$group]
+    set phase_outside($group) [at_mean_arrival clk_shift$group]
 }
 source $sdc_dir/scan_chains.sdc
-set_input_delay {*}$shift_outside(0) -max $budget [get_ports scan_en]
-set_input_delay {*}$shift_outside(0) -min 0 [get_ports scan_en]
+set_input_delay {*}$phase_outside(0) -max $budget [get_ports scan_en]
+set_input_delay {*}$phase_outside(0) -min 0 [get_ports scan_en]
 
 # test_mode changes only while the tester holds clk_core still, so no path
 # from it is timed in the flow. The sign-off modes hold it by case analysis.

@@ -10,8 +10,8 @@ for {set chain 0} {$chain < $all_chains} {incr chain} {
     } else {
         set group [expr {($chain - 8 * $slice_chains) / $group_chains}]
     }
-    set_input_delay {*}$shift_outside($group) -max $budget [get_ports "scan_in[$chain]"]
-    set_input_delay {*}$shift_outside($group) -min 0 [get_ports "scan_in[$chain]"]
-    set_output_delay {*}$shift_outside($group) -max $budget [get_ports "scan_out[$chain]"]
-    set_output_delay {*}$shift_outside($group) -min 0 [get_ports "scan_out[$chain]"]
+    set_input_delay {*}$phase_outside($group) -max $budget [get_ports "scan_in[$chain]"]
+    set_input_delay {*}$phase_outside($group) -min 0 [get_ports "scan_in[$chain]"]
+    set_output_delay {*}$phase_outside($group) -max $budget [get_ports "scan_out[$chain]"]
+    set_output_delay {*}$phase_outside($group) -min 0 [get_ports "scan_out[$chain]"]
 }

@@ -19,5 +19,12 @@ source $sdc_dir/derate.sdc
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
-source $sdc_dir/shift_ports.sdc
+source $sdc_dir/phase_ports.sdc
 source $sdc_dir/async_inputs.sdc
+
+# BIST START
+# bist_start's first synchronizer stage is a scan flop, whose D input is not
+# timed in shift, so the pin reaches no timed register here. The tester
+# holds it still like test_mode and scan_en, so it takes their budget.
+set_input_delay {*}$phase_outside(0) -max $budget [get_ports bist_start]
+set_input_delay {*}$phase_outside(0) -min 0 [get_ports bist_start]
