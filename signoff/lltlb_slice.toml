@@ -25,6 +25,10 @@ sdc = ["constraints/lltlb_slice/shift.sdc"]
 name = "bist"
 sdc = ["constraints/lltlb_slice/bist.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/lltlb_slice/capture.sdc"]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"

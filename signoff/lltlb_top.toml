@@ -31,6 +31,10 @@ sdc = ["constraints/lltlb_top/shift.sdc"]
 name = "bist"
 sdc = ["constraints/lltlb_top/bist.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/lltlb_top/capture.sdc"]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
@@ -96,7 +100,7 @@ reason = "asserted asynchronously and released through a two-flop reset synchron
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_fabric_n"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 reason = "test mode holds both synchronized resets released, and the raw resets still reach only the unscanned synchronizers"
 
 # SCAN INPUTS OUTSIDE SHIFT
@@ -104,8 +108,8 @@ reason = "test mode holds both synchronized resets released, and the raw resets 
 scheme = "other"
 from = ["scan_in"]
 to = ["u_slice*.scan_in"]
-modes = ["func", "bist"]
-reason = "scan data, which the slices' scan flops take only while scan_en is high; scan_en is held low in function and BIST, and a slice's scan_in reaches only SI pins (scripts/check_scan_ports.tcl)"
+modes = ["func", "bist", "capture"]
+reason = "scan data, which the slices' scan flops take only while scan_en is high; scan_en is held low in function, BIST and capture, and a slice's scan_in reaches only SI pins (scripts/check_scan_ports.tcl)"
 
 # TEST PINS
 [[crossing]]
