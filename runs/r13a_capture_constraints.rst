@@ -135,6 +135,11 @@ from r12.
 What was not checked
 --------------------
 
+A session of the static timer on the r12 top at SS (no sign-off) read
+``shift.sdc`` and found no timed path from bist_start, with its input delay
+at 1.0 ns from phase 0's reference pin (mean arrival 0.934 ns), the budget
+of the other group 0 inputs.
+
 The top's function, shift and BIST modes did not run with these
 constraints, so the shift-mode fix of bist_start and the pending row that
 it should clear are untested by sign-off. The crossings check, which reads
