@@ -85,3 +85,16 @@ check_placement -verbose -report_file_name $reports/placement.txt
 save_stage
 extract_and_read $design
 report_stage_timing eco
+
+# PORT SKEW
+# Sign-off holds the port registers' clock arrivals near their mean, and
+# only the tree stage balances them, so a layout that loses it stops here.
+if {[info exists port_skew_clocks]} {
+    set skew_over [report_port_skew $port_skew_clocks $port_skew_case $port_skew_skipped \
+                       $port_skew_share $port_skew_floor]
+    if {$skew_over > 0} {
+        error "port skew over the limit at $skew_over clock and corner pairs, see $reports/port_skew.txt"
+    }
+} else {
+    puts "port skew: no clocks set for $design, not checked"
+}

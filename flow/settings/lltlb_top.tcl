@@ -106,6 +106,16 @@ set balance_step      22.0   ;# a trunk buffer's delay after a mux, slow corner
 set setup_margin      10
 set hold_margin       15
 
+# PORT SKEW
+# Sign-off holds the registers on port paths within 5% of the period of the
+# mean clock arrival, or 30 ps where that is more, in function mode. The
+# asynchronous inputs carry no port budget and are left out.
+set port_skew_clocks  {clk_core clk_fabric}
+set port_skew_case    {test_mode 0 scan_en 0}
+set port_skew_skipped {rst_core_n rst_fabric_n bist_start}
+set port_skew_share   0.05
+set port_skew_floor   30.0
+
 # ROUTING
 set layer_adjustment  0.25
 # Detailed routing adds up to a tenth to the slew of long nets in the walk
