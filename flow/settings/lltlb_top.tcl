@@ -103,6 +103,7 @@ set cts_wire_layer    M5
 set cts_max_slew      50
 set cts_max_skew      25
 set balance_step      22.0   ;# a trunk buffer's delay after a mux, slow corner
+set gate_move_limit   20.0   ;# a gate further than this from its registers' centre moves there
 set setup_margin      10
 set hold_margin       15
 
