@@ -25,6 +25,16 @@ set m8_center [expr {([lindex $slice_y 0] * $dbu + $vss_bottom + $vss_height / 2
 set m8_pitch [dict get $m8_strap -pitch]
 set m8_offset [expr {fmod($m8_center, $m8_pitch)}]
 
+# M9 PITCH
+# The pair pitch is the column pitch over 74 (2.376 um), so that every slice
+# copy lies under the same M9 straps and takes the same stacks on its M6 pin
+# rows, one stack of each net every 2.376 um. Straps under 1 um wide keep
+# the 0.5 um spacing that wider ones would have to double.
+set m9_pitch   [expr {$slice_pitch_x / 74}]
+set m9_width   0.688
+set m9_spacing 0.5
+set m9_offset  0.5
+
 # TOP GRID
 # M7 carries no straps, only the landings of the stacks from M6 and M5 up
 # to M8, so that it stays free for the buses over the south slices. The
@@ -36,20 +46,21 @@ add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M5 {*}$m5_strap
 add_pdn_stripe -grid top -layer M6 {*}$m6_strap
 add_pdn_stripe -grid top -layer M8 {*}$m8_strap -offset $m8_offset
-add_pdn_stripe -grid top -layer M9 {*}$m9_strap
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid top -layers {M8 M9}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SLICE GRID
 # Each M6 pin joins the M8 strap above it, and takes a stack from every M9
-# strap that crosses it.
+# strap that crosses it. The stack's cuts keep the pitch that V8 needs
+# (114 nm), which is wider than V6's 78 nm.
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells $slice_cell \
     -halo [list $halo_x $halo_y $halo_x $halo_y]
 add_pdn_connect -grid slice -layers {M6 M8}
-add_pdn_connect -grid slice -layers {M6 M9} -cut_pitch {0.078 0.078} -max_columns 1
+add_pdn_connect -grid slice -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns 1
 
 pdngen
 
