@@ -5,8 +5,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M8 OFFSET
-# The M8 straps lie right over the slices' M6 supply pins. Their offset comes
-# from the lowest full-width VSS pin of the slice and the south row's place.
+# The top grid's M8 straps line up with the slices' M6 supply pins. Their
+# offset comes from the lowest full-width VSS pin of the slice and the south
+# row's place.
 set slice_master [[lindex $slices 0 1] getMaster]
 set vss_bottom ""
 foreach mpin [[$slice_master findMTerm VSS] getMPins] {
@@ -54,13 +55,31 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SLICE GRID
-# Each M6 pin joins the M8 strap above it, and takes a stack from every M9
-# strap that crosses it. The stack's cuts keep the pitch that V8 needs
-# (114 nm), which is wider than V6's 78 nm.
+# Each M6 pin takes a stack from every M9 strap that crosses it. The stack's
+# cuts keep the pitch that V8 needs (114 nm), which is wider than V6's 78 nm.
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells $slice_cell \
     -halo [list $halo_x $halo_y $halo_x $halo_y]
-add_pdn_connect -grid slice -layers {M6 M8}
 add_pdn_connect -grid slice -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns 1
+
+pdngen
+
+# M8 OVER THE SLICES
+# The top grid's M8 stops at the slices, so a second grid adds M8 across the
+# whole die, where it spreads a bump's current over the M9 straps. Its
+# pairs lie midway between the slices' pin pairs, clear of the stacks' M8
+# landings, and at 0.99 um keep the 0.5 um spacing of M8 under 1 um. The
+# grid repeats the M9 straps to join them; the copies coincide.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+set spread_width   0.99
+set spread_spacing 0.5
+set pin_pair_half  [expr {([dict get $m8_strap -width] + [dict get $m8_strap -spacing]) / 2.0}]
+set spread_offset  [expr {fmod($m8_offset + $pin_pair_half + ($m8_pitch - $spread_width - $spread_spacing) / 2.0, $m8_pitch)}]
+define_pdn_grid -name spread -voltage_domains CORE
+add_pdn_stripe -grid spread -layer M8 -width $spread_width -spacing $spread_spacing -pitch $m8_pitch \
+    -offset $spread_offset
+add_pdn_stripe -grid spread -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
+add_pdn_connect -grid spread -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen
 
