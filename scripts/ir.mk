@@ -1,0 +1,69 @@
+# FLAT STATIC IR DROP
+# The top with every slice copy's cells and grid, each cell at its own
+# level's power from the sign-off power runs, fed at the bumps, judged
+# against the specification's 3% at 1.25 times the workload's power in
+# function and shift mode. It needs scipy for Python 3.
+CHECK_IR_MODES     ?= func shift
+CHECK_IR_SIGNOFF   ?= build/signoff
+CHECK_IR_OUT       ?= $(CHECKS)/ir_flat
+CHECK_IR_GRID_DEF  ?=
+CHECK_IR_PLATFORM  ?= $(FLOW_HOME)/platforms/asap7
+CHECK_IR_SET_RC    ?= $(CHECK_IR_PLATFORM)/setRC.tcl
+CHECK_IR_LIBERTY   ?= $(CHECK_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+CHECK_IR_CONFIG    ?= signoff/lltlb_top.toml
+CHECK_IR_TOP_POWER_func     ?= $(CHECK_IR_SIGNOFF)/lltlb_top-func/power/instances.tsv
+CHECK_IR_TOP_POWER_shift    ?= $(CHECK_IR_SIGNOFF)/lltlb_top-shift/power/instances.tsv
+CHECK_IR_SLICE_POWER_func   ?= $(CHECK_IR_SIGNOFF)/lltlb_slice/power/instances.tsv
+CHECK_IR_SLICE_POWER_shift  ?= $(CHECK_IR_SIGNOFF)/lltlb_slice-shift/power/instances.tsv
+CHECK_IR_SLICE_CONFIG_func  ?= signoff/lltlb_slice.power.toml
+CHECK_IR_SLICE_CONFIG_shift ?= signoff/lltlb_slice.power-shift.toml
+
+# $(1) mode, $(2) out folder
+check_ir_flat = $(CHECK_PYTHON) scripts/check_ir_flat.py --mode $(1) --out $(2) \
+    --top-def $(CHECK_TOP_DEF) --slice-def $(CHECK_SLICE_DEF) $(if $(CHECK_IR_GRID_DEF),--grid-def $(CHECK_IR_GRID_DEF)) \
+    --lefs $(CHECK_LEFS) --set-rc $(CHECK_IR_SET_RC) --supply-liberty $(CHECK_IR_LIBERTY) \
+    --configuration $(CHECK_IR_CONFIG) --top-power $(CHECK_IR_TOP_POWER_$(1)) \
+    --slice-power $(CHECK_IR_SLICE_POWER_$(1)) --slice-power-config $(CHECK_IR_SLICE_CONFIG_$(1))
+
+.PHONY: check-ir-flat check-bad-ir-flat
+
+check-ir-flat:
+	@rm -rf $(CHECK_IR_OUT) && mkdir -p $(CHECK_IR_OUT)
+	@failed=""; for mode in $(CHECK_IR_MODES); do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-ir-flat-$$mode || failed="$$failed $$mode"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CHECK IR FLAT FAIL:$$failed"; exit 1; fi; \
+	echo "CHECK IR FLAT PASS: $(CHECK_IR_MODES)"
+
+check-ir-flat-%:
+	@mkdir -p $(CHECK_IR_OUT)/$*
+	@$(call check_ir_flat,$*,$(CHECK_IR_OUT)/$*) > $(CHECK_IR_OUT)/$*.log 2>&1; status=$$?; \
+	grep -E '^(CHECK|func|shift|    )' $(CHECK_IR_OUT)/$*.log; exit $$status
+
+# The own checks take it through this list.
+CHECK_IR_OWN := check-ir-flat
+
+# BAD INPUT
+# The grid without the M8 straps across the die, in function mode.
+check-bad-ir-flat:
+	@mkdir -p $(CHECK_BAD)
+	@$(CHECK_PYTHON) tests/cases/ir_grid_without_m8.py $(CHECK_TOP_DEF) $(CHECK_BAD)/ir_grid_without_m8.def 600
+	@$(CHECK_EXPECT_FAIL) 'flat IR drop, the grid without its M8 across the die' $(CHECK_BAD)/ir_flat.log \
+	    'CHECK IR FLAT func FAIL: VDD [0-9.]+%' \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-ir-flat-func \
+	    CHECK_IR_OUT=$(CHECK_BAD)/ir_flat CHECK_IR_GRID_DEF=$(CHECK_BAD)/ir_grid_without_m8.def
+
+# HAND-OFF MAPS
+# The flat analysis's maps of each mode and net, for the hand-off set.
+IR_FLAT_HANDOFF := $(foreach mode,$(CHECK_IR_MODES),$(foreach net,VDD VSS, \
+    $(B)/handoff/lltlb_top/ir/lltlb_top_flat_$(mode)_$(net).png $(B)/handoff/lltlb_top/ir/lltlb_top_flat_$(mode)_$(net).csv))
+
+$(B)/handoff/lltlb_top/ir/lltlb_top_flat_%.png:
+	@mode=$$(echo $* | cut -d_ -f1); net=$$(echo $* | cut -d_ -f2); \
+	test -f $(CHECK_IR_OUT)/$$mode/$$net.png || { echo "HANDOFF MISSING: $(CHECK_IR_OUT)/$$mode/$$net.png"; exit 1; }; \
+	mkdir -p $(@D) && cp $(CHECK_IR_OUT)/$$mode/$$net.png $@
+
+$(B)/handoff/lltlb_top/ir/lltlb_top_flat_%.csv:
+	@mode=$$(echo $* | cut -d_ -f1); net=$$(echo $* | cut -d_ -f2); \
+	test -f $(CHECK_IR_OUT)/$$mode/$$net.drop.csv || { echo "HANDOFF MISSING: $(CHECK_IR_OUT)/$$mode/$$net.drop.csv"; exit 1; }; \
+	mkdir -p $(@D) && cp $(CHECK_IR_OUT)/$$mode/$$net.drop.csv $@
