@@ -19,7 +19,7 @@ import ir_map  # noqa: E402
 
 NETS = ("VDD", "VSS")
 LAYERS = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7",
-          "M8", "V8", "M9", "V9", "Pad"]
+          "M8", "V8", "M9", "V9", "Pad", "pin"]
 # The kit gives M8 and M9 no resistance; sign-off takes 0.01 kohm/um at
 # their minimum width, 0.4 ohm a square.
 UPPER_OHMS_PER_UM = {"M8": 10.0, "M9": 10.0}
@@ -434,7 +434,7 @@ def solve(network, loads, sources, fixed_layer=None):
 
 
 def analyse(args, net, sheet, per_cut, sizes, owners, cells, owner_names, copies, slice_width, slice_height,
-            feed_points=None, fixed_layer=None):
+            feed_points=None, fixed_layer=None, points=()):
     network = Network(sheet, per_cut)
     build(network, owners)
 
@@ -483,6 +483,13 @@ def analyse(args, net, sheet, per_cut, sizes, owners, cells, owner_names, copies
                 unplaced += amperes
             for reference in found:
                 loads.append((reference, amperes / len(found)))
+    # A lumped pin: its points are tied to one node that draws the current.
+    for (pin_x, pin_y), layer, x, y, amperes in points:
+        if network.find_wire(layer, x, y) is None:
+            fail(f"{net}: pin point ({x}, {y}) on {layer} lies on no wire")
+        node = ("p", network.point_keys.setdefault(("pin", pin_x, pin_y), len(network.point_keys)))
+        network.edges.append((node, network.attach(layer, x, y), JUNCTION_OHMS))
+        loads.append((node, amperes))
     total = sum(amperes for _, amperes in loads) + unplaced
     if unplaced > 1e-6 * total:
         fail(f"{net}: {unplaced * 1000:.3f} mA of cells found no rail or pin")
@@ -538,6 +545,8 @@ def main():
     parser.add_argument("--supply-liberty", required=True, help="a Liberty file of the power runs' corner, for the supply")
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--limit-pct", type=float, default=3.0)
+    parser.add_argument("--lump", action="store_true",
+                        help="put each slice copy's current on its pin rows as sign-off's analysis does")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     started = time.time()
@@ -575,11 +584,25 @@ def main():
     for net in NETS:
         owners = {"top": (top_shapes[net][0], top_shapes[net][1], identity, top_vias)}
         cells = [(top_components, top_watts, identity, "top")]
+        points = []
         for name, *_ in copies:
+            if args.lump:
+                # Sign-off's reading: each copy's current drawn from one node
+                # tied to both ends and the middle of every M6 pin row, its
+                # own grid left out.
+                pins = [wire for wire in slice_shapes[net][0] if wire[0] == "M6" and wire[1] > 0]
+                centre = transforms[name](slice_width / 2, slice_height / 2)
+                amperes = sum(slice_watts.values()) * args.scale / args.supply
+                for _, _, x1, y1, x2, y2, _ in pins:
+                    for x in (x1, (x1 + x2) / 2, x2):
+                        points.append((centre, "M6", *transforms[name](x, y1), amperes))
+                        amperes = 0.0
+                owners[name] = (pins, [], transforms[name], slice_vias)
+                continue
             owners[name] = (slice_shapes[net][0], slice_shapes[net][1], transforms[name], slice_vias)
             cells.append((slice_components, slice_watts, transforms[name], name))
         results[net] = analyse(args, net, sheet, per_cut, sizes, owners, cells, owner_names, copies,
-                               slice_width, slice_height, feed_points=sources[net])
+                               slice_width, slice_height, feed_points=sources[net], points=points)
         print(f"{net}: {results[net]['nodes']} nodes, {results[net]['current'] * 1000:.2f} mA, "
               f"{time.time() - started:.0f} s")
 

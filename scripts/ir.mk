@@ -37,8 +37,8 @@ check-ir-flat:
 
 check-ir-flat-%:
 	@mkdir -p $(CHECK_IR_OUT)/$*
-	@$(call check_ir_flat,$*,$(CHECK_IR_OUT)/$*) > $(CHECK_IR_OUT)/$*.log 2>&1; status=$$?; \
-	grep -E '^(CHECK|func|shift|    )' $(CHECK_IR_OUT)/$*.log; exit $$status
+	@status=0; $(call check_ir_flat,$*,$(CHECK_IR_OUT)/$*) > $(CHECK_IR_OUT)/$*.log 2>&1 || status=$$?; \
+	grep -E '^(CHECK|func|shift|    )' $(CHECK_IR_OUT)/$*.log || true; exit $$status
 
 # The own checks take it through this list.
 CHECK_IR_OWN := check-ir-flat
