@@ -283,14 +283,17 @@ class Network:
                         break
         return None
 
+    def attach_to(self, number, x, y):
+        _, _, x1, y1, x2, y2, _, _ = self.wires[number]
+        self.attach_wire.append(number)
+        self.attach_position.append(round(x if y1 == y2 and x2 != x1 else y, 4))
+        return ("w", len(self.attach_wire) - 1)
+
     def attach(self, layer, x, y):
         """The node of a point: on the wire under it, or a bare point."""
         number = self.find_wire(layer, x, y)
         if number is not None:
-            _, _, x1, y1, x2, y2, _, _ = self.wires[number]
-            self.attach_wire.append(number)
-            self.attach_position.append(round(x if y1 == y2 and x2 != x1 else y, 4))
-            return ("w", len(self.attach_wire) - 1)
+            return self.attach_to(number, x, y)
         key = (layer, round(x, 4), round(y, 4))
         return ("p", self.point_keys.setdefault(key, len(self.point_keys)))
 
@@ -352,17 +355,8 @@ def build(network, shapes_by_owner):
         for x, y in ((x1, y1), (x2, y2)):
             other = network.find_wire(layer, x, y, skip=number)
             if other is not None:
-                edges.append((network.attach(layer, x, y), ("j", other, layer, x, y), JUNCTION_OHMS))
-    resolved = []
-    for a, b, ohms in edges:
-        if b[0] == "j":
-            _, other, layer, x, y = b
-            _, _, ox1, oy1, ox2, oy2, _, _ = network.wires[other]
-            network.attach_wire.append(other)
-            network.attach_position.append(x if oy1 == oy2 and ox2 != ox1 else y)
-            b = ("w", len(network.attach_wire) - 1)
-        resolved.append((a, b, ohms))
-    network.edges = resolved
+                edges.append((network.attach_to(number, x, y), network.attach_to(other, x, y), JUNCTION_OHMS))
+    network.edges = edges
 
 
 def solve(network, loads, sources, fixed_layer=None):
