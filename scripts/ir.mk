@@ -44,11 +44,12 @@ check-ir-flat-%:
 CHECK_IR_OWN := check-ir-flat
 
 # BAD INPUT
-# The grid without the M8 straps across the die, in function mode.
+# The grid without its wide M8 straps, those across the slices, in function
+# mode.
 check-bad-ir-flat:
 	@mkdir -p $(CHECK_BAD)
-	@$(CHECK_PYTHON) tests/cases/ir_grid_without_m8.py $(CHECK_TOP_DEF) $(CHECK_BAD)/ir_grid_without_m8.def 600
-	@$(CHECK_EXPECT_FAIL) 'flat IR drop, the grid without its M8 across the die' $(CHECK_BAD)/ir_flat.log \
+	@$(CHECK_PYTHON) tests/cases/ir_grid_without_m8.py $(CHECK_TOP_DEF) $(CHECK_BAD)/ir_grid_without_m8.def 0.9
+	@$(CHECK_EXPECT_FAIL) 'flat IR drop, the grid without its M8 across the slices' $(CHECK_BAD)/ir_flat.log \
 	    'CHECK IR FLAT func FAIL: VDD [0-9.]+%' \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-ir-flat-func \
 	    CHECK_IR_OUT=$(CHECK_BAD)/ir_flat CHECK_IR_GRID_DEF=$(CHECK_BAD)/ir_grid_without_m8.def
