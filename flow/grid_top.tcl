@@ -27,14 +27,14 @@ set m8_pitch [dict get $m8_strap -pitch]
 set m8_offset [expr {fmod($m8_center, $m8_pitch)}]
 
 # M9 PITCH
-# The pair pitch is the column pitch over 74 (2.376 um), so that every slice
+# The pair pitch is the column pitch over 37 (4.752 um), so that every slice
 # copy lies under the same M9 straps and takes the same stacks on its M6 pin
-# rows, one stack of each net every 2.376 um. Straps under 1 um wide keep
-# the 0.5 um spacing that wider ones would have to double.
-set m9_pitch   [expr {$slice_pitch_x / 74}]
-set m9_width   0.688
-set m9_spacing 0.5
-set m9_offset  0.5
+# rows, one stack of each net every 4.752 um. The deck asks 1 um between
+# long M9 edges whatever their width (M9.S.8), which leaves 1.376 um straps.
+set m9_pitch   [expr {$slice_pitch_x / 37}]
+set m9_width   1.376
+set m9_spacing 1.0
+set m9_offset  1.0
 
 # TOP GRID
 # M7 carries no straps, only the landings of the stacks from M6 and M5 up
@@ -67,12 +67,13 @@ pdngen
 # The top grid's M8 stops at the slices, so a second grid adds M8 across the
 # whole die, where it spreads a bump's current over the M9 straps. Its
 # pairs lie midway between the slices' pin pairs, clear of the stacks' M8
-# landings, and at 0.99 um keep the 0.5 um spacing of M8 under 1 um. The
-# grid repeats the M9 straps to join them; the copies coincide.
+# landings. The deck asks 1 um between long M8 edges (M8.S.8), to each
+# other and to the landings, which leaves 0.84 um straps. The grid repeats
+# the M9 straps to join them; the copies coincide.
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
-set spread_width   0.99
-set spread_spacing 0.5
+set spread_width   0.84
+set spread_spacing 1.0
 set pin_pair_half  [expr {([dict get $m8_strap -width] + [dict get $m8_strap -spacing]) / 2.0}]
 set spread_offset  [expr {fmod($m8_offset + $pin_pair_half + ($m8_pitch - $spread_width - $spread_spacing) / 2.0, $m8_pitch)}]
 define_pdn_grid -name spread -voltage_domains CORE
