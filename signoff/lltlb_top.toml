@@ -151,79 +151,90 @@ reason = "the synchronized core reset, taken through two flops on the fabric sid
 # stage fails while the two differ.
 [power]
 sources.VDD = [
-    ["M9", 17.000, 25.000], ["M9", 23.000, 25.000], ["M9", 29.000, 25.000], ["M9", 17.000, 125.000],
-    ["M9", 23.000, 125.000], ["M9", 29.000, 125.000], ["M9", 17.000, 225.000], ["M9", 23.000, 225.000],
-    ["M9", 29.000, 225.000], ["M9", 17.000, 325.000], ["M9", 23.000, 325.000], ["M9", 29.000, 325.000],
-    ["M9", 71.000, 75.000], ["M9", 77.000, 75.000], ["M9", 83.000, 75.000], ["M9", 71.000, 175.000],
-    ["M9", 77.000, 175.000], ["M9", 83.000, 175.000], ["M9", 71.000, 275.000], ["M9", 77.000, 275.000],
-    ["M9", 83.000, 275.000], ["M9", 119.000, 25.000], ["M9", 125.000, 25.000], ["M9", 131.000, 25.000],
-    ["M9", 119.000, 125.000], ["M9", 125.000, 125.000], ["M9", 131.000, 125.000], ["M9", 119.000, 225.000],
-    ["M9", 125.000, 225.000], ["M9", 131.000, 225.000], ["M9", 119.000, 325.000], ["M9", 125.000, 325.000],
-    ["M9", 131.000, 325.000], ["M9", 167.000, 75.000], ["M9", 173.000, 75.000], ["M9", 179.000, 75.000],
-    ["M9", 167.000, 175.000], ["M9", 173.000, 175.000], ["M9", 179.000, 175.000], ["M9", 167.000, 275.000],
-    ["M9", 173.000, 275.000], ["M9", 179.000, 275.000], ["M9", 221.000, 25.000], ["M9", 227.000, 25.000],
-    ["M9", 233.000, 25.000], ["M9", 221.000, 125.000], ["M9", 227.000, 125.000], ["M9", 233.000, 125.000],
-    ["M9", 221.000, 225.000], ["M9", 227.000, 225.000], ["M9", 233.000, 225.000], ["M9", 221.000, 325.000],
-    ["M9", 227.000, 325.000], ["M9", 233.000, 325.000], ["M9", 269.000, 75.000], ["M9", 275.000, 75.000],
-    ["M9", 281.000, 75.000], ["M9", 269.000, 175.000], ["M9", 275.000, 175.000], ["M9", 281.000, 175.000],
-    ["M9", 269.000, 275.000], ["M9", 275.000, 275.000], ["M9", 281.000, 275.000], ["M9", 317.000, 25.000],
-    ["M9", 323.000, 25.000], ["M9", 329.000, 25.000], ["M9", 317.000, 125.000], ["M9", 323.000, 125.000],
-    ["M9", 329.000, 125.000], ["M9", 317.000, 225.000], ["M9", 323.000, 225.000], ["M9", 329.000, 225.000],
-    ["M9", 317.000, 325.000], ["M9", 323.000, 325.000], ["M9", 329.000, 325.000], ["M9", 371.000, 75.000],
-    ["M9", 377.000, 75.000], ["M9", 383.000, 75.000], ["M9", 371.000, 175.000], ["M9", 377.000, 175.000],
-    ["M9", 383.000, 175.000], ["M9", 371.000, 275.000], ["M9", 377.000, 275.000], ["M9", 383.000, 275.000],
-    ["M9", 419.000, 25.000], ["M9", 425.000, 25.000], ["M9", 431.000, 25.000], ["M9", 419.000, 125.000],
-    ["M9", 425.000, 125.000], ["M9", 431.000, 125.000], ["M9", 419.000, 225.000], ["M9", 425.000, 225.000],
-    ["M9", 431.000, 225.000], ["M9", 419.000, 325.000], ["M9", 425.000, 325.000], ["M9", 431.000, 325.000],
-    ["M9", 467.000, 75.000], ["M9", 473.000, 75.000], ["M9", 479.000, 75.000], ["M9", 467.000, 175.000],
-    ["M9", 473.000, 175.000], ["M9", 479.000, 175.000], ["M9", 467.000, 275.000], ["M9", 473.000, 275.000],
-    ["M9", 479.000, 275.000], ["M9", 521.000, 25.000], ["M9", 527.000, 25.000], ["M9", 533.000, 25.000],
-    ["M9", 521.000, 125.000], ["M9", 527.000, 125.000], ["M9", 533.000, 125.000], ["M9", 521.000, 225.000],
-    ["M9", 527.000, 225.000], ["M9", 533.000, 225.000], ["M9", 521.000, 325.000], ["M9", 527.000, 325.000],
-    ["M9", 533.000, 325.000], ["M9", 569.000, 75.000], ["M9", 575.000, 75.000], ["M9", 581.000, 75.000],
-    ["M9", 569.000, 175.000], ["M9", 575.000, 175.000], ["M9", 581.000, 175.000], ["M9", 569.000, 275.000],
-    ["M9", 575.000, 275.000], ["M9", 581.000, 275.000], ["M9", 617.000, 25.000], ["M9", 623.000, 25.000],
-    ["M9", 629.000, 25.000], ["M9", 617.000, 125.000], ["M9", 623.000, 125.000], ["M9", 629.000, 125.000],
-    ["M9", 617.000, 225.000], ["M9", 623.000, 225.000], ["M9", 629.000, 225.000], ["M9", 617.000, 325.000],
-    ["M9", 623.000, 325.000], ["M9", 629.000, 325.000], ["M9", 671.000, 75.000], ["M9", 677.000, 75.000],
-    ["M9", 683.000, 75.000], ["M9", 671.000, 175.000], ["M9", 677.000, 175.000], ["M9", 683.000, 175.000],
-    ["M9", 671.000, 275.000], ["M9", 677.000, 275.000], ["M9", 683.000, 275.000]
+    ["M9", 17.632, 25.000], ["M9", 22.384, 25.000], ["M9", 27.136, 25.000], ["M9", 31.888, 25.000],
+    ["M9", 17.632, 125.000], ["M9", 22.384, 125.000], ["M9", 27.136, 125.000], ["M9", 31.888, 125.000],
+    ["M9", 17.632, 225.000], ["M9", 22.384, 225.000], ["M9", 27.136, 225.000], ["M9", 31.888, 225.000],
+    ["M9", 17.632, 325.000], ["M9", 22.384, 325.000], ["M9", 27.136, 325.000], ["M9", 31.888, 325.000],
+    ["M9", 69.904, 75.000], ["M9", 74.656, 75.000], ["M9", 79.408, 75.000], ["M9", 69.904, 175.000],
+    ["M9", 74.656, 175.000], ["M9", 79.408, 175.000], ["M9", 69.904, 275.000], ["M9", 74.656, 275.000],
+    ["M9", 79.408, 275.000], ["M9", 117.424, 25.000], ["M9", 122.176, 25.000], ["M9", 126.928, 25.000],
+    ["M9", 131.680, 25.000], ["M9", 117.424, 125.000], ["M9", 122.176, 125.000], ["M9", 126.928, 125.000],
+    ["M9", 131.680, 125.000], ["M9", 117.424, 225.000], ["M9", 122.176, 225.000], ["M9", 126.928, 225.000],
+    ["M9", 131.680, 225.000], ["M9", 117.424, 325.000], ["M9", 122.176, 325.000], ["M9", 126.928, 325.000],
+    ["M9", 131.680, 325.000], ["M9", 169.696, 75.000], ["M9", 174.448, 75.000], ["M9", 179.200, 75.000],
+    ["M9", 169.696, 175.000], ["M9", 174.448, 175.000], ["M9", 179.200, 175.000], ["M9", 169.696, 275.000],
+    ["M9", 174.448, 275.000], ["M9", 179.200, 275.000], ["M9", 217.216, 25.000], ["M9", 221.968, 25.000],
+    ["M9", 226.720, 25.000], ["M9", 231.472, 25.000], ["M9", 217.216, 125.000], ["M9", 221.968, 125.000],
+    ["M9", 226.720, 125.000], ["M9", 231.472, 125.000], ["M9", 217.216, 225.000], ["M9", 221.968, 225.000],
+    ["M9", 226.720, 225.000], ["M9", 231.472, 225.000], ["M9", 217.216, 325.000], ["M9", 221.968, 325.000],
+    ["M9", 226.720, 325.000], ["M9", 231.472, 325.000], ["M9", 269.488, 75.000], ["M9", 274.240, 75.000],
+    ["M9", 278.992, 75.000], ["M9", 269.488, 175.000], ["M9", 274.240, 175.000], ["M9", 278.992, 175.000],
+    ["M9", 269.488, 275.000], ["M9", 274.240, 275.000], ["M9", 278.992, 275.000], ["M9", 317.008, 25.000],
+    ["M9", 321.760, 25.000], ["M9", 326.512, 25.000], ["M9", 331.264, 25.000], ["M9", 317.008, 125.000],
+    ["M9", 321.760, 125.000], ["M9", 326.512, 125.000], ["M9", 331.264, 125.000], ["M9", 317.008, 225.000],
+    ["M9", 321.760, 225.000], ["M9", 326.512, 225.000], ["M9", 331.264, 225.000], ["M9", 317.008, 325.000],
+    ["M9", 321.760, 325.000], ["M9", 326.512, 325.000], ["M9", 331.264, 325.000], ["M9", 369.280, 75.000],
+    ["M9", 374.032, 75.000], ["M9", 378.784, 75.000], ["M9", 369.280, 175.000], ["M9", 374.032, 175.000],
+    ["M9", 378.784, 175.000], ["M9", 369.280, 275.000], ["M9", 374.032, 275.000], ["M9", 378.784, 275.000],
+    ["M9", 421.552, 25.000], ["M9", 426.304, 25.000], ["M9", 431.056, 25.000], ["M9", 421.552, 125.000],
+    ["M9", 426.304, 125.000], ["M9", 431.056, 125.000], ["M9", 421.552, 225.000], ["M9", 426.304, 225.000],
+    ["M9", 431.056, 225.000], ["M9", 421.552, 325.000], ["M9", 426.304, 325.000], ["M9", 431.056, 325.000],
+    ["M9", 469.072, 75.000], ["M9", 473.824, 75.000], ["M9", 478.576, 75.000], ["M9", 469.072, 175.000],
+    ["M9", 473.824, 175.000], ["M9", 478.576, 175.000], ["M9", 469.072, 275.000], ["M9", 473.824, 275.000],
+    ["M9", 478.576, 275.000], ["M9", 521.344, 25.000], ["M9", 526.096, 25.000], ["M9", 530.848, 25.000],
+    ["M9", 521.344, 125.000], ["M9", 526.096, 125.000], ["M9", 530.848, 125.000], ["M9", 521.344, 225.000],
+    ["M9", 526.096, 225.000], ["M9", 530.848, 225.000], ["M9", 521.344, 325.000], ["M9", 526.096, 325.000],
+    ["M9", 530.848, 325.000], ["M9", 568.864, 75.000], ["M9", 573.616, 75.000], ["M9", 578.368, 75.000],
+    ["M9", 568.864, 175.000], ["M9", 573.616, 175.000], ["M9", 578.368, 175.000], ["M9", 568.864, 275.000],
+    ["M9", 573.616, 275.000], ["M9", 578.368, 275.000], ["M9", 621.136, 25.000], ["M9", 625.888, 25.000],
+    ["M9", 630.640, 25.000], ["M9", 621.136, 125.000], ["M9", 625.888, 125.000], ["M9", 630.640, 125.000],
+    ["M9", 621.136, 225.000], ["M9", 625.888, 225.000], ["M9", 630.640, 225.000], ["M9", 621.136, 325.000],
+    ["M9", 625.888, 325.000], ["M9", 630.640, 325.000], ["M9", 668.656, 75.000], ["M9", 673.408, 75.000],
+    ["M9", 678.160, 75.000], ["M9", 682.912, 75.000], ["M9", 668.656, 175.000], ["M9", 673.408, 175.000],
+    ["M9", 678.160, 175.000], ["M9", 682.912, 175.000], ["M9", 668.656, 275.000], ["M9", 673.408, 275.000],
+    ["M9", 678.160, 275.000], ["M9", 682.912, 275.000]
 ]
 sources.VSS = [
-    ["M9", 20.000, 75.000], ["M9", 26.000, 75.000], ["M9", 32.000, 75.000], ["M9", 20.000, 175.000],
-    ["M9", 26.000, 175.000], ["M9", 32.000, 175.000], ["M9", 20.000, 275.000], ["M9", 26.000, 275.000],
-    ["M9", 32.000, 275.000], ["M9", 68.000, 25.000], ["M9", 74.000, 25.000], ["M9", 80.000, 25.000],
-    ["M9", 68.000, 125.000], ["M9", 74.000, 125.000], ["M9", 80.000, 125.000], ["M9", 68.000, 225.000],
-    ["M9", 74.000, 225.000], ["M9", 80.000, 225.000], ["M9", 68.000, 325.000], ["M9", 74.000, 325.000],
-    ["M9", 80.000, 325.000], ["M9", 122.000, 75.000], ["M9", 128.000, 75.000], ["M9", 122.000, 175.000],
-    ["M9", 128.000, 175.000], ["M9", 122.000, 275.000], ["M9", 128.000, 275.000], ["M9", 170.000, 25.000],
-    ["M9", 176.000, 25.000], ["M9", 182.000, 25.000], ["M9", 170.000, 125.000], ["M9", 176.000, 125.000],
-    ["M9", 182.000, 125.000], ["M9", 170.000, 225.000], ["M9", 176.000, 225.000], ["M9", 182.000, 225.000],
-    ["M9", 170.000, 325.000], ["M9", 176.000, 325.000], ["M9", 182.000, 325.000], ["M9", 218.000, 75.000],
-    ["M9", 224.000, 75.000], ["M9", 230.000, 75.000], ["M9", 218.000, 175.000], ["M9", 224.000, 175.000],
-    ["M9", 230.000, 175.000], ["M9", 218.000, 275.000], ["M9", 224.000, 275.000], ["M9", 230.000, 275.000],
-    ["M9", 272.000, 25.000], ["M9", 278.000, 25.000], ["M9", 272.000, 125.000], ["M9", 278.000, 125.000],
-    ["M9", 272.000, 225.000], ["M9", 278.000, 225.000], ["M9", 272.000, 325.000], ["M9", 278.000, 325.000],
-    ["M9", 320.000, 75.000], ["M9", 326.000, 75.000], ["M9", 332.000, 75.000], ["M9", 320.000, 175.000],
-    ["M9", 326.000, 175.000], ["M9", 332.000, 175.000], ["M9", 320.000, 275.000], ["M9", 326.000, 275.000],
-    ["M9", 332.000, 275.000], ["M9", 368.000, 25.000], ["M9", 374.000, 25.000], ["M9", 380.000, 25.000],
-    ["M9", 368.000, 125.000], ["M9", 374.000, 125.000], ["M9", 380.000, 125.000], ["M9", 368.000, 225.000],
-    ["M9", 374.000, 225.000], ["M9", 380.000, 225.000], ["M9", 368.000, 325.000], ["M9", 374.000, 325.000],
-    ["M9", 380.000, 325.000], ["M9", 422.000, 75.000], ["M9", 428.000, 75.000], ["M9", 422.000, 175.000],
-    ["M9", 428.000, 175.000], ["M9", 422.000, 275.000], ["M9", 428.000, 275.000], ["M9", 470.000, 25.000],
-    ["M9", 476.000, 25.000], ["M9", 482.000, 25.000], ["M9", 470.000, 125.000], ["M9", 476.000, 125.000],
-    ["M9", 482.000, 125.000], ["M9", 470.000, 225.000], ["M9", 476.000, 225.000], ["M9", 482.000, 225.000],
-    ["M9", 470.000, 325.000], ["M9", 476.000, 325.000], ["M9", 482.000, 325.000], ["M9", 518.000, 75.000],
-    ["M9", 524.000, 75.000], ["M9", 530.000, 75.000], ["M9", 518.000, 175.000], ["M9", 524.000, 175.000],
-    ["M9", 530.000, 175.000], ["M9", 518.000, 275.000], ["M9", 524.000, 275.000], ["M9", 530.000, 275.000],
-    ["M9", 572.000, 25.000], ["M9", 578.000, 25.000], ["M9", 572.000, 125.000], ["M9", 578.000, 125.000],
-    ["M9", 572.000, 225.000], ["M9", 578.000, 225.000], ["M9", 572.000, 325.000], ["M9", 578.000, 325.000],
-    ["M9", 620.000, 75.000], ["M9", 626.000, 75.000], ["M9", 632.000, 75.000], ["M9", 620.000, 175.000],
-    ["M9", 626.000, 175.000], ["M9", 632.000, 175.000], ["M9", 620.000, 275.000], ["M9", 626.000, 275.000],
-    ["M9", 632.000, 275.000], ["M9", 668.000, 25.000], ["M9", 674.000, 25.000], ["M9", 680.000, 25.000],
-    ["M9", 668.000, 125.000], ["M9", 674.000, 125.000], ["M9", 680.000, 125.000], ["M9", 668.000, 225.000],
-    ["M9", 674.000, 225.000], ["M9", 680.000, 225.000], ["M9", 668.000, 325.000], ["M9", 674.000, 325.000],
-    ["M9", 680.000, 325.000]
+    ["M9", 20.008, 75.000], ["M9", 24.760, 75.000], ["M9", 29.512, 75.000], ["M9", 20.008, 175.000],
+    ["M9", 24.760, 175.000], ["M9", 29.512, 175.000], ["M9", 20.008, 275.000], ["M9", 24.760, 275.000],
+    ["M9", 29.512, 275.000], ["M9", 67.528, 25.000], ["M9", 72.280, 25.000], ["M9", 77.032, 25.000],
+    ["M9", 81.784, 25.000], ["M9", 67.528, 125.000], ["M9", 72.280, 125.000], ["M9", 77.032, 125.000],
+    ["M9", 81.784, 125.000], ["M9", 67.528, 225.000], ["M9", 72.280, 225.000], ["M9", 77.032, 225.000],
+    ["M9", 81.784, 225.000], ["M9", 67.528, 325.000], ["M9", 72.280, 325.000], ["M9", 77.032, 325.000],
+    ["M9", 81.784, 325.000], ["M9", 119.800, 75.000], ["M9", 124.552, 75.000], ["M9", 129.304, 75.000],
+    ["M9", 119.800, 175.000], ["M9", 124.552, 175.000], ["M9", 129.304, 175.000], ["M9", 119.800, 275.000],
+    ["M9", 124.552, 275.000], ["M9", 129.304, 275.000], ["M9", 167.320, 25.000], ["M9", 172.072, 25.000],
+    ["M9", 176.824, 25.000], ["M9", 181.576, 25.000], ["M9", 167.320, 125.000], ["M9", 172.072, 125.000],
+    ["M9", 176.824, 125.000], ["M9", 181.576, 125.000], ["M9", 167.320, 225.000], ["M9", 172.072, 225.000],
+    ["M9", 176.824, 225.000], ["M9", 181.576, 225.000], ["M9", 167.320, 325.000], ["M9", 172.072, 325.000],
+    ["M9", 176.824, 325.000], ["M9", 181.576, 325.000], ["M9", 219.592, 75.000], ["M9", 224.344, 75.000],
+    ["M9", 229.096, 75.000], ["M9", 219.592, 175.000], ["M9", 224.344, 175.000], ["M9", 229.096, 175.000],
+    ["M9", 219.592, 275.000], ["M9", 224.344, 275.000], ["M9", 229.096, 275.000], ["M9", 267.112, 25.000],
+    ["M9", 271.864, 25.000], ["M9", 276.616, 25.000], ["M9", 281.368, 25.000], ["M9", 267.112, 125.000],
+    ["M9", 271.864, 125.000], ["M9", 276.616, 125.000], ["M9", 281.368, 125.000], ["M9", 267.112, 225.000],
+    ["M9", 271.864, 225.000], ["M9", 276.616, 225.000], ["M9", 281.368, 225.000], ["M9", 267.112, 325.000],
+    ["M9", 271.864, 325.000], ["M9", 276.616, 325.000], ["M9", 281.368, 325.000], ["M9", 319.384, 75.000],
+    ["M9", 324.136, 75.000], ["M9", 328.888, 75.000], ["M9", 319.384, 175.000], ["M9", 324.136, 175.000],
+    ["M9", 328.888, 175.000], ["M9", 319.384, 275.000], ["M9", 324.136, 275.000], ["M9", 328.888, 275.000],
+    ["M9", 371.656, 25.000], ["M9", 376.408, 25.000], ["M9", 381.160, 25.000], ["M9", 371.656, 125.000],
+    ["M9", 376.408, 125.000], ["M9", 381.160, 125.000], ["M9", 371.656, 225.000], ["M9", 376.408, 225.000],
+    ["M9", 381.160, 225.000], ["M9", 371.656, 325.000], ["M9", 376.408, 325.000], ["M9", 381.160, 325.000],
+    ["M9", 419.176, 75.000], ["M9", 423.928, 75.000], ["M9", 428.680, 75.000], ["M9", 419.176, 175.000],
+    ["M9", 423.928, 175.000], ["M9", 428.680, 175.000], ["M9", 419.176, 275.000], ["M9", 423.928, 275.000],
+    ["M9", 428.680, 275.000], ["M9", 471.448, 25.000], ["M9", 476.200, 25.000], ["M9", 480.952, 25.000],
+    ["M9", 471.448, 125.000], ["M9", 476.200, 125.000], ["M9", 480.952, 125.000], ["M9", 471.448, 225.000],
+    ["M9", 476.200, 225.000], ["M9", 480.952, 225.000], ["M9", 471.448, 325.000], ["M9", 476.200, 325.000],
+    ["M9", 480.952, 325.000], ["M9", 518.968, 75.000], ["M9", 523.720, 75.000], ["M9", 528.472, 75.000],
+    ["M9", 518.968, 175.000], ["M9", 523.720, 175.000], ["M9", 528.472, 175.000], ["M9", 518.968, 275.000],
+    ["M9", 523.720, 275.000], ["M9", 528.472, 275.000], ["M9", 571.240, 25.000], ["M9", 575.992, 25.000],
+    ["M9", 580.744, 25.000], ["M9", 571.240, 125.000], ["M9", 575.992, 125.000], ["M9", 580.744, 125.000],
+    ["M9", 571.240, 225.000], ["M9", 575.992, 225.000], ["M9", 580.744, 225.000], ["M9", 571.240, 325.000],
+    ["M9", 575.992, 325.000], ["M9", 580.744, 325.000], ["M9", 618.760, 75.000], ["M9", 623.512, 75.000],
+    ["M9", 628.264, 75.000], ["M9", 618.760, 175.000], ["M9", 623.512, 175.000], ["M9", 628.264, 175.000],
+    ["M9", 618.760, 275.000], ["M9", 623.512, 275.000], ["M9", 628.264, 275.000], ["M9", 671.032, 25.000],
+    ["M9", 675.784, 25.000], ["M9", 680.536, 25.000], ["M9", 671.032, 125.000], ["M9", 675.784, 125.000],
+    ["M9", 680.536, 125.000], ["M9", 671.032, 225.000], ["M9", 675.784, 225.000], ["M9", 680.536, 225.000],
+    ["M9", 671.032, 325.000], ["M9", 675.784, 325.000], ["M9", 680.536, 325.000]
 ]
 
 # OUTLINE
