@@ -48,7 +48,7 @@ CHECK_IR_OWN := check-ir-flat
 # mode.
 check-bad-ir-flat:
 	@mkdir -p $(CHECK_BAD)
-	@$(CHECK_PYTHON) tests/cases/ir_grid_without_m8.py $(CHECK_TOP_DEF) $(CHECK_BAD)/ir_grid_without_m8.def 0.9
+	@$(CHECK_PYTHON) tests/cases/ir_grid_without_m8.py $(CHECK_TOP_DEF) $(CHECK_BAD)/ir_grid_without_m8.def 0.8
 	@$(CHECK_EXPECT_FAIL) 'flat IR drop, the grid without its M8 across the slices' $(CHECK_BAD)/ir_flat.log \
 	    'CHECK IR FLAT func FAIL: VDD [0-9.]+%' \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-ir-flat-func \
