@@ -57,24 +57,33 @@ The grid is now:
      - r13c
    * - M9 pairs (width / spacing / pitch, um)
      - 1.9 / 1.1 / 6.0
-     - 0.688 / 0.5 / 2.376 (column pitch over 74)
+     - 1.376 / 1.0 / 4.752 (column pitch over 37)
    * - stacks on a slice's pin row, each net
      - one every 6.0 um, a different pattern in every copy
-     - one every 2.376 um, the same in every copy
+     - one every 4.752 um, the same in every copy
    * - M8 over the slices
      - none
-     - 0.99 um pairs at 5.4 um, midway between the pin pairs, across the die
+     - 0.84 um pairs at 5.4 um, midway between the pin pairs, across the die
    * - cut pitch, M8-M9 and the M6-M9 stacks
      - 98 nm (78 nm on V6)
      - 114 nm on every layer of the stack
    * - feed points VDD / VSS
      - 147 / 133
-     - 337 / 322
+     - 166 / 159
 
 The M8 across the die comes from a second grid built after the first, with
-no slice grid to cut it. Its straps keep 1.12 um from the stacks' M8
-landings and 0.5 um from each other (M8 under 1 um wide). A slice's stack
-is one cut column wide (a 0.288 um M7 landing), as before.
+no slice grid to cut it. The deck asks 1 um between any two M8 or M9 edges
+when one of them is 1 um long or more (M8.S.8, M9.S.8), whatever the width,
+so the M8 straps keep 1 um from each other and about 1 um from the stacks'
+M8 landings, and the M9 straps 1 um from each other. A slice's stack is one
+cut column wide (a 0.288 um M7 landing), as before.
+
+A first layout, r13c-a, had M9 pairs of 0.688 um at 2.376 um (the column
+pitch over 74, a stack every 2.376 um) and 0.99 um M8 pairs 0.5 um apart,
+which the technology LEF allows. Its sign-off IR passed (1.04% and 1.00%),
+but in the first 50 windows of its deck run M9.S.8 gave 437 markers (r12's
+same windows: none) and M8.S.8 206 (r12: 106), so the deck run was stopped
+and the grid widened to the spacings above.
 
 The flat analysis
 -----------------
@@ -113,8 +122,8 @@ the same currents.
 Results
 -------
 
-The top was laid out from the floorplan with the grid of commit 243ac89
-(whose comments were reworded after the run) on r12's slice (the flow's own figures: setup +13.7 ps at SS, hold +15.1 ps at
+The top was laid out from the floorplan with the grid of commit 05b0171 on
+r12's slice (the flow's own figures: setup +17.4 ps at SS, hold +14.8 ps at
 FF, no router markers). Sign-off's power and IR ran alone on it in both
 modes, with the slice's r12 reports, and the flat analysis read the power
 tables of those runs.
@@ -123,25 +132,25 @@ Sign-off's analysis, at the workload's power (limit 1.8% for the top):
 
 ::
 
-    lltlb_top-func   drop/VDD: 1.0429 % (at most 1.8), 6.57 mV at u_slice7 (615.222, 251.043)
-                     drop/VSS: 1.004 % (at most 1.8), 6.33 mV at u_slice6 (439.398, 250.753)
+    lltlb_top-func   drop/VDD: 1.3019 % (at most 1.8), 8.2 mV at u_slice7 (615.222, 251.043)
+                     drop/VSS: 1.3906 % (at most 1.8), 8.76 mV at u_slice6 (439.398, 250.753)
                      fail pending/*: nothing fails under the pending row lltlb_top-func:ir: remove the row
-    lltlb_top-shift  drop/VDD: 0.54762 % (at most 1.8), 3.45 mV at clkbuf_1_0__f__12369_ (258.228, 14.58)
-                     drop/VSS: 0.42302 % (at most 1.8), 2.67 mV at clkbuf_0__12407_ (344.52, 35.91)
+    lltlb_top-shift  drop/VDD: 0.5027 % (at most 1.8), 3.17 mV at clock_trunk_west_029185 (280.638, 35.1)
+                     drop/VSS: 0.49524 % (at most 1.8), 3.12 mV at u_slice6 (439.398, 250.753)
 
 The flat analysis, at 1.25 times the workload's power (limit 3%), with the
 top's share (worst drop on a slice's M6 pins) and the slice's:
 
 ::
 
-    func VDD: 2.211% (13.93 mV) at (693.516, 350.106) on M4 of u_slice7, at most 3.0%: PASS
-        top, down to the slices' M6 pins: 1.948% at (693.516, 346.497) of u_slice7; strip and channels 1.841%
+    func VDD: 2.384% (15.02 mV) at (693.516, 350.106) on M4 of u_slice7, at most 3.0%: PASS
+        top, down to the slices' M6 pins: 2.121% at (693.516, 346.497) of u_slice7; strip and channels 1.936%
         slice, from its M6 pins: 0.420%
-    func VSS: 2.134% (13.45 mV) at (9.252, 350.490) on M4 of u_slice4, at most 3.0%: PASS
-        top, down to the slices' M6 pins: 1.784% at (9.252, 346.113) of u_slice4; strip and channels 1.661%
+    func VSS: 2.416% (15.22 mV) at (617.724, 350.490) on M4 of u_slice7, at most 3.0%: PASS
+        top, down to the slices' M6 pins: 2.067% at (617.724, 346.113) of u_slice7; strip and channels 1.832%
         slice, from its M6 pins: 0.439%
-    shift VDD: 0.687% (4.33 mV) at (258.228, 14.580) on M1 of top, at most 3.0%: PASS
-    shift VSS: 0.584% (3.68 mV) at (344.520, 35.910) on M1 of top, at most 3.0%: PASS
+    shift VDD: 0.691% (4.35 mV) at (280.638, 35.100) on M1 of top, at most 3.0%: PASS
+    shift VSS: 0.617% (3.89 mV) at (285.282, 41.850) on M1 of top, at most 3.0%: PASS
     CHECK IR FLAT PASS: func shift
 
 .. list-table::
@@ -171,43 +180,55 @@ top's share (worst drop on a slice's M6 pins) and the slice's:
      - 4.937% / 3.787%
      - 4.674% / 3.437%
      -
-   * - r13c
+   * - r13c-a (breaks M8.S.8, M9.S.8)
      - func
      - 1.043% / 1.004%
      - 2.211% / 2.134%
      - 1.948% / 1.784%
      - 1.267% / 1.287%
-   * - r13c
+   * - r13c-a
      - shift
      - 0.548% / 0.423%
      - 0.687% / 0.584%
      - 0.423% / 0.410%
      -
+   * - r13c
+     - func
+     - 1.302% / 1.391%
+     - 2.384% / 2.416%
+     - 2.121% / 2.067%
+     - 1.565% / 1.590%
+   * - r13c
+     - shift
+     - 0.503% / 0.495%
+     - 0.691% / 0.617%
+     - 0.454% / 0.466%
+     -
 
 The slice's share is 0.420% (VDD) and 0.439% (VSS) in function mode and
-0.166% and 0.131% in shift mode, at 1.25 times. In shift mode the worst node
-is a clock buffer of the strip in both analyses, at the same place, and the
-flat figure scaled to the workload (0.55%) equals sign-off's.
+0.166% and 0.131% in shift mode, at 1.25 times. In shift mode the worst VDD node is
+the same clock trunk buffer of the strip in both analyses, and the flat
+figure scaled to the workload (0.55%) is within 0.05 point of sign-off's.
 
 The real current makes r12's grid worse, not better: 84% of a slice's
 current comes from its SRAM band, and the worst nodes sit at the die's north
 edge over the north slices' SRAMs, above the last bump row (y = 325 um),
 where only vertical M9 reached them. Sign-off's reading, one node for the
-whole pin, was optimistic there by 1.3 to 1.5 points at 1.25 times, and by
-0.9 point on r13c. The M9
-pitch alone does not help (4.94% on VDD in the trial); the M8 across the
-slices brings the flat drop to 2.21%, within the specification's 3%, with
-the top's share at 1.56% of the supply at the workload's power (budget
-1.8%). In r13c's current map the 0.68 mA drawn at the middle of u_slice1's
-row leaves through the stacks within 7 um of it (0.17 and 0.11 mA in the
-nearest two), no longer running 40 um to the bump columns.
+whole pin, was optimistic there by 1.3 to 1.5 points at 1.25 times, and is
+by about 0.8 point on r13c. The M9 pitch alone does not help (4.94% on VDD
+in the trial); the M8 across the slices brings the flat drop to 2.42%,
+within the specification's 3%, with the top's share at 1.70% of the supply
+at the workload's power (budget 1.8%). In r13c-a's current map the 0.68 mA
+drawn at the middle of u_slice1's row left through the stacks within 7 um
+of it (0.17 and 0.11 mA in the nearest two), no longer running 40 um to the
+bump columns.
 
-The bad input, the layout's DEF without its 126 M8 straps of 0.9 um or
-more, fails:
+The bad input, r13c's DEF without its 126 M8 straps of 0.8 um or more,
+fails:
 
 ::
 
-    CHECK IR FLAT func FAIL: VDD 3.449%, VSS 3.183% (at most 3.0% at 1.25 times the workload's power)
+    CHECK IR FLAT func FAIL: VDD 3.796%, VSS 3.688% (at most 3.0% at 1.25 times the workload's power)
     SEEN TO FAIL: flat IR drop, the grid without its M8 across the slices
 
 Congestion
@@ -229,20 +250,29 @@ route by region, from ``route/reports/congestion.rpt``:
      - 304
      - 679
      - 0
-   * - r13c
+   * - r13c-a (a stack every 2.376 um)
      - 913
      - 157
      - 1,071
      - 0
+   * - r13c (a stack every 4.752 um)
+     - 729
+     - 288
+     - 1,018
+     - 0
 
 The overflow stays in single 0.57 um gcell columns over the stacks, and
-detailed routing cleared it. The M8 across the die takes no routing
+detailed routing cleared it in both. The M8 across the die takes no routing
 resource, since signal routing ends on M7.
 
 Not done
 --------
 
-- DRC: RESULT
+- The deck did not finish on r13c: at two cores it had done 19 of its 512
+  windows by the deadline and was stopped. In those windows M9.S.8 gave no
+  marker and M8.S.8 44 (r12's same windows: 43, from the 0.096 um gap of
+  the strip's pin-line M8 pairs); every other rule stayed near r12's count.
+  ``--only drc`` must run again, whole.
 - The whole sign-off of the new layout (timing, clocks, routing and the
   rest) did not run; only ``ir`` in both modes.
 - The flat check is not yet among the own checks: ``scripts/ir.mk`` defines
