@@ -33,6 +33,7 @@ bump columns at x = 221 to 233 and 317 to 329 um (0.16 to 0.26 mA each).
 So the analysis puts each slice's current on three points of every pin row,
 the middle one on the centre line; the ``--lump`` runs below suggest that it
 also ties the rows together as one terminal.
+
 The slice itself draws 84% of its 25.9 mW in the four SRAMs of its north
 band (5.4 mW each with the 3.0 mW read estimate).
 
@@ -41,7 +42,7 @@ The top grid over the slices
 
 The top grid's M8 straps stop at each slice's halo: the grid generator cuts
 the core grid over a macro that has a grid of its own, and only M9, the
-target of the slice's stacks, crosses it. Over the slices, which cover 77%
+target of the slice's stacks, crosses it. Over the slices, which cover 70%
 of the die, the top therefore had no metal above M6 that runs across the M9
 straps. Current from a bump reached the M9 straps away from its pad only
 through the slices' 0.288 um M6 pins and two stacks per hop. This is why
