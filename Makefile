@@ -505,10 +505,11 @@ ci: ci-flow equiv-slice synth-top
 # runs and the project's own checks as targets of their own, then the
 # hand-off set. Under make -j the slice's two runs and the own checks start
 # together, and each of the top's runs once the slice's run of the same
-# power variant has passed. Each step leaves its log and exit status in
+# power variant has passed. The flat IR analysis reads the power of all four
+# runs, so it comes last. Each step leaves its log and exit status in
 # build/signoff/steps, and the verdict fails on a step that failed or never
 # ran. The hand-off is gathered even after a failed step.
-SIGNOFF_STEPS := $(addprefix signoff-,slice-func slice-shift top-func top-shift own-checks)
+SIGNOFF_STEPS := $(addprefix signoff-,slice-func slice-shift top-func top-shift ir-flat own-checks)
 
 .PHONY: $(SIGNOFF_STEPS)
 $(SIGNOFF_STEPS): signoff-%:
@@ -516,6 +517,7 @@ $(SIGNOFF_STEPS): signoff-%:
 
 signoff-top-func: signoff-slice-func
 signoff-top-shift: signoff-slice-shift
+signoff-ir-flat: signoff-top-func signoff-top-shift
 
 signoff: final-slice views-final-slice final-top
 	@scripts/run_signoff.sh --clear

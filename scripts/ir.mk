@@ -40,12 +40,11 @@ check-ir-flat-%:
 	@status=0; $(call check_ir_flat,$*,$(CHECK_IR_OUT)/$*) > $(CHECK_IR_OUT)/$*.log 2>&1 || status=$$?; \
 	grep -E '^(CHECK|func|shift|    )' $(CHECK_IR_OUT)/$*.log || true; exit $$status
 
-# The own checks take it through this list.
-CHECK_IR_OWN := check-ir-flat
-
 # BAD INPUT
 # The grid without its wide M8 straps, those across the slices, in function
-# mode.
+# mode. It reads the top's power from the last sign-off run.
+check-bad-inputs: check-bad-ir-flat
+
 check-bad-ir-flat:
 	@mkdir -p $(CHECK_BAD)
 	@$(CHECK_PYTHON) tests/cases/ir_grid_without_m8.py $(CHECK_TOP_DEF) $(CHECK_BAD)/ir_grid_without_m8.def 0.8

@@ -33,9 +33,10 @@ declare -A names=(
     [top-func]="top, functional power"
     [top-shift]="top, shift power"
     [own-checks]="own checks"
+    [ir-flat]="flat IR drop"
     [handoff]="hand-off"
 )
-order=(slice-func slice-shift top-func top-shift own-checks)
+order=(slice-func slice-shift top-func top-shift ir-flat own-checks)
 
 run_step() {
     local name=${names[$1]}
@@ -49,6 +50,8 @@ run_step() {
         top-shift)
             step "$name" signoff run signoff/lltlb_top.toml -j "$jobs" -D power_variant=-shift \
                 -D slice_variant=-shift --only power,ir ;;
+        ir-flat)
+            step "$name" make --no-print-directory check-ir-flat ;;
         own-checks)
             step "$name" make --no-print-directory check-own CHECK_FLAT_JOBS="${SIGNOFF_FLAT_JOBS:-1}" ;;
         handoff)
@@ -74,6 +77,7 @@ case ${1:-} in
         run_step slice-shift && slice_shift=0
         ((slice_func)) || run_step top-func
         ((slice_shift)) || run_step top-shift
+        run_step ir-flat
         run_step own-checks
         run_step handoff
         verdict ;;
