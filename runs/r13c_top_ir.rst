@@ -270,7 +270,8 @@ Not done
 --------
 
 - The deck did not finish on r13c: at two cores it had done 19 of its 512
-  windows by the deadline and was stopped. In those windows M9.S.8 gave no
+  windows when the machine ran out of memory and the run was killed, with
+  no verdict. In those windows M9.S.8 gave no
   marker and M8.S.8 44 (r12's same windows: 43, from the 0.096 um gap of
   the strip's pin-line M8 pairs); every other rule stayed near r12's count.
   ``--only drc`` must run again, whole.
