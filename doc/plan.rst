@@ -393,7 +393,7 @@ Power
 -----
 
 - Slice: M1 and M2 rails, M5 and M6 straps. The M6 straps are the slice's supply pins, and the M5 straps over the SRAMs take their M4 rails.
-- Top: M8 and M9 straps, with via stacks down to the slices' M6 pins. M7 carries no power straps, only via landings, so that it stays free for the buses over the south slices. The strip and channels have their own grid from M1 to M6. The stacks keep their V6 cuts 78 nm apart (the deck asks 45 nm between cuts of 32 nm), and each stack from an M9 strap to a slice pin is one cut column wide, so that its M7 landing stays within M7's 640 nm width limit.
+- Top: M9 straps in VDD and VSS pairs of 1.376 um, 1.0 um apart, at 4.752 um (the slices' column pitch over 37), so that every slice copy sees the same stack pattern, one stack of each net every 4.752 um along each of its M6 pin rows. M8 straps run across the whole die in pairs of 0.84 um, midway between the slices' pin pairs, because the grid over a macro that has its own grid would otherwise end its M8 at the macro's halo and leave nothing above M6 across the M9 straps over 70% of the die. M8 and M9 keep 1 um between long edges, as the deck asks. M7 carries no power straps, only via landings, so that it stays free for the buses over the south slices. The strip and channels have their own grid from M1 to M6. The stacks keep their cuts 114 nm apart on every layer, and each stack from an M9 strap to a slice pin is one cut column wide, so that its M7 landing stays within M7's 640 nm width limit.
 - Bumps: a VDD and VSS checkerboard at 50 um pitch over the whole die. The power sources are the bump pads' footprints on M9.
 
 Static IR drop scales with current, so the specification's 3% at 1.25 times peak
