@@ -420,13 +420,19 @@ $(HANDOFF)/$(SLICE)/$(SLICE).lef $(HANDOFF)/$(SLICE)/$(SLICE)_SS.lib $(HANDOFF)/
 
 HANDOFF_FILES += $(foreach file,$(SLICE).lef $(SLICE)_SS.lib $(SLICE)_FF.lib,$(HANDOFF)/$(SLICE)/$(file))
 
+# The top's views, the sign-off parasitics, the scan definitions with their
+# phases, the read-back checks and the manifest.
+-include scripts/handoff.mk
+
 # Every file is gathered afresh, and a missing one does not stop the others.
+# A failed write of the top's views shows as their files missing.
 .PHONY: handoff
 handoff:
-	@rm -rf $(HANDOFF)
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
+	-@$(MAKE) --no-print-directory $(addprefix -o ,$(HANDOFF_LAYOUTS)) views-final-top
 	@$(MAKE) --no-print-directory -k $(HANDOFF_FILES) \
-	    || { echo "HANDOFF FAIL: the inputs named above are missing or stale"; exit 1; }
-	@echo "HANDOFF PASS: $(words $(HANDOFF_FILES)) files and their IR notes in $(HANDOFF)"
+	    || { echo "HANDOFF FAIL: the inputs named above are missing, empty or stale, or a read-back failed"; exit 1; }
+	@echo "HANDOFF PASS: $(words $(HANDOFF_FILES)) files, their IR notes and the manifest in $(HANDOFF)"
 
 # The hand-off must fail on a slice view whose final database has changed
 # since the view was made, and pass after a rerun of the final stage that

@@ -1,0 +1,40 @@
+# FINAL TOP VIEWS
+# The abstract, the bump table and the timing models of the routed top, on
+# its extracted wires, one corner a session, with the slices read as their
+# final views of the same corner. They go beside the top's final database.
+TOP_VIEW_CORNERS := SS FF
+TOP_VIEWS_SDC    ?= constraints/$(TOP)/views.sdc
+TOP_FINAL_VIEWS  := $(addprefix $(B)/$(TOP)/final/,$(TOP).lef $(TOP).bumps.csv \
+                      $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP)_$(corner).lib))
+
+$(B)/$(TOP)/final/views.stamp: $(B)/$(TOP)/final/$(TOP).odb $(SLICE_FINAL_VIEWS) FORCE
+	@scripts/flow_stamp $@ $< $(B)/$(TOP)/final/$(TOP).spef $(LEVEL_SDC_FILES) $(FLOW_COMMON) \
+	    flow/views_top.tcl $(SETTINGS_$(TOP)) flow/settings/$(TOP).tcl $(SLICE_FINAL_VIEWS) \
+	    $(foreach corner,$(TOP_VIEW_CORNERS),$(call kit_libs,$(corner))) $(LAYOUT_WORDS)
+
+$(TOP_FINAL_VIEWS) &: export FLOW_INPUT_DB = $(B)/$(TOP)/final/$(TOP).odb
+$(TOP_FINAL_VIEWS) &: export FLOW_SPEF = $(B)/$(TOP)/final/$(TOP).spef
+$(TOP_FINAL_VIEWS) &: export FLOW_VIEWS_SDC = $(TOP_VIEWS_SDC)
+$(TOP_FINAL_VIEWS) &: export FLOW_VIEW_DIR = $(B)/$(TOP)/final
+$(TOP_FINAL_VIEWS) &: export FLOW_STAGE_DIR = $(B)/$(TOP)/final/views
+$(TOP_FINAL_VIEWS) &: $(B)/$(TOP)/final/views.stamp
+	@echo "final views of $(TOP)"
+	@mkdir -p $(B)/$(TOP)/final/views
+	@$(foreach corner,$(TOP_VIEW_CORNERS),FLOW_VIEW_CORNER=$(corner) \
+	    FLOW_LIBS="$(call kit_libs,$(corner)) $(B)/$(SLICE)/final/$(SLICE)_$(corner).lib" \
+	    $(call RUN_LAYOUT,flow/views_top.tcl,views/views_$(corner));)
+
+.PHONY: views-final-top
+views-final-top: $(TOP_FINAL_VIEWS)
+
+# The hand-off writes the top's views when their stamp has changed, but
+# never the layouts beneath them.
+HANDOFF_LAYOUTS := $(B)/$(TOP)/final/$(TOP).odb $(SLICE_FINAL_VIEWS)
+
+# HAND-OFF VIEWS
+$(HANDOFF)/$(TOP)/$(TOP).lef $(HANDOFF)/$(TOP)/$(TOP).bumps.csv $(HANDOFF)/$(TOP)/$(TOP)_SS.lib \
+$(HANDOFF)/$(TOP)/$(TOP)_FF.lib: $(HANDOFF)/$(TOP)/%:
+	@$(call handoff_need,$(B)/$(TOP)/final/$*,$(B)/$(TOP)/final/views.stamp)
+	@mkdir -p $(@D) && cp $(B)/$(TOP)/final/$* $@
+
+HANDOFF_FILES += $(foreach file,$(TOP).lef $(TOP).bumps.csv $(TOP)_SS.lib $(TOP)_FF.lib,$(HANDOFF)/$(TOP)/$(file))
