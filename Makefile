@@ -365,8 +365,7 @@ handoff_run_inputs = python3 -c 'import json, sys; \
 
 # $(1) level, $(2) the libraries of its macros at SS
 define HANDOFF_LEVEL
-$(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef $(HANDOFF)/$(1)/$(1).scan.json: \
-    $(HANDOFF)/$(1)/%:
+$(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v: $(HANDOFF)/$(1)/%:
 	@$$(call handoff_need,$(B)/$(1)/final/$$*,$(B)/$(1)/final/inputs.stamp)
 	@mkdir -p $$(@D) && cp $(B)/$(1)/final/$$* $$@
 
@@ -381,7 +380,7 @@ $(HANDOFF)/$(1)/$(1)_%.sdc:
 	    sta -no_splash -exit scripts/write_mode_sdc.tcl > $(HANDOFF)/logs/$(1)_$$*_sdc.log 2>&1 \
 	    || { tail -5 $(HANDOFF)/logs/$(1)_$$*_sdc.log; echo "HANDOFF FAIL: $$@ not written"; exit 1; }
 
-HANDOFF_FILES += $(foreach file,$(1).gds $(1).v $(1).spef $(1).scan.json,$(HANDOFF)/$(1)/$(file)) \
+HANDOFF_FILES += $(foreach file,$(1).gds $(1).v,$(HANDOFF)/$(1)/$(file)) \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
 endef
 

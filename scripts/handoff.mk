@@ -38,3 +38,40 @@ $(HANDOFF)/$(TOP)/$(TOP)_FF.lib: $(HANDOFF)/$(TOP)/%:
 	@mkdir -p $(@D) && cp $(B)/$(TOP)/final/$* $@
 
 HANDOFF_FILES += $(foreach file,$(TOP).lef $(TOP).bumps.csv $(TOP)_SS.lib $(TOP)_FF.lib,$(HANDOFF)/$(TOP)/$(file))
+
+# A sign-off run is stale when a file of the build that it read has changed.
+# $(1) the run's folder
+handoff_run_fresh = inputs=$$($(call handoff_run_inputs,$(1)/report.json)) && [ -n "$$inputs" ] \
+    || { echo "HANDOFF STALE: $(1)/report.json records no file of the build"; exit 1; }; \
+    stale=0; for changed in $$($(handoff_changed) <<< "$$inputs"); do \
+        echo "HANDOFF STALE: $$changed changed since the run $(1) read it"; stale=1; \
+    done; [ $$stale = 0 ]
+
+# PARASITICS
+# Sign-off's extraction of each level, the one that its timing read. ASAP7
+# has one set of rules, so the SS and FF files are the same extraction.
+# $(1) level, $(2) corner
+define HANDOFF_SPEF
+$(HANDOFF)/$(1)/$(1)_$(2).spef:
+	@$$(call handoff_need,$(call signoff_run,$(1),func)/parasitics/$(2).spef $(call signoff_run,$(1),func)/report.json)
+	@$$(call handoff_run_fresh,$(call signoff_run,$(1),func))
+	@mkdir -p $$(@D) && cp $(call signoff_run,$(1),func)/parasitics/$(2).spef $$@
+
+HANDOFF_FILES += $(HANDOFF)/$(1)/$(1)_$(2).spef
+endef
+
+$(foreach level,$(SLICE) $(TOP),$(foreach corner,SS FF,$(eval $(call HANDOFF_SPEF,$(level),$(corner)))))
+
+# SCAN DEFINITIONS
+# The hand-off copy adds each chain's phase and the statement on lockup
+# latches to the final stage's definition.
+HANDOFF_SCAN := $(foreach level,$(SLICE) $(TOP),$(HANDOFF)/$(level)/$(level).scan.json)
+
+$(HANDOFF_SCAN): $(HANDOFF)/%.scan.json:
+	@$(call handoff_need,$(B)/$(notdir $*)/final/$(notdir $*).scan.json $(B)/$(TOP)/final/$(TOP).scan.json)
+	@$(call handoff_need,$(B)/$(notdir $*)/final/$(notdir $*).scan.json,$(B)/$(notdir $*)/final/inputs.stamp)
+	@mkdir -p $(@D)
+	@python3 scripts/handoff_scan.py --definition $(B)/$(notdir $*)/final/$(notdir $*).scan.json \
+	    --top $(B)/$(TOP)/final/$(TOP).scan.json --out $@
+
+HANDOFF_FILES += $(HANDOFF_SCAN)
