@@ -75,3 +75,84 @@ $(HANDOFF_SCAN): $(HANDOFF)/%.scan.json:
 	    --top $(B)/$(TOP)/final/$(TOP).scan.json --out $@
 
 HANDOFF_FILES += $(HANDOFF_SCAN)
+
+# READ-BACK
+# Each view is read back once from the hand-off folder: the abstract and
+# the timing views against the netlist's ports, the FF view against the SS
+# view, the top's GDS for its eight merged slices, and the top's timing view
+# against flat timing of the routed design, port by port in function mode.
+# The flat side reads both netlists and sign-off's parasitics of this set.
+HANDOFF_CHECKS      := $(HANDOFF)/checks
+HANDOFF_CHECK_VIEWS := python3 scripts/check_views.py
+# The view's tables are read between their index points, and a port's worst
+# path in the view may end on another register than flat. On r12 with the
+# flow's extraction, port slack agreed within 10.2 ps at SS and 8.9 ps at FF.
+HANDOFF_MODEL_MARGIN ?= 15
+HANDOFF_STA          ?= sta -no_splash -exit
+# These inputs are bounded by set_max_delay -ignore_clock_latency from the
+# pin, which a view that holds the clock tree in its arcs can't express. The
+# mode SDCs keep the bound on the netlist, so only their hold is compared.
+HANDOFF_MODEL_BOUNDED := rst_core_n rst_fabric_n bist_start
+
+define HANDOFF_VIEW_CHECKS
+$(HANDOFF_CHECKS)/ports_$(1).txt: $(addprefix $(HANDOFF)/$(1)/$(1),.v .lef _SS.lib _FF.lib)
+	@mkdir -p $$(@D)
+	@$(HANDOFF_CHECK_VIEWS) ports --design $(1) --netlist $(HANDOFF)/$(1)/$(1).v --lef $(HANDOFF)/$(1)/$(1).lef \
+	    --lib $(HANDOFF)/$(1)/$(1)_SS.lib $(HANDOFF)/$(1)/$(1)_FF.lib > $$@.log 2>&1 \
+	    && mv $$@.log $$@ || { cat $$@.log; exit 1; }
+	@tail -1 $$@
+
+$(HANDOFF_CHECKS)/corners_$(1).txt: $(addprefix $(HANDOFF)/$(1)/$(1),_SS.lib _FF.lib)
+	@mkdir -p $$(@D)
+	@$(HANDOFF_CHECK_VIEWS) corners --design $(1) --slow $(HANDOFF)/$(1)/$(1)_SS.lib \
+	    --fast $(HANDOFF)/$(1)/$(1)_FF.lib > $$@.log 2>&1 && mv $$@.log $$@ || { cat $$@.log; exit 1; }
+	@tail -1 $$@
+
+HANDOFF_FILES += $(HANDOFF_CHECKS)/ports_$(1).txt $(HANDOFF_CHECKS)/corners_$(1).txt
+endef
+
+$(foreach level,$(SLICE) $(TOP),$(eval $(call HANDOFF_VIEW_CHECKS,$(level))))
+
+$(HANDOFF_CHECKS)/gds_$(TOP).txt: $(HANDOFF)/$(TOP)/$(TOP).gds
+	@mkdir -p $(@D)
+	@$(HANDOFF_CHECK_VIEWS) gds --design $(TOP) --gds $< --macro $(SLICE) --copies 8 > $@.log 2>&1 \
+	    && mv $@.log $@ || { cat $@.log; exit 1; }
+	@tail -1 $@
+
+HANDOFF_FILES += $(HANDOFF_CHECKS)/gds_$(TOP).txt
+
+# The model side is one instance of the view, wired to ports of the same
+# names. A session that fails leaves no report, and the judging fails.
+$(HANDOFF_CHECKS)/model_timing/wrapper.v: $(HANDOFF)/$(TOP)/$(TOP).v
+	@mkdir -p $(@D)
+	@$(HANDOFF_CHECK_VIEWS) wrapper --design $(TOP) --netlist $< --module $(TOP)_view --out $@
+
+# $(1) corner
+define HANDOFF_MODEL_TIMING
+$(HANDOFF_CHECKS)/model_timing/flat_$(1).txt: $(addprefix $(HANDOFF)/,$(TOP)/$(TOP).v $(TOP)/$(TOP)_$(1).spef \
+    $(SLICE)/$(SLICE).v $(SLICE)/$(SLICE)_$(1).spef)
+	@mkdir -p $$(@D) $(HANDOFF)/logs
+	@env CHECK_SIDE=flat CHECK_CORNER=$(1) CHECK_LIBS="$(call kit_libs,$(1)) $(SRAM_LIB)" \
+	    CHECK_TOP_NETLIST=$(HANDOFF)/$(TOP)/$(TOP).v CHECK_SLICE_NETLIST=$(HANDOFF)/$(SLICE)/$(SLICE).v \
+	    CHECK_TOP_SPEF=$(HANDOFF)/$(TOP)/$(TOP)_$(1).spef CHECK_SLICE_SPEF=$(HANDOFF)/$(SLICE)/$(SLICE)_$(1).spef \
+	    CHECK_REPORT=$$@ $(HANDOFF_STA) scripts/check_model_timing.tcl > $(HANDOFF)/logs/flat_timing_$(1).log 2>&1 \
+	    || { rm -f $$@; tail -5 $(HANDOFF)/logs/flat_timing_$(1).log; exit 1; }
+
+$(HANDOFF_CHECKS)/model_timing/model_$(1).txt: $(HANDOFF)/$(TOP)/$(TOP)_$(1).lib $(HANDOFF_CHECKS)/model_timing/wrapper.v
+	@mkdir -p $(HANDOFF)/logs
+	@env CHECK_SIDE=model CHECK_CORNER=$(1) CHECK_LIBS=$(HANDOFF)/$(TOP)/$(TOP)_$(1).lib \
+	    CHECK_WRAPPER=$(HANDOFF_CHECKS)/model_timing/wrapper.v CHECK_DESIGN=$(TOP)_view CHECK_REPORT=$$@ \
+	    $(HANDOFF_STA) scripts/check_model_timing.tcl > $(HANDOFF)/logs/model_timing_$(1).log 2>&1 \
+	    || { rm -f $$@; tail -5 $(HANDOFF)/logs/model_timing_$(1).log; exit 1; }
+
+$(HANDOFF_CHECKS)/model_timing_$(1).txt: $(HANDOFF_CHECKS)/model_timing/flat_$(1).txt \
+    $(HANDOFF_CHECKS)/model_timing/model_$(1).txt
+	@$(HANDOFF_CHECK_VIEWS) timing --corner $(1) --flat $$< --model $$(word 2,$$^) \
+	    --margin $(HANDOFF_MODEL_MARGIN) --bounded $(HANDOFF_MODEL_BOUNDED) > $$@.log 2>&1 \
+	    && mv $$@.log $$@ || { cat $$@.log; exit 1; }
+	@tail -1 $$@
+
+HANDOFF_FILES += $(HANDOFF_CHECKS)/model_timing_$(1).txt
+endef
+
+$(foreach corner,$(TOP_VIEW_CORNERS),$(eval $(call HANDOFF_MODEL_TIMING,$(corner))))
