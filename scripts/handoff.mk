@@ -156,3 +156,20 @@ HANDOFF_FILES += $(HANDOFF_CHECKS)/model_timing_$(1).txt
 endef
 
 $(foreach corner,$(TOP_VIEW_CORNERS),$(eval $(call HANDOFF_MODEL_TIMING,$(corner))))
+
+# MANIFEST
+# Every file with its digest, source and maker, once all of them are there.
+# The manifest fails on a file that is missing or empty, and on any stage
+# beneath the set that make would redo.
+HANDOFF_MANIFEST := $(HANDOFF)/manifest.tsv
+HANDOFF_RECORD   ?=
+HANDOFF_STAMPS   := $(foreach level,$(SLICE) $(TOP),$(foreach stage,synth floorplan place cts route eco final,                       $(B)/$(level)/$(stage)/inputs.stamp) $(B)/$(level)/final/views.stamp)
+
+$(HANDOFF_MANIFEST): $(HANDOFF_FILES)
+	@mkdir -p $(HANDOFF)/logs
+	@printf '%s\n' $^ > $(HANDOFF)/logs/expected.txt
+	@python3 scripts/handoff_manifest.py --root $(HANDOFF) --expect $(HANDOFF)/logs/expected.txt \
+	    --func-variant $(TOP)=$(FUNC_VARIANT_$(TOP)) --record '$(HANDOFF_RECORD)' --stamps $(HANDOFF_STAMPS) \
+	    --out $@
+
+HANDOFF_FILES += $(HANDOFF_MANIFEST)
