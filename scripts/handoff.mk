@@ -173,3 +173,54 @@ $(HANDOFF_MANIFEST): $(HANDOFF_FILES)
 	    --out $@
 
 HANDOFF_FILES += $(HANDOFF_MANIFEST)
+
+# BAD VIEWS
+# Each read-back check must fail once on a bad copy of a view of the last
+# make handoff: the top's abstract with an input drawn as an output, a
+# timing view that lacks a pin, the SS view given as the FF view, the SS
+# model against flat timing at FF, a top GDS of empty slices, a scan
+# definition with a chain through a slice of another group, and a set with
+# an empty netlist.
+HANDOFF_BAD_VIEWS := $(CHECKS)/bad_handoff_views
+handoff_bad_case   = $(CHECK_PYTHON) tests/cases/handoff_bad_views.py
+
+.PHONY: check-bad-handoff-views
+check-bad-inputs: check-bad-handoff-views
+check-bad-handoff-views:
+	@rm -rf $(HANDOFF_BAD_VIEWS) && mkdir -p $(HANDOFF_BAD_VIEWS)/set/$(TOP)
+	@$(handoff_bad_case) lef-direction $(HANDOFF)/$(TOP)/$(TOP).lef $(HANDOFF_BAD_VIEWS)/$(TOP).lef
+	@$(CHECK_EXPECT_FAIL) 'hand-off ports, top abstract with core0_req_valid as an output' \
+	    $(HANDOFF_BAD_VIEWS)/lef.log 'core0_req_valid is output, the netlist has input' \
+	    $(HANDOFF_CHECK_VIEWS) ports --design $(TOP) --netlist $(HANDOFF)/$(TOP)/$(TOP).v \
+	    --lef $(HANDOFF_BAD_VIEWS)/$(TOP).lef --lib $(HANDOFF)/$(TOP)/$(TOP)_SS.lib
+	@$(handoff_bad_case) lib-missing $(HANDOFF)/$(TOP)/$(TOP)_SS.lib $(HANDOFF_BAD_VIEWS)/$(TOP)_SS.lib
+	@$(CHECK_EXPECT_FAIL) 'hand-off ports, top SS view without walk_req_ready' \
+	    $(HANDOFF_BAD_VIEWS)/lib.log 'walk_req_ready missing' \
+	    $(HANDOFF_CHECK_VIEWS) ports --design $(TOP) --netlist $(HANDOFF)/$(TOP)/$(TOP).v \
+	    --lef $(HANDOFF)/$(TOP)/$(TOP).lef --lib $(HANDOFF_BAD_VIEWS)/$(TOP)_SS.lib
+	@$(CHECK_EXPECT_FAIL) 'hand-off corners, the top SS view given as its FF view' \
+	    $(HANDOFF_BAD_VIEWS)/corners.log 'arcs where .* is not the faster view' \
+	    $(HANDOFF_CHECK_VIEWS) corners --design $(TOP) --slow $(HANDOFF)/$(TOP)/$(TOP)_SS.lib \
+	    --fast $(HANDOFF)/$(TOP)/$(TOP)_SS.lib
+	@$(CHECK_EXPECT_FAIL) 'hand-off model timing, the SS model against flat timing at FF' \
+	    $(HANDOFF_BAD_VIEWS)/timing.log 'model timing at FF: [0-9]+ ports beyond' \
+	    $(HANDOFF_CHECK_VIEWS) timing --corner FF --flat $(HANDOFF_CHECKS)/model_timing/flat_FF.txt \
+	    --model $(HANDOFF_CHECKS)/model_timing/model_SS.txt --margin $(HANDOFF_MODEL_MARGIN) \
+	    --bounded $(HANDOFF_MODEL_BOUNDED)
+	@$(handoff_bad_case) gds-unmerged $(HANDOFF_BAD_VIEWS)/$(TOP).gds
+	@$(CHECK_EXPECT_FAIL) 'hand-off GDS, a top of eight empty slice cells' \
+	    $(HANDOFF_BAD_VIEWS)/gds.log '$(SLICE) has 0 shapes and 0 instances: not merged' \
+	    $(HANDOFF_CHECK_VIEWS) gds --design $(TOP) --gds $(HANDOFF_BAD_VIEWS)/$(TOP).gds --macro $(SLICE) --copies 8
+	@$(handoff_bad_case) scan-group $(B)/$(TOP)/final/$(TOP).scan.json $(HANDOFF_BAD_VIEWS)/$(TOP).scan.json
+	@$(CHECK_EXPECT_FAIL) 'hand-off scan definition, chain 0 through slice 1' \
+	    $(HANDOFF_BAD_VIEWS)/scan.log 'slices with chains in several groups' \
+	    $(CHECK_PYTHON) scripts/handoff_scan.py --definition $(HANDOFF_BAD_VIEWS)/$(TOP).scan.json \
+	    --top $(HANDOFF_BAD_VIEWS)/$(TOP).scan.json --out $(HANDOFF_BAD_VIEWS)/scan_out.json
+	@cp $(HANDOFF)/$(TOP)/$(TOP).bumps.csv $(HANDOFF_BAD_VIEWS)/set/$(TOP)/
+	@: > $(HANDOFF_BAD_VIEWS)/set/$(TOP)/$(TOP).v
+	@printf '%s\n' $(HANDOFF_BAD_VIEWS)/set/$(TOP)/$(TOP).bumps.csv $(HANDOFF_BAD_VIEWS)/set/$(TOP)/$(TOP).v \
+	    > $(HANDOFF_BAD_VIEWS)/expected.txt
+	@$(CHECK_EXPECT_FAIL) 'hand-off manifest, a set with an empty netlist' \
+	    $(HANDOFF_BAD_VIEWS)/manifest.log 'HANDOFF EMPTY: .*/$(TOP).v' \
+	    $(CHECK_PYTHON) scripts/handoff_manifest.py --root $(HANDOFF_BAD_VIEWS)/set \
+	    --expect $(HANDOFF_BAD_VIEWS)/expected.txt --out $(HANDOFF_BAD_VIEWS)/set/manifest.tsv
