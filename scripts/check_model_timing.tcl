@@ -59,8 +59,8 @@ set_propagated_clock [all_clocks]
 
 # PORT SLACK
 # A clock port's slack is that of the registers it clocks, which the model
-# does not hold, and an input that reaches no endpoint has a slack of its
-# input delay alone. Both are marked and left to the judging.
+# does not hold, and an input that drives nothing has a slack of its input
+# delay alone. Both are marked and left to the judging.
 set clock_ports [lsort -unique [concat {*}[lmap clock [all_clocks] {
     lmap source [get_property $clock sources] {get_full_name $source}}]]]
 set out [open $::env(CHECK_REPORT) w]
@@ -74,7 +74,7 @@ foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]]
     }
     set kind timed
     if {$side eq "flat" && $direction eq "input"
-            && [llength [all_fanout -flat -endpoints_only -from [get_ports $port]]] == 0} {
+            && [llength [get_pins -quiet -of_objects [get_nets -quiet $port]]] == 0} {
         set kind unread
     }
     set slacks {}

@@ -370,7 +370,7 @@ def check_timing(args):
         if kind == "unread":
             skipped["unread"] += 1
             if model_slacks != ["none", "none"]:
-                problems.append(f"{port} reaches no endpoint flat, but the model times it ({' '.join(model_slacks)})")
+                problems.append(f"{port} drives nothing flat, but the model times it ({' '.join(model_slacks)})")
             continue
         for index, check in enumerate(("setup", "hold")):
             if check == "setup" and port in args.bounded:

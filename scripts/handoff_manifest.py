@@ -20,6 +20,8 @@ ORIGINS = [
     (r"(?P<level>\w+)/(?P=level)_(?P<mode>\w+)\.sdc$", "constraints/{level}/{mode}.sdc", "hand-off",
      "scripts/write_mode_sdc.tcl on build/{level}/final/{level}.v"),
     (r"(?P<level>\w+)/(?P=level)_(?P<corner>SS|FF)\.spef$", "{run}/parasitics/{corner}.spef", "sign-off", "{run}"),
+    (r"(?P<level>\w+)/ir/(?P=level)_flat_(?P<mode>func|shift)_\w+\.(png|csv)$", "build/checks/ir_flat/{mode}",
+     "flat IR analysis", "scripts/check_ir_flat.py"),
     (r"(?P<level>\w+)/ir/(?P=level)_(?P<mode>func|shift)_\w+\.(png|txt)$", "{run}/ir", "sign-off", "{run}"),
     (r"checks/.*$", "read-back of this set", "hand-off", "scripts/check_views.py"),
 ]
