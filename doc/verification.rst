@@ -22,7 +22,7 @@ and walker inputs on the falling edge of ``clk_core`` and the AHB-Lite inputs on
 the falling edge of ``clk_fabric``, so no input changes where the design samples
 it.
 
-The bench has three kinds of agent:
+The bench has four kinds of agent:
 
 - Eight core agents. Each presents requests with valid/ready, holding valid and
   data until ready, and takes a fresh request ID from those it has no answer
@@ -34,8 +34,18 @@ The bench has three kinds of agent:
   and answers with one fill after a random delay, in any order. It can hold the
   fills of chosen pages, send stray fills on command, and abandons every walk
   while ``rst_core_n`` is asserted.
-- An AHB-Lite master with single NONSEQ transfers. The block is the only
-  slave, so ``ahb_hready`` is its own ``ahb_hreadyout``.
+- An AHB-Lite master with single NONSEQ transfers. In most runs the block is
+  the only slave, so ``ahb_hready`` is its own ``ahb_hreadyout``. After a
+  fabric reset the master starts no transfer until the block's synchronizer
+  has let go (the third ``clk_fabric`` edge after the release), since the
+  block answers ERROR until then.
+- In the ``ahb_reset`` test, a second slave on the same bus. The bench then
+  plays the decoder and multiplexor of an AHB-Lite system: ``ahb_hready`` is
+  the ``HREADYOUT`` of whichever slave owns the data phase, or high from the
+  default slave when none does. The second slave inserts 0 to 3 wait states of
+  its own and answers OKAY. A transfer to the block can follow one to the
+  second slave, so that the block sees its address phase held while
+  ``ahb_hready`` is low and taken at the edge where the other data phase ends.
 
 Reference model
 ---------------
@@ -96,8 +106,15 @@ Checks in every run
   one no-install. No slice has more than ``MMT_ENTRIES`` walks in flight.
   ``MMT_ENTRIES`` is read from ``CONFIG`` at the start of each run.
 - A walk request, once valid, stays valid and unchanged until it is taken.
-- Every ready and valid output is low at every edge while its reset is
-  asserted, from the edge after the assertion.
+- Every ready and valid output of the core ports and the walker port is low
+  at every edge while its reset is asserted, from the edge after the
+  assertion. The AHB-Lite slave is held to the AHB-Lite rules instead.
+- While the fabric reset is asserted, and for the two edges after its release
+  that the block's synchronizer adds, the idle slave answers OKAY with
+  ``ahb_hreadyout`` high and ``ahb_hrdata`` zero. A transfer whose address
+  phase is taken in that time, or whose data phase is still waiting at an edge
+  in it, must end in ERROR and never OKAY, with at most 4 wait states once
+  the reset has reached it. This is judged from the bus alone in every run.
 - ``coreC_rsp_data`` and ``walk_req_data`` are zero while their valid is low.
   ``ahb_hrdata`` is zero outside the data phase of a read, and an idle slave
   answers OKAY with ``ahb_hreadyout`` high. An ERROR response takes its two
@@ -129,7 +146,7 @@ last.
 Test plan
 ---------
 
-The R rows are the design review's first round and S1 to S3 its second.
+The R rows are the design review's first round and S1 to S6 its second.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +201,7 @@ The R rows are the design review's first round and S1 to S3 its second.
        walk requests three cycles in four.
      - S2, with the merge, replay, fill and permission rows
    * - ``shootdown``
-     - ``+test=shootdown +seed=6``
+     - ``+test=shootdown +then=completion_order +seed=6``
      - Invalidations by VA, ASID and VMID and invalidate-all from several ports,
        several in one cycle, while one slice is blocked by a full table of held
        walks, with completion order checked against acceptance order. Each kind clears what
@@ -195,8 +212,11 @@ The R rows are the design review's first round and S1 to S3 its second.
        lack of core credit, released core by core. A global and a private page
        walked under ASID 7 across an invalidation by VA under ASID 5. The
        protocol model cases of the shootdown (listed below) that need no
-       sweep over the fill timing.
-     - R2, R6, S1, S3, with the invalidation rows
+       sweep over the fill timing. Old hits held in every slice's own response
+       queue across an invalidation, and every slice's table filled with held
+       walks across an invalidation by ASID. Then the ``completion_order``
+       test.
+     - R2, R6, S1, S3, S6, with the invalidation rows
    * - ``races``
      - ``+test=races +seed=12``
      - An invalidation by VA of a remapped page accepted in each cycle from 16
@@ -215,7 +235,7 @@ The R rows are the design review's first round and S1 to S3 its second.
        At rest the block must hold exactly the credits each core gave.
      - R5, with the credit rules
    * - ``ahb``
-     - ``+test=ahb +seed=8``
+     - ``+test=ahb +then=ahb_reset +seed=8``
      - Every register and its reset value, writes to read-only registers, ERROR
        for every size but 2 and for unlisted and unaligned addresses, a
        transfer that is not selected. ``ERR_INJECT`` on the tag word, the entry
@@ -224,7 +244,8 @@ The R rows are the design review's first round and S1 to S3 its second.
        The page is then written bad again into the way just cleared, and an
        invalidation by VA that reads it first must add one more. Stray fills
        for a free index and for a walking entry with another VPN. ``STATUS`` bit 1 write-1-to-clear, and a
-       second invalidate-all while the first is busy is ignored.
+       second invalidate-all while the first is busy is ignored. Then the
+       ``ahb_reset`` test.
      - counters, register map
    * - ``bist``
      - ``+test=bist +seed=9``
@@ -242,8 +263,10 @@ The R rows are the design review's first round and S1 to S3 its second.
        write to ``ERR_INJECT`` in core reset has no effect. Fabric reset alone
        in mid-transfer, four times at other offsets, with core hits going on at
        no less than half their rate. Both resets together. The fabric reset
-       asserted in each cycle of a core-side register transfer. Ports and the
-       AHB-Lite master present a transfer from the first cycle after release.
+       asserted in each cycle of a core-side register transfer. The ports
+       present a request from the first cycle after release, and the AHB-Lite
+       master a transfer from the first cycle in which the block is out of
+       reset.
      - R7, R10, with the reset table
    * - ``reset_sweep``
      - ``+test=reset_sweep +seed=11``
@@ -251,6 +274,62 @@ The R rows are the design review's first round and S1 to S3 its second.
        of a core-side register transfer (eight offsets 2.13 ns apart, each at
        another phase of both clocks), with lookups in flight.
      - R10
+
+The sign-off command takes at most twelve runs, so two tests follow another
+in one run, named by ``+then=``. Each can also run alone with ``+test=``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 50 18
+
+   * - test
+     - plusargs alone
+     - what it shows
+     - covers
+   * - ``ahb_reset``
+     - ``+test=ahb_reset +seed=14``
+     - With the second slave on the bus, one transfer taken at each fabric
+       edge from four before to six after the release of ``rst_fabric_n``,
+       eleven resets for each of an ``ID`` read, a ``STRAY_FILLS`` read, a
+       ``PARITY_ERRORS`` write and a ``CONFIG`` read (the last behind the
+       default slave, the others behind 0 to 3 wait states of the second
+       slave). Edges up to the second after the release must give ERROR, and
+       later ones the register's answer. Eight transfers in one held fabric
+       reset, an invalidate-all and an ``ERR_INJECT`` write among them, all
+       ERROR and without effect. The fabric reset asserted at 0.9 ns steps
+       through an invalidate-all write and a ``STATUS`` read waiting on their
+       handshake (16 steps each), and at 0.4 ns steps through the ERROR
+       response to an unlisted address (10 steps). What the reset meets must
+       end in ERROR. In a held core reset, ``ID`` and ``CONFIG`` answer and every
+       core-side register gets ERROR, and ``CTRL`` writes there start nothing.
+       One transfer at each fabric edge from four before to nine after the
+       release of ``rst_core_n``, for a ``STRAY_FILLS`` read, a
+       ``PARITY_ERRORS`` write and an ``ID`` read.
+     - S5, with the reset table
+   * - ``completion_order``
+     - ``+test=completion_order +seed=15``
+     - Core 0 spends its eight credits on hits and keeps them. It then sends
+       invalidation A, and core 1 sends B, accepted one cycle later. Neither
+       completion may leave for 300 cycles (800 where A or B sweeps a whole
+       slice). Core 0 then returns one credit, and B's completion must leave
+       in a later cycle than A's. Four rounds: A and B by VA in two slices, by
+       VA in one slice, A by ASID with B by VA, and A by VA with B by VMID.
+     - S6, with the invalidation rows
+
+Both tests pass on the RTL with the AHB-Lite reset change, in Verilator and
+in the four-state simulator. In the ``ahb`` run the fabric reset turned 12
+of the 16 invalidate-all writes and 14 of the 16 ``STATUS`` reads into ERROR,
+and the others had finished OKAY before an edge in reset saw them. A
+core-side register first answered OKAY at the fourth or fifth fabric edge
+after the release of ``rst_core_n``. On the RTL from before the change the
+test failed at once. ``ahb_hreadyout`` was low in reset, address phases taken
+by the second slave's ``HREADY`` in reset were answered OKAY after the
+release, and a transfer taken in a held reset waited until the release.
+
+``completion_order`` passed on the unchanged RTL, so the case was already
+handled. In every round B's completion left 22 to 536 cycles after A's, and
+neither left while core 0 had no credit. With a sequencer that does not wait
+for the completion's grant, B's completion left first and the run failed.
 
 One more run is not among the twelve that the sign-off command repeats. The
 power and IR checks in shift mode name it by its plusargs.
@@ -368,10 +447,13 @@ Figures from the runs on the RTL, Verilator, ``clk_core`` at 1.176 ns.
      - 5860
      - recorded, from the start to ``bist_done``
 
-All twelve runs took 21 s together in the sign-off command's own build, on a
-machine shared with other jobs. In the four-state simulator every run also
-passes, from unknown registers and, for the reset run, from a random start
-state of the design.
+All twelve runs took 27 s together in the sign-off command's own build, on a
+machine shared with other jobs (the ``ahb`` run with ``ahb_reset`` 4.7 s, the
+``shootdown`` run with ``completion_order`` 3.7 s). In the four-state
+simulator every run also passed, from unknown registers and, for the reset
+run, from a random start state of the design. After the AHB-Lite reset change
+the reset run from a random start and the ``ahb`` and ``shootdown`` runs with
+their ``+then`` tests were run there again and pass.
 
 Running
 -------
@@ -382,10 +464,55 @@ The runs are make targets of the simulator include in ``tools/``::
     make -f tools/sim.mk bench-shootdown  # one run
     make -f tools/sim.mk bench-4state     # the reset run in four states from a random start
 
+The include's ``ahb`` and ``shootdown`` targets run their ``+then`` tests as
+the sign-off command does.
 A run passes when its last line before the simulator's own report is
 ``BENCH PASS``. ``+verbose`` prints every handshake, and ``+window=N`` sets the
 throughput window per core (1,024 by default, which fills all 8,192
 entries).
+
+Scan capture
+------------
+
+The capture check (``make check-capture``) runs one capture on the top's
+netlist, with the slices' netlists, in the simulator without timing.
+``clk_core`` runs at 1.25 ns. With the clock held, ``test_mode`` and
+``scan_en`` rise, and every chain is loaded in 582 whole counter periods. With
+the clock held low, ``scan_en`` falls for exactly eight cycles and then rises,
+and every chain is unloaded.
+
+Every flop is loaded with zero except the registers below, which keeps the
+slices' outputs, the other column FIFOs and the sequencer idle. A model takes
+the capture edges in the order 0, 1, 2, 3 and gives 128 register bits. The
+bench reads them in the cells after the capture and again at ``scan_out``. It
+also checks that the group clocks rise on ``clk_core`` edges 2, 4, 6 and 8
+after the last load shift, and group 0 again on edge 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - groups
+     - launching register (loaded, captured)
+     - capturing register (loaded, expected)
+   * - 0 to 1, 1 to 2, 2 to 3
+     - ``u_ctrl.u_regs.slice_inject_valid`` (22, 80) and ``_kind`` (1, 2) from an ``ERR_INJECT`` access in progress, then ``control_stage[1]`` and ``[2]``
+     - ``control_stage[1..3].inject_valid_q`` (44, 04, 08, expected 80), ``inject_kind_q`` (3, 0, 1, expected 2)
+   * - 3 to 0
+     - ``u_column_fifo3.read_pointer`` (2, 3), a pop for core 0
+     - ``u_egress0.data_q`` (0, expected slot 2's data 5a3c96f00ff0c3a5, slot 3 holding its complement)
+   * - 3 to 2, 2 to 1, 1 to 0
+     - ``control_stage[3..1].parity_error_q`` (88, 44, 22)
+     - stage 2 = 88, stage 1 = 44, ``u_parity_errors.event_reg`` = 22
+   * - 0 to 2, 2 to 3
+     - ``u_egress0.credit_count`` (2, 1)
+     - ``u_response_arbiter0.priority_mask`` 1f0, then the FIFO's read pointer 3
+
+``make check-bad-capture`` must fail twice: against a model with groups 1 and
+2 swapped, and on a copy of the netlist whose test controller captures on every
+cycle. The check shows the capture order and the functional paths, not their
+timing, which the capture mode of the constraints covers. Only the top's
+registers are checked, and the model's assumption that the slices and the
+sequencer stay idle from the all-zero load is shown only by the outcome.
 
 Limits
 ------
@@ -406,19 +533,117 @@ Limits
   held" is not checked.
 - ``bist_fail`` and ``BIST_RESULT`` are only seen at zero, since the SRAM model
   has no fault to inject.
-- In the sign-off mutant check the runs caught 27 of 30 mutants drawn over all
-  modules and 14 of 20 in control logic. The survivors are a counter's
-  saturation (not reachable in a short run), the reset value of an arbiter
-  flop, the enables of the BIST engines (not visible with a fault-free SRAM)
-  and four in the slice's response queue, table marking and sweep control
-  that the directed cases did not reach.
+- In the sign-off mutant check of run r12 the runs caught 27 of 30 mutants
+  drawn over all modules and 15 of 20 in control logic at the top. With the
+  two shootdown phases added since, 28 of 30 and 16 of 20 (see below).
 - Most checks were seen to fail, on the sign-off mutants or on deliberately
   broken copies of a behavioural model of the block used to bring the bench
-  up. The two-cycle ERROR rule, the idle AHB-Lite response, the BIST pins in
-  core reset and the unknown-value checks were never seen to fail.
+  up. The idle AHB-Lite response in reset and the rule that a transfer met by
+  the fabric reset ends in ERROR were seen to fail on the RTL before its
+  AHB-Lite reset change. The order checks of ``completion_order`` failed on a
+  copy of the RTL, kept out of the repository, whose sequencer took a
+  completion as sent without its grant. The two-cycle ERROR shape, the BIST
+  pins in core reset and the unknown-value checks were never seen to fail.
+- The bound of 4 wait states for a transfer that the fabric reset has met is
+  the bench's own. The interface note asks only that it ends in ERROR.
+- Around the release of ``rst_core_n`` a core-side register may answer either
+  way for 12 ns, since the release crosses two synchronizers. Only the shape
+  of the response and a read's value are judged there.
 - The shift run only drives the chains. The RTL has no chains (``scan_out``
   is tied low), so nothing on the outputs is judged while it shifts, and the
   chains themselves are checked by the scan shift simulation on the final
   netlist.
 - Replacement is judged only in the sets looked up one request at a time in
   the misses run, and only through which pages hit afterwards.
+
+Mutant survivors
+----------------
+
+Sign-off run r12 left eight survivors in the top's draw of mutants and one in
+the slice's. We added two directed phases to the shootdown run for the two that
+change what the ports show. The bench already has the twelve runs that the
+sign-off command allows, so both went into an existing run rather than a new
+one:
+
+- ``inv_behind_queued_hits``: in each slice in turn, one core holds back its
+  credits while it sends 24 hits to one page, which fills its egress register,
+  the column return FIFO and the slice's output register and leaves the rest
+  in the slice's own response queue. Another port remaps the page and
+  invalidates it by VA. The held core then returns one credit every 24 cycles,
+  so a completion that does not wait for the queued old hits overtakes them,
+  and the reference model rejects the first old hit after it.
+- ``kept_walks_full_table``: every slice's table is filled with
+  ``MMT_ENTRIES`` held walks, alternately covered by an invalidation by ASID
+  and not (another ASID, or the same ASID under another VMID), and the ASID
+  sweep runs while all of them are held. A second pass swaps the covered and
+  uncovered walks, so every entry holds an uncovered walk once. Each uncovered
+  fill must be installed (one walk) and each covered one not (two).
+
+With them the sign-off mutant check, on the same draw, catches 28 of 30
+mutants over all modules and 16 of 20 in control logic at the top, against 27
+and 15 before, and 30 of 30 and 19 of 20 at the slice, as before. The
+shootdown run grew from 13,937 to 22,502 cycles (about 7 s).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - survivor (r12)
+     - what it changes
+     - answer
+   * - top 14, ``lltlb_slice_response.v:50``, ``empty`` stuck at 1 in slice 7
+     - the slice reports an invalidation done while old hits still wait in
+       its response queue
+     - caught by ``inv_behind_queued_hits``
+   * - top 91, ``lltlb_slice_mmt.v:102``, the ASID and VMID compare of table
+       entry 13 stuck at 1 in slice 3
+     - any invalidation by ASID marks the walk in that entry no-install
+     - caught by ``kept_walks_full_table``
+   * - top 3, ``lltlb_ctrl_counter.v:60``, saturation compare of
+       ``STRAY_FILLS``'s upper half
+     - the count wraps instead of saturating after 2\ :sup:`32` stray fills
+     - not reachable: the register can only be cleared, and the walker port
+       takes at most one fill a cycle
+   * - top 6, ``lltlb_request_arbiter.v:46``, reset value of slice 3's live
+       flag
+     - slice 3 counts as live through reset and tag initialization
+     - no port change: the ports open only when all eight slices are live,
+       and slice 7, in the same column with the same reset pipeline, clock
+       and tag initialization, becomes live in the same cycle
+   * - top 93, ``lltlb_slice_bist.v:111``, chip enable of slice 0's BIST
+       engine stuck at 0
+     - BIST never selects the SRAMs, so it reads and compares nothing
+     - no port change with the fault-free SRAM model, because the tag
+       initialization after BIST rewrites every word; see below
+   * - top 101, ``lltlb_slice_pipe.v:461``, write term of
+       ``sweep_in_flight`` inverted in slice 0
+     - a sweep counts as settled once its last write is issued, three cycles
+       early
+     - no port change: sweep reads go out in threes ahead of their writes,
+       and the last read of a 256-set sweep or of an invalidation by VA stands
+       alone, so the early end always falls on the last write, which reaches
+       the SRAM pins before any later slot
+   * - top 103, ``lltlb_slice.v:434``, start of slice 1's BIST busy flag
+       stuck at 0
+     - the slice reports idle while its own BIST engine runs
+     - no port change: the BIST controller reads the idle flags only before
+       it starts the engines
+   * - top 109, ``lltlb_slice_mmt.v:150``, ``~filling`` stuck at 1 in slice
+       2's fill check
+     - a fill would be checked against an entry whose fill is being answered
+     - equivalent: a fill is checked only when no fill is active, and an
+       entry is marked filling only while its own fill is active
+   * - slice 103, ``lltlb_slice_way.v:33``, chip enable register of way 2
+       stuck at 1
+     - the SRAM is read in every cycle, 3.0 mW instead of 0.2 mW when idle
+     - power only
+
+Survivors 93 and 103 of the top and the slice's survivor change only the SRAM
+pins or a slice's internal idle flag. The rules they break (an SRAM is
+deselected in every cycle in which it is not accessed, BIST reads and writes
+every word of every way, and a slice is not idle while its BIST engine runs) can
+only be stated inside the block. We tried a checker bound to the SRAM macro
+model from the testbench, but the sign-off design check counts a bind as
+reaching inside the design, so the bench does not have it. These rules need
+assertions in the RTL, which the mutant check cannot use either, since it reads
+the RTL without its assertions.
