@@ -79,8 +79,18 @@ HANDOFF_FILES += $(HANDOFF_SCAN)
 # FLAT IR MAPS
 # Where the build has the flat analysis of the top with every slice's grid
 # (scripts/ir.mk), its maps of each mode and net join the set.
+# The rules are given here by name, since a fragment included ahead of B
+# can't name the hand-off folder.
 ifdef CHECK_IR_OUT
-HANDOFF_FILES += $(foreach mode,$(CHECK_IR_MODES),$(foreach net,$(IR_NETS),                    $(addprefix $(HANDOFF)/$(TOP)/ir/$(TOP)_flat_$(mode)_$(net),.png .csv)))
+HANDOFF_IR_FLAT := $(foreach mode,$(CHECK_IR_MODES),$(foreach net,$(IR_NETS), \
+                     $(addprefix $(HANDOFF)/$(TOP)/ir/$(TOP)_flat_$(mode)_$(net),.png .csv)))
+
+$(HANDOFF_IR_FLAT): $(HANDOFF)/$(TOP)/ir/$(TOP)_flat_%:
+	@source=$(CHECK_IR_OUT)/$(subst _,/,$(basename $*))$(if $(filter .csv,$(suffix $*)),.drop.csv,.png); \
+	test -s $$source || { echo "HANDOFF MISSING: $$source"; exit 1; }; \
+	mkdir -p $(@D) && cp $$source $@
+
+HANDOFF_FILES += $(HANDOFF_IR_FLAT)
 endif
 
 # READ-BACK
