@@ -49,11 +49,16 @@ Hand-off set
 
 ``make handoff`` gathers what integration takes into ``build/handoff/lltlb_slice``
 and ``build/handoff/lltlb_top``, and ``make signoff`` runs it after the sign-off.
-Every file comes from the final layout of its level or from that layout's
-sign-off run, and nothing is rebuilt on the way. A file that is missing, or
-older than its level's final database, fails the target with its name, and the
-other files are still gathered. In the table, LEVEL stands for ``lltlb_slice``
-or ``lltlb_top``.
+Every file comes from the final layout of its level, from that layout's views,
+or from its sign-off runs, and no layout is rebuilt on the way. The top's views
+are written by the target ``views-final-top``, which the hand-off runs first and
+which redoes them only when their inputs have changed.
+
+A file that is missing, empty or stale fails the target with its name, and the
+other files are still gathered. A file is stale when the stamp of the stage
+that made it no longer matches the content of that stage's inputs, or, for a
+file of a sign-off run, when a file of the build that the run read has changed
+since. In the table, LEVEL stands for ``lltlb_slice`` or ``lltlb_top``.
 
 .. list-table::
    :header-rows: 1
@@ -63,46 +68,131 @@ or ``lltlb_top``.
      - content
      - source
    * - ``LEVEL.gds``
-     - layout, with the slice merged into the top
+     - layout; the top's holds the eight slices merged
      - final stage, GDS merge
-   * - ``lltlb_slice.lef``
-     - abstract of the slice
-     - final views of the slice
-   * - ``lltlb_slice_SS.lib``, ``lltlb_slice_FF.lib``
-     - timing models of the slice at SS and FF, on its extracted wires
-     - final views of the slice
+   * - ``LEVEL.lef``
+     - abstract with signal pins, supply pins and blockages
+     - final views of the level
+   * - ``LEVEL_SS.lib``, ``LEVEL_FF.lib``
+     - timing models in function mode
+     - final views of the level
+   * - ``lltlb_top.bumps.csv``
+     - net and centre of every bump
+     - final views of the top
    * - ``LEVEL.v``
      - routed netlist
      - final stage
-   * - ``LEVEL.spef``
+   * - ``LEVEL_SS.spef``, ``LEVEL_FF.spef``
      - extracted parasitics
-     - final stage
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_bist.sdc``
-     - constraints of each mode, flat
+     - the sign-off's extraction (``parasitics/SS.spef`` and ``FF.spef``)
+   * - ``LEVEL_MODE.sdc``
+     - constraints of ``func``, ``shift``, ``capture`` and ``bist``, flat
      - ``constraints/LEVEL/MODE.sdc`` read on the routed netlist at SS and written out again
    * - ``LEVEL.scan.json``
-     - chains, cell order, groups and lockup latches
-     - traced on the final netlist and checked against the placement's definition
+     - chains with ports, group, phase, length and cell order, and the lockup latches
+     - final stage's scan definition, with phases added
    * - ``ir/LEVEL_MODE_NET.png`` and ``.txt``
      - static IR map of VDD or VSS in ``func`` and ``shift`` mode, with the worst drop and where it lies
-     - the sign-off's IR runs (``LEVEL`` and ``LEVEL-shift``)
+     - the sign-off's IR runs (``LEVEL`` or ``lltlb_top-func``, and ``LEVEL-shift``)
+   * - ``checks/*.txt``
+     - results of the read-back checks below
+     - ``scripts/check_views.py``
+   * - ``manifest.tsv``
+     - every file with its sha256, size, source, and the stage or run that made it
+     - ``scripts/handoff_manifest.py``
 
-The mode SDCs are read with the routed clock tree and parasitics, so their
-port delays refer to the register clock pin nearest the mean clock arrival at
-SS. Their values are written out as numbers, so they no longer source the port
-budget helpers, and library cells are named in any library, so the same file
-serves at SS and FF.
+Timing views
+~~~~~~~~~~~~
 
-Every chain of the scan definition gives its ports, group, length and the
-number of inversions from ``scan_in`` to ``scan_out``, counted over the scan
-cells (each stores the complement of its SI) and any inverters that repair put
-on the chain. Top chains 0 to 111 name the slice chain that they pass through
-under ``segments``, with that chain's length and inversions, and list no cells
-of their own. Lockup latches are listed by instance in chain order. The design
-has none at present, because no chain leaves its group.
+The timing models describe function mode (``test_mode`` and ``scan_en`` low).
+Each corner is written in a session of its own, since a session that holds
+several corners gives every view the slow corner's clock to output. Their
+constraints (``constraints/LEVEL/views.sdc``) leave out the port drivers,
+because the model would otherwise count the driver of the clock port into
+every arc. Each model holds the level's clock insertion delay as its clock
+tree path, and the derates of the specification are in its arcs. Exceptions
+given with ``-to`` (the clock crossings, and ``scan_out`` setup) are left out
+of the model, so the model is tighter than the block on those paths.
+
+There is no second model for test mode. Shift, capture and BIST are applied
+by the tester through the block's own pins, and are timed by the mode SDCs,
+which carry the port budgets of the specification: 20% of the ``clk_core``
+period outside for the test and scan pins, in shift as in function.
+
+The mode SDCs time the block's own netlist with its SPEF. Their port delays
+refer to the register clock pin nearest the mean clock arrival, so they are
+not for use with the Liberty views, whose arcs already count from the clock
+pin. With the views, the chip applies the specification's budgets at the
+block's pins and balances its own clock to the views' clock tree path.
+
+The SPEF files are the extraction that sign-off timed. ASAP7 has a single set
+of extraction rules, so the SS and FF files hold the same extraction. The
+views and the mode SDCs were made on the flow's own extraction of the same
+layout, which counts via resistance differently. Flat timing with sign-off's
+extraction differed from the r12 views by up to 50 ps of setup and 104 ps of
+hold at SS on ports into the slices, where the flow's extraction agreed within
+11 ps. Until that is explained, hold at those ports must be taken from flat
+timing with these SPEF files rather than from the views.
+
+Supply
+~~~~~~
+
+The slice's supply pins are its M6 straps, which the top joins through via
+stacks. The top is fed from a checkerboard of VDD and VSS bumps at 50 um pitch
+over the whole block, from (25, 25) um, with 16 um pads, VDD where the sum of
+column and row is even. Its abstract gives VDD and VSS as the M9 straps under
+those bumps, and ``lltlb_top.bumps.csv`` lists each bump. The grid's rails and
+its strap ends at the block's edge are not pins, because the grid is sized for
+the bump feed alone. Every routing layer from M1 to M9 is blocked over the
+whole block.
+
+Scan definition
+~~~~~~~~~~~~~~~
+
+Every chain gives its ports, group, shift phase, length and the number of
+inversions from ``scan_in`` to ``scan_out``, counted over the scan cells (each
+stores the complement of its SI) and any inverters that repair put on the
+chain. Top chains 0 to 111 name the slice chain that they pass through under
+``segments``, with that chain's length and inversions, and list no cells of
+their own. The slice's own definition gives the cells of those chains and the
+phase of each slice instance. Lockup latches are listed by instance in chain
+order. There are none, because no chain leaves its group, and the hand-off copy
+says so under ``lockup_latches``. That statement and the phases are added to
+the final stage's definition by ``scripts/handoff_scan.py``, which fails if a
+slice carries chains of two groups.
+
+IR maps
+~~~~~~~
 
 An IR map shows each pixel at the worst drop of the nodes that it covers, from
 blue at no drop to red at the worst, which is ringed. Grey areas have no node.
 At the top the slices are grey with a single node where the top feeds each of
 them, so the drop inside a slice is read from the slice's own map. The two
-drops add.
+drops add. The maps come from the sign-off runs alone. A flat analysis of the
+top with the slices' grids is not part of the set.
+
+Read-back checks
+~~~~~~~~~~~~~~~~
+
+Each view is read back once from the hand-off folder, and each check was seen
+to fail on a bad input (``make check-bad-handoff-views``, after a hand-off).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - passes when
+   * - ports
+     - the abstract and both timing views of a level have exactly the netlist's ports, in the same directions, and the abstract has VDD and VSS pins
+   * - corners
+     - every clock-to-output, clock tree and pulse-width entry of the FF view is faster than the SS view, by at most 4 times, with a median ratio between 1.3 and 2.5
+   * - GDS
+     - the top's GDS places ``lltlb_slice`` eight times, and that cell is drawn
+   * - model timing
+     - at SS and FF, the setup and hold slack of every top port through the timing view is within 15 ps of flat timing of both routed netlists with the extraction that the views were written on, in function mode with every port delay counted from its clock at the port
+
+Setup and hold constraint tables are not compared between corners entry by
+entry, because they are differences of data and clock delays and can change
+sign. Model timing compares the port slack that the chip will see, so it also
+covers those tables.
