@@ -369,8 +369,7 @@ handoff_run_inputs = python3 -c 'import json, sys; \
 
 # $(1) level, $(2) the libraries of its macros at SS
 define HANDOFF_LEVEL
-$(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef $(HANDOFF)/$(1)/$(1).scan.json: \
-    $(HANDOFF)/$(1)/%:
+$(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v: $(HANDOFF)/$(1)/%:
 	@$$(call handoff_need,$(B)/$(1)/final/$$*,$(B)/$(1)/final/inputs.stamp)
 	@mkdir -p $$(@D) && cp $(B)/$(1)/final/$$* $$@
 
@@ -385,7 +384,7 @@ $(HANDOFF)/$(1)/$(1)_%.sdc:
 	    sta -no_splash -exit scripts/write_mode_sdc.tcl > $(HANDOFF)/logs/$(1)_$$*_sdc.log 2>&1 \
 	    || { tail -5 $(HANDOFF)/logs/$(1)_$$*_sdc.log; echo "HANDOFF FAIL: $$@ not written"; exit 1; }
 
-HANDOFF_FILES += $(foreach file,$(1).gds $(1).v $(1).spef $(1).scan.json,$(HANDOFF)/$(1)/$(file)) \
+HANDOFF_FILES += $(foreach file,$(1).gds $(1).v,$(HANDOFF)/$(1)/$(file)) \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
 endef
 
@@ -424,13 +423,19 @@ $(HANDOFF)/$(SLICE)/$(SLICE).lef $(HANDOFF)/$(SLICE)/$(SLICE)_SS.lib $(HANDOFF)/
 
 HANDOFF_FILES += $(foreach file,$(SLICE).lef $(SLICE)_SS.lib $(SLICE)_FF.lib,$(HANDOFF)/$(SLICE)/$(file))
 
+# The top's views, the sign-off parasitics, the scan definitions with their
+# phases, the read-back checks and the manifest.
+-include scripts/handoff.mk
+
 # Every file is gathered afresh, and a missing one does not stop the others.
+# A failed write of the top's views shows as their files missing.
 .PHONY: handoff
 handoff:
-	@rm -rf $(HANDOFF)
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
+	-@$(MAKE) --no-print-directory $(addprefix -o ,$(HANDOFF_LAYOUTS)) views-final-top
 	@$(MAKE) --no-print-directory -k $(HANDOFF_FILES) \
-	    || { echo "HANDOFF FAIL: the inputs named above are missing or stale"; exit 1; }
-	@echo "HANDOFF PASS: $(words $(HANDOFF_FILES)) files and their IR notes in $(HANDOFF)"
+	    || { echo "HANDOFF FAIL: the inputs named above are missing, empty or stale, or a read-back failed"; exit 1; }
+	@echo "HANDOFF PASS: $(words $(HANDOFF_FILES)) files, their IR notes and the manifest in $(HANDOFF)"
 
 # The hand-off must fail on a slice view whose final database has changed
 # since the view was made, and pass after a rerun of the final stage that
