@@ -52,18 +52,3 @@ check-bad-ir-flat:
 	    'CHECK IR FLAT func FAIL: VDD [0-9.]+%' \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-ir-flat-func \
 	    CHECK_IR_OUT=$(CHECK_BAD)/ir_flat CHECK_IR_GRID_DEF=$(CHECK_BAD)/ir_grid_without_m8.def
-
-# HAND-OFF MAPS
-# The flat analysis's maps of each mode and net, for the hand-off set.
-IR_FLAT_HANDOFF := $(foreach mode,$(CHECK_IR_MODES),$(foreach net,VDD VSS, \
-    $(B)/handoff/lltlb_top/ir/lltlb_top_flat_$(mode)_$(net).png $(B)/handoff/lltlb_top/ir/lltlb_top_flat_$(mode)_$(net).csv))
-
-$(B)/handoff/lltlb_top/ir/lltlb_top_flat_%.png:
-	@mode=$$(echo $* | cut -d_ -f1); net=$$(echo $* | cut -d_ -f2); \
-	test -f $(CHECK_IR_OUT)/$$mode/$$net.png || { echo "HANDOFF MISSING: $(CHECK_IR_OUT)/$$mode/$$net.png"; exit 1; }; \
-	mkdir -p $(@D) && cp $(CHECK_IR_OUT)/$$mode/$$net.png $@
-
-$(B)/handoff/lltlb_top/ir/lltlb_top_flat_%.csv:
-	@mode=$$(echo $* | cut -d_ -f1); net=$$(echo $* | cut -d_ -f2); \
-	test -f $(CHECK_IR_OUT)/$$mode/$$net.drop.csv || { echo "HANDOFF MISSING: $(CHECK_IR_OUT)/$$mode/$$net.drop.csv"; exit 1; }; \
-	mkdir -p $(@D) && cp $(CHECK_IR_OUT)/$$mode/$$net.drop.csv $@
