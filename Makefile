@@ -89,7 +89,10 @@ endif
 
 # The flow's SDC sources the rest of its level's folder and the port budget
 # helper, so the stamps hold them all.
-$(B)/%: LEVEL_SDC_FILES = $(sort $(wildcard $(dir $(LEVEL_SDC))*.sdc)) $(SDC_HELPER_DIR)/sdc.tcl
+# The top's views SDC is read only by the hand-off's views step, which
+# stamps it itself, so a change to it does not redo the layout.
+$(B)/%: LEVEL_SDC_FILES = $(sort $(filter-out constraints/$(TOP)/views.sdc,$(wildcard $(dir $(LEVEL_SDC))*.sdc))) \
+    $(SDC_HELPER_DIR)/sdc.tcl
 
 # Layout stages read these.
 $(B)/%: export FLOW_PLATFORM  = $(PLATFORM_DIR)
