@@ -321,3 +321,39 @@ over capacity) at the end of global routing.
      - 69,763
      - 246,781 die
      - r12_signoff
+   * - r13a
+     - r12's layouts, constraints of ecde684
+     - both
+     - capture mode timed on r12's layouts (timing checks only)
+     - +0.333 (capture)
+     - 0
+     - +0.006 (capture, FF)
+     -
+     -
+     -
+     -
+     - r13a_capture_constraints
+   * - r13b
+     - r12's placement, tree stage of 8b5bbbd
+     - top
+     - routed; clocks and slack only
+     - +0.021
+     - 0
+     - +0.016 (FF)
+     - 811
+     - 0 (router)
+     -
+     - 246,781 die
+     - r13b_top_clock_congestion
+   * - r13c
+     - r12's slice, grid of 05b0171
+     - top
+     - routed; power and IR only, and the flat IR check
+     - +0.017 (flow)
+     - 0
+     - +0.015 (flow)
+     - 729 (M7 over the south slices)
+     - 0 (router)
+     -
+     - 246,781 die
+     - r13c_top_ir
