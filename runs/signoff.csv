@@ -12,18 +12,18 @@ lltlb_slice,bench_workload_invalidations,128
 lltlb_slice,bench_workload_lookups_per_kcycle,4206
 lltlb_slice,bench_workload_start_ns,3219
 lltlb_slice,bench_workload_walks,120
-lltlb_slice,cell_area_um2,5704.54
+lltlb_slice,cell_area_um2,5667.11
 lltlb_slice,core_area_um2,21468.3
 lltlb_slice,die_area_um2,21557.9
 lltlb_slice,excepted_endpoints,0
-lltlb_slice,exceptions,7
-lltlb_slice,hold_slack_ns,0.004523
+lltlb_slice,exceptions,9
+lltlb_slice,hold_slack_ns,0.003706
 lltlb_slice,period_ns,1.176
-lltlb_slice,power_mw,25.9585
-lltlb_slice,setup_slack_ns,0.002839
+lltlb_slice,power_mw,25.9043
+lltlb_slice,setup_slack_ns,0.001049
 lltlb_slice,synth_cells,26262
-lltlb_slice,timed_endpoints,51078
-lltlb_slice,wire_length_um,257534
+lltlb_slice,timed_endpoints,68258
+lltlb_slice,wire_length_um,256392
 lltlb_slice-shift,bench_ahb_core_wait_states,6
 lltlb_slice-shift,bench_bist_cycles_from_ctrl,5912
 lltlb_slice-shift,bench_bist_cycles_from_pin,5860
@@ -41,13 +41,13 @@ lltlb_slice-shift,cell_area_um2,5667.11
 lltlb_slice-shift,core_area_um2,21468.3
 lltlb_slice-shift,die_area_um2,21557.9
 lltlb_slice-shift,excepted_endpoints,0
-lltlb_slice-shift,exceptions,7
+lltlb_slice-shift,exceptions,9
 lltlb_slice-shift,hold_slack_ns,0.003706
 lltlb_slice-shift,period_ns,1.176
 lltlb_slice-shift,power_mw,9.18528
 lltlb_slice-shift,setup_slack_ns,0.001049
 lltlb_slice-shift,synth_cells,26262
-lltlb_slice-shift,timed_endpoints,51078
+lltlb_slice-shift,timed_endpoints,68258
 lltlb_slice-shift,wire_length_um,256392
 lltlb_top-func,bench_ahb_core_wait_states,6
 lltlb_top-func,bench_bist_cycles_from_ctrl,5912
