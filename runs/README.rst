@@ -357,3 +357,27 @@ over capacity) at the end of global routing.
      -
      - 246,781 die
      - r13c_top_ir
+   * - r13 slice
+     - 902b579
+     - slice
+     - whole sign-off in both power modes with the capture mode, SIGNOFF PASS
+     - +0.001
+     - 0
+     - +0.004 (FF)
+     - 13
+     - 0 judged
+     - 35,497
+     - 21,558 die
+     - r13_signoff
+   * - r13 top
+     - 902b579
+     - top
+     - whole sign-off, not ended at landing (20 checks passed, none failed); shift-power IR and the flat IR check pass
+     - +0.023
+     - 0
+     - +0.015 (FF)
+     -
+     - 0 judged
+     -
+     - 246,781 die
+     - r13_signoff
