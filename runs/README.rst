@@ -372,7 +372,7 @@ over capacity) at the end of global routing.
    * - r13 top
      - 902b579
      - top
-     - whole sign-off, not ended at landing (20 checks passed, none failed); shift-power IR and the flat IR check pass
+     - whole sign-off, not ended at landing (21 checks passed, none failed); shift-power IR and the flat IR check pass
      - +0.023
      - 0
      - +0.015 (FF)

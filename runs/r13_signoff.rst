@@ -147,9 +147,10 @@ session at a time. Reported by then, in the run's own log:
     PASS  lock, size, structure, design, equiv, rtl, bench (16 of 16), coverage (3 of 3), gatesim (24 of 24)
     PASS  placement, lvs (7 of 7), mutants (28 of 30 and 16 of 20 caught), power (4 of 4), crossings (15 of 15)
     PASS  parasitics, electrical (25 of 25), slack (84 of 84), corners (17 of 17), grid (7 of 7), drc (3 of 3)
+    PASS  macros (7 of 7)
     N/A   frozen, rebuilt, antenna
 
-Not yet reported: macros, routing, ir, clocks, sdc, constrained, exceptions,
+Not yet reported: routing, ir, clocks, sdc, constrained, exceptions,
 goals, levels, faults and record, so the run has no verdict here and the
 items that r12 failed (port skew, bist_start in shift, IR) are not yet
 judged by it. The IR analysis had written its VDD node voltages: the lowest

@@ -18,9 +18,9 @@ test controller.
 The design is **not signed off**. The slice is: SIGNOFF PASS in run r13, in
 both its functional-power and its shift-power run, with the new capture mode.
 The top's whole functional-power run of r13 had not ended when this was
-written: 20 checks had passed and none had failed (timing in all four modes
+written: 21 checks had passed and none had failed (timing in all four modes
 at SS, TT and FF, electrical, crossings, power, DRC, LVS as traced, mutants,
-coverage and the rest), and routing, IR, clocks, the constraint checks,
+coverage, macros and the rest), and routing, IR, clocks, the constraint checks,
 goals, levels and record were still running. The figures of every
 unfinished check are those of the runs named in the table.
 
@@ -33,7 +33,7 @@ everything that rests on it are estimates from the macro's abstract model.
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | slice sign-off, functional and shift power | SIGNOFF PASS | SIGNOFF PASS, 28 checks each | r13 | 902b579 |
-| top sign-off | SIGNOFF PASS | run in progress at landing: 20 checks pass, none failed; routing, ir, clocks, sdc, constrained, exceptions, goals, levels and record not yet reported | r13 | 902b579 |
+| top sign-off | SIGNOFF PASS | run in progress at landing: 21 checks pass, none failed; routing, ir, clocks, sdc, constrained, exceptions, goals, levels and record not yet reported | r13 | 902b579 |
 | slice setup slack, every mode and corner, routed | >= 0 at 1.176 ns | +1.0 ps | r13 | 902b579 |
 | slice hold slack, every mode, SS and FF, routed | >= 0 | +3.7 ps | r13 | 902b579 |
 | top setup slack, every mode and corner, routed (slices by their views) | >= 0 at 1.176 ns | +22.5 ps (func and BIST at SS) | r13 | 902b579 |
