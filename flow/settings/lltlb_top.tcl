@@ -38,7 +38,6 @@ set rail_width        0.018
 set m5_strap          {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0}
 set m6_strap          {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.213}
 set m8_strap          {-width 0.288 -spacing 0.096 -pitch 5.4}
-set m9_strap          {-width 1.9 -spacing 1.1 -pitch 6.0 -offset 2.0}
 
 # BUMPS
 set bump_pitch        50.0
