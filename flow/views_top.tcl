@@ -1,26 +1,11 @@
-source [file join [file dirname [info script]] common.tcl]
-
-# One corner a session, since a session with several would give every view
-# the slow corner's clock to output. The slices are read as their final
-# views of the same corner.
-read_kit
-read_db [flow_env FLOW_INPUT_DB]
-set corner [flow_env FLOW_VIEW_CORNER]
-
-set clock_tree_built 1
-read_sdc [flow_env FLOW_VIEWS_SDC]
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-read_spef [flow_env FLOW_SPEF]
-
-set view_dir [flow_env FLOW_VIEW_DIR]
-write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+# The level's timing model and, at SS, its abstract, written as the slice's
+# are: one corner a session, the slices read as their final views of the
+# same corner. The top then replaces the abstract's supply pins and writes
+# the bump table.
+source [file join [file dirname [info script]] views_final.tcl]
 if {$corner ne "SS"} {
     exit
 }
-
-# ABSTRACT
-write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 
 # SUPPLY PINS
 # The chip's bumps land on the M9 straps, so those straps are the supply

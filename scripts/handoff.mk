@@ -9,7 +9,7 @@ TOP_FINAL_VIEWS  := $(addprefix $(B)/$(TOP)/final/,$(TOP).lef $(TOP).bumps.csv \
 
 $(B)/$(TOP)/final/views.stamp: $(B)/$(TOP)/final/$(TOP).odb $(SLICE_FINAL_VIEWS) FORCE
 	@scripts/flow_stamp $@ $< $(B)/$(TOP)/final/$(TOP).spef $(LEVEL_SDC_FILES) $(TOP_VIEWS_SDC) $(FLOW_COMMON) \
-	    flow/views_top.tcl $(SETTINGS_$(TOP)) flow/settings/$(TOP).tcl $(SLICE_FINAL_VIEWS) \
+	    flow/views_final.tcl flow/views_top.tcl $(SETTINGS_$(TOP)) flow/settings/$(TOP).tcl $(SLICE_FINAL_VIEWS) \
 	    $(foreach corner,$(TOP_VIEW_CORNERS),$(call kit_libs,$(corner))) $(LAYOUT_WORDS)
 
 $(TOP_FINAL_VIEWS) &: export FLOW_INPUT_DB = $(B)/$(TOP)/final/$(TOP).odb
