@@ -13,6 +13,13 @@ record=()
 if [[ ${SIGNOFF_RECORD:-0} == 1 ]]; then
     record=(--record)
 fi
+# SIGNOFF_RELEASE=1 applies the release bars to each whole run: every check
+# runs, and an item on the pending list fails. The top's shift-power run
+# judges power and IR alone, so it stays a partial run without them.
+release=()
+if [[ ${SIGNOFF_RELEASE:-0} == 1 ]]; then
+    release=(--release)
+fi
 
 source scripts/steps.sh
 steps_dir=build/signoff/steps
@@ -42,11 +49,11 @@ run_step() {
     local name=${names[$1]}
     case $1 in
         slice-func)
-            step "$name" signoff run signoff/lltlb_slice.toml -j "$jobs" "${record[@]}" ;;
+            step "$name" signoff run signoff/lltlb_slice.toml -j "$jobs" "${record[@]}" "${release[@]}" ;;
         slice-shift)
-            step "$name" signoff run signoff/lltlb_slice.toml -j "$jobs" -D power_variant=-shift "${record[@]}" ;;
+            step "$name" signoff run signoff/lltlb_slice.toml -j "$jobs" -D power_variant=-shift "${record[@]}" "${release[@]}" ;;
         top-func)
-            step "$name" signoff run signoff/lltlb_top.toml -j "$jobs" "${record[@]}" ;;
+            step "$name" signoff run signoff/lltlb_top.toml -j "$jobs" "${record[@]}" "${release[@]}" ;;
         top-shift)
             step "$name" signoff run signoff/lltlb_top.toml -j "$jobs" -D power_variant=-shift \
                 -D slice_variant=-shift --only power,ir ;;
