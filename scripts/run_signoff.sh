@@ -7,19 +7,31 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 jobs=${SIGNOFF_JOBS:-6}
-# SIGNOFF_RECORD=1 writes the levels' figures to runs/signoff.csv, after a
-# change that moves them; commit the file with the change.
-record=()
-if [[ ${SIGNOFF_RECORD:-0} == 1 ]]; then
-    record=(--record)
-fi
-# SIGNOFF_RELEASE=1 applies the release bars to each whole run: every check
-# runs, and an item on the pending list fails. The top's shift-power run
-# judges power and IR alone, so it stays a partial run without them.
-release=()
-if [[ ${SIGNOFF_RELEASE:-0} == 1 ]]; then
-    release=(--release)
-fi
+# SIGNOFF_RECORD writes the figures of each whole run of the levels that it
+# names to runs/signoff.csv, after a change that moves them; commit the file
+# with the change. SIGNOFF_RELEASE applies the release bars to each whole run
+# of the levels that it names: every check runs, an item on the pending list
+# fails, and the figures must agree with runs/signoff.csv. Each takes 1 (both
+# levels), slice or top. A release run can't write the record, so one level
+# can't take both in one invocation. The top's shift-power run judges power
+# and IR alone, so it stays a partial run without either.
+level_flags() {
+    local level=$1 flags=()
+    case ${SIGNOFF_RECORD:-0} in 1|"$level") flags+=(--record) ;; esac
+    case ${SIGNOFF_RELEASE:-0} in 1|"$level") flags+=(--release) ;; esac
+    if ((${#flags[@]} == 2)); then
+        echo "run_signoff.sh: the $level runs can't both write the record and apply the release bars" >&2
+        return 2
+    fi
+    if ((${#flags[@]})); then
+        printf '%s\n' "${flags[@]}"
+    fi
+}
+for level in slice top; do
+    level_flags "$level" > /dev/null || exit 2
+done
+mapfile -t slice_flags < <(level_flags slice)
+mapfile -t top_flags < <(level_flags top)
 
 source scripts/steps.sh
 steps_dir=build/signoff/steps
@@ -49,11 +61,11 @@ run_step() {
     local name=${names[$1]}
     case $1 in
         slice-func)
-            step "$name" signoff run signoff/lltlb_slice.toml -j "$jobs" "${record[@]}" "${release[@]}" ;;
+            step "$name" signoff run signoff/lltlb_slice.toml -j "$jobs" "${slice_flags[@]}" ;;
         slice-shift)
-            step "$name" signoff run signoff/lltlb_slice.toml -j "$jobs" -D power_variant=-shift "${record[@]}" "${release[@]}" ;;
+            step "$name" signoff run signoff/lltlb_slice.toml -j "$jobs" -D power_variant=-shift "${slice_flags[@]}" ;;
         top-func)
-            step "$name" signoff run signoff/lltlb_top.toml -j "$jobs" "${record[@]}" "${release[@]}" ;;
+            step "$name" signoff run signoff/lltlb_top.toml -j "$jobs" "${top_flags[@]}" ;;
         top-shift)
             step "$name" signoff run signoff/lltlb_top.toml -j "$jobs" -D power_variant=-shift \
                 -D slice_variant=-shift --only power,ir ;;
