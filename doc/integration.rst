@@ -7,12 +7,21 @@ SS and FF, netlist, SPEF, constraints by mode, the scan definition and the IR
 maps of both modes. The behaviour at its ports is specified in the interface
 note.
 
-Placement
----------
+Pins and placement
+------------------
 
-- The outline is a 2:1 rectangle of 702.54 x 351.27 um. Both core-port sets and the walker port sit on the south long edge in the cluster interconnect's pin order: cores 0 to 7 left to right, request then response for each core, and the walker port at the east end. The interconnect abuts that edge.
-- AHB-Lite, clocks, resets and test pins are on the west edge.
-- The block routes signals on M1 to M7. M8 and M9 carry its supply grid, which expects a VDD and VSS bump checkerboard at 50 um pitch over the whole block.
+- The outline is a 2:1 rectangle of 702.54 x 351.27 um. Both core-port sets and the walker port sit on the south long edge in the cluster interconnect's pin order: cores 0 to 7 from west to east, request then response for each core, and the walker port at the east end. The interconnect abuts that edge.
+- AHB-Lite, clocks, resets and test pins are on the west edge. The north and east edges have no pins.
+- South-edge pins are on M5 and west-edge pins on M4, at a 0.096 um step within a bus.
+- The block routes signals on M1 to M7. M8 and M9 carry its supply grid, which expects a VDD and VSS bump checkerboard at 50 um pitch over the whole block (see Power). Every routing layer is blocked over the whole outline in the abstract.
+
+The table below lists every signal pin of the routed top in order along its
+edge, with the span of the pin centres from the die's south-west corner. It is
+written by ``scripts/pin_order.py`` from the final DEF of the run named in its
+caption; the abstract and the DEF agree, since both come from the same
+database.
+
+.. include:: pin_order.rst
 
 Walker pool
 -----------
@@ -28,21 +37,194 @@ Cores
 - A core gives its response credits after it first sees its ``coreC_req_ready`` high, one pulse per response buffer, from 1 to 15. Three or more are needed for one response a cycle.
 - A core must return a credit for every response it takes. An invalidation's completion waits until the responses ahead of it have left the block, so a core that withholds credits delays every shootdown.
 
-Clocks and resets
------------------
+Clocks
+------
 
-- ``clk_core`` runs at 850 MHz and ``clk_fabric`` at 500 MHz, asynchronous to each other. In test mode the tester drives ``clk_core`` at 800 MHz and the block derives four 200 MHz shift phases from it.
-- ``test_mode`` and ``scan_en`` may change only while ``clk_core`` is held still, and it stays still for at least 10 ns after the change. Neither pin is timed to a clock, so a change with ``clk_core`` running can corrupt the phases and the scan flops.
-- ``test_mode`` rises with ``clk_core`` held high and falls with it held low, since the group clock muxes have no glitch protection. At least one ``clk_core`` edge with ``test_mode`` low must come between power-up and test entry, because the phase counter has no reset.
-- Each reset must be held for at least 32 ns with both clocks running.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - clock
+     - source
+     - use
+   * - ``clk_core``
+     - the cluster's core clock, pin on the west edge
+     - every port but AHB-Lite, the slices, crossbars, walk and fill logic and the sequencer. 850 MHz (1.176 ns) in function and BIST mode. In test mode the tester drives it: 800 MHz (1.25 ns) in shift and capture
+   * - ``clk_fabric``
+     - the fabric's AHB-Lite clock, pin on the west edge
+     - the AHB-Lite slave and the fabric side of its crossings, 500 MHz (2 ns)
+   * - four phases
+     - derived inside the block from ``clk_core`` in test mode
+     - group G's clock in shift (200 MHz, one ``clk_core`` cycle apart) and capture (100 MHz, two cycles apart); see Test
+
+``clk_core`` and ``clk_fabric`` are asynchronous to each other, with no
+frequency or phase relation assumed. Every crossing between them goes through
+a two-flop synchronizer with a request and acknowledge handshake, and the
+constraints cut those paths with a reason for each. The chip may therefore
+take ``clk_fabric`` from any source within its period, and stop it while no
+AHB-Lite transfer is in progress.
+
+Each clock is balanced inside the block to its port registers. The timing
+views hold the insertion delay from the clock pin as their clock tree path, and
+the chip balances its own clock to it at each corner.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through
+two-flop synchronizers in their own domain. Each must be held for at least
+32 ns with both clocks running, which covers the other domain's detection and
+withdrawal of a crossing in flight and the reset pipeline to the slices.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - what it does
+   * - ``rst_core_n`` alone
+     - Clears every core-domain register: ports, crossbars, slices, tables, sequencer, counters and BIST results. Outstanding walks and invalidations are lost, and no response is sent for requests in flight. After release each slice writes valid = 0 into all 256 sets, and the ports take requests about 270 cycles later. The AHB-Lite side keeps running; a transfer to a core-side register gets ERROR until the release.
+   * - ``rst_fabric_n`` alone
+     - Clears the AHB-Lite slave and the fabric half of each crossing. ``ahb_hreadyout`` stays high while no transfer is pending. An address phase taken in reset, and a data phase cut by the reset, end in the two-cycle ERROR response. The first two ``clk_fabric`` edges after release still answer ERROR. Core traffic goes on undisturbed.
+   * - both together
+     - Both of the above; the block starts as after power-up.
+
+``ahb_hreadyout`` and ``ahb_hresp`` come from response registers that no
+reset clears, so they are known from the third ``clk_fabric`` edge in reset.
+The core and walker ready outputs are low while ``rst_core_n`` is asserted.
+Test mode holds both synchronized resets released, so the reset pins have no
+effect on scan.
 
 Test
 ----
 
-- Full scan: 132 chains of at most 600 flops. ``scan_in[14S+13:14S]`` and ``scan_out[14S+13:14S]`` are the chains of slice S, and ``scan_in[131:112]`` the top's own, five per group. The scan definition lists every chain's cells in order with its group.
-- Chains of group G shift on phase G. No chain leaves its group, so there is no lockup latch.
-- Shift with ``scan_en`` high, four ``clk_core`` edges a bit, ending with group 3. Capture with ``scan_en`` low for exactly eight ``clk_core`` edges: the first holds and groups 0 to 3 capture on edges 2, 4, 6 and 8. After ``scan_en`` rises the first edge holds and phase 0 shifts on the second. Pattern generation must model the groups capturing in order, so a path from a lower group to a higher one carries the newly captured value.
-- Memory BIST starts on a rising edge of ``bist_start`` or from the AHB-Lite ``CTRL`` register. ``bist_done`` and ``bist_fail`` hold the result until the next start or a core reset.
+Procedure
+~~~~~~~~~
+
+- Full scan: 132 chains of at most 600 flops (the longest has 582). ``scan_in[14S+13:14S]`` and ``scan_out[14S+13:14S]`` are the chains of slice S, and ``scan_in[131:112]`` the top's own, five per group. The scan definition lists every chain's cells in order with its group and phase.
+- Scan group G holds slices G and G + 4 and the top's flops of column G. Chains of group G shift on phase G. No chain leaves its group, so there is no lockup latch.
+- Entry: at least one ``clk_core`` edge with ``test_mode`` low after power-up, since the phase counter has no reset. Then, with ``clk_core`` held high, raise ``test_mode``, and wait 10 ns before the next edge.
+- Shift: ``scan_en`` high, four ``clk_core`` edges a bit of the longest chain. The first edge after entry raises phase 0, and group 3 shifts last.
+- Capture: with ``clk_core`` held, lower ``scan_en`` and wait 10 ns. Then exactly eight ``clk_core`` edges: the first holds, and groups 0, 1, 2 and 3 capture on edges 2, 4, 6 and 8.
+- Unload: with ``clk_core`` held, raise ``scan_en`` and wait 10 ns. The first edge holds, and phase 0 shifts on the second.
+- Exit: with ``clk_core`` held low, lower ``test_mode``.
+
+The tester must hold ``test_mode`` and ``scan_en`` still while ``clk_core``
+runs, and ``clk_core`` still for 10 ns after either changes: neither pin is
+timed to a clock, and the routed ``scan_en`` net's longest path is 2.96 ns at
+SS. ``test_mode`` rises with ``clk_core`` high and falls with it low, because
+the group clock muxes have no glitch protection.
+
+Pattern generation must model the groups capturing in order. A path from
+group A to group B delivers the value that A has just captured when A is less
+than B, and the value shifted into A when A is B or greater, so a path from
+group 3 to group 0 carries the shifted-in value. Group 0's first capture edge
+comes 2.5 ns after group 3's last shift edge, and its first shift edge 2.5 ns
+after group 3's capture edge.
+
+The chains invert: each scan cell stores the complement of its SI, and the
+scan definition gives each chain's count of inversions from ``scan_in`` to
+``scan_out``.
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST starts on a rising edge of ``bist_start`` (synchronized to ``clk_core``)
+or on a write of 1 to ``CTRL`` bit 1 over AHB-Lite. The block stops taking
+requests and invalidate-all commands, waits until every request, walk and
+invalidation has been answered, runs March C- with a solid and a checkerboard
+background on all 32 SRAMs (the four ways of each slice in parallel, the eight
+slices together), and then initializes the tags again. The ports then take
+requests again. A start while BIST is pending or running is ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - result
+     - meaning
+   * - ``bist_done`` pin, ``STATUS`` bit 3
+     - high from the end of the run until the next start or a core reset
+   * - ``bist_fail`` pin, ``STATUS`` bit 4
+     - with done: at least one way failed
+   * - ``BIST_RESULT``
+     - bit 4S + W set when way W of slice S failed
+   * - ``STATUS`` bit 2, bit 5
+     - BIST busy; tag initialization busy
+
+On the final netlist of run r14, an idle block took 5,419 ``clk_core`` cycles
+from ``bist_start`` to ``bist_done`` and 5,410 from the ``CTRL`` write, about
+6.4 us at 850 MHz, with every SRAM passing (own check, ``make check-own``).
+Traffic in flight lengthens the wait before the run. BIST mode is timed at
+850 MHz like function mode.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - supply
+     - one VDD and one VSS, 0.7 V nominal; figures at SS are at 0.63 V and 100 C
+   * - bumps
+     - checkerboard of VDD and VSS at 50 um pitch over the whole block, from (25, 25) um, 16 um pads, VDD where the sum of column and row is even; ``lltlb_top.bumps.csv`` lists each
+   * - top grid
+     - M1 and M2 rails; M5 and M6 straps at 5.4 um; M8 straps at 5.4 um across the whole die, slices included; M9 straps of 1.376 um in pairs at 4.752 um under the bumps; M6 to M9 stacks on every M6 pin row of each slice
+   * - slice grid
+     - M1 and M2 rails, M5 straps, and M6 straps that are its supply pins
+   * - power, functional peak workload
+     - slice 25.90 mW; top 216.7 mW, of which the eight slices 207.2 mW (run r14)
+   * - power, shift workload
+     - slice 9.19 mW; top 85.2 mW (run r14)
+   * - static drop, sign-off, functional workload
+     - top 1.30% VDD, 1.39% VSS against the specification's 1.8%; slice 0.34% VDD, 0.31% VSS against 0.6% (run r14; the two add, as sign-off reads each level with the other as a point)
+   * - static drop, sign-off, shift workload
+     - top 0.46% VDD, 0.50% VSS; slice 0.11% VDD, 0.09% VSS (run r14)
+   * - static drop, whole block flat, at 1.25 times the workload
+     - function 2.38% VDD, 2.42% VSS; shift 0.65% VDD, 0.58% VSS, against the specification's 3% (own flat analysis, run r14). In function mode 2.12% and 2.07% of that is the top's grid down to the slices' M6 pins
+
+BIST mode has no workload of its own and its power is not measured. The SRAM's
+power comes from its abstract model, so every figure that includes the SRAMs is
+an estimate.
+
+Port budgets and timing models
+------------------------------
+
+The specification gives each port a budget outside the block, as a share of
+its clock's period at the block's pins. The block meets its own part: the
+rest of the period, after the clock's uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - ports
+     - modes
+     - outside the block, input and output
+   * - ``coreC_*``
+     - func, bist
+     - 0.470 ns of the 1.176 ns period
+   * - ``walk_*``
+     - func, bist
+     - 0.650 ns
+   * - ``ahb_*``
+     - func, bist
+     - 1.0 ns of the 2 ns ``clk_fabric`` period
+   * - every other port, and every port in shift and capture
+     - all
+     - 20% of the period, driven by ``BUFx2_ASAP7_75t_R`` into 2 fF
+
+Input delays refer to the mean clock arrival at the port registers, so the
+budgets hold at the pins. ``rst_core_n``, ``rst_fabric_n`` and ``bist_start``
+are bounded from the pin by a maximum delay, not from a clock.
+
+The Liberty views cover function mode at SS (0.63 V, 100 C) and FF (0.77 V,
+0 C); BIST mode uses the same arcs at the same period. Test mode has no model
+of its own: shift and capture are applied through the block's own pins by the
+tester, and the mode SDCs time them on the netlist.
 
 Hand-off set
 ------------
@@ -166,10 +348,12 @@ IR maps
 
 An IR map shows each pixel at the worst drop of the nodes that it covers, from
 blue at no drop to red at the worst, which is ringed. Grey areas have no node.
-At the top the slices are grey with a single node where the top feeds each of
-them, so the drop inside a slice is read from the slice's own map. The two
-drops add. The maps come from the sign-off runs alone. A flat analysis of the
-top with the slices' grids is not part of the set.
+In sign-off's maps of the top the slices are grey with a single node where the
+top feeds each of them, so the drop inside a slice is read from the slice's own
+map, and the two drops add. The flat maps (``ir/lltlb_top_flat_MODE_NET``, a
+picture and a file of every node's drop) come from the own flat analysis of
+the top with every slice copy's cells and grid, at 1.25 times each workload's
+power, and show the whole block at once.
 
 Read-back checks
 ~~~~~~~~~~~~~~~~
@@ -192,7 +376,44 @@ to fail on a bad input (``make check-bad-handoff-views``, after a hand-off).
    * - model timing
      - at SS and FF, the setup and hold slack of every top port through the timing view is within 15 ps of flat timing of both routed netlists with the extraction that the views were written on, in function mode with every port delay counted from its clock at the port
 
+In run r14 every read-back passed but model timing at SS: there the view's
+hold of the 75 ``walk_req_data`` outputs is 15.5 to 19.9 ps lower than flat
+timing's, while their setup agrees within 0.5 ps and every other port within
+15 ps (at FF the same outputs differ by up to 10.7 ps). The view is therefore
+pessimistic on those outputs' hold, which has about 900 ps of margin. The
+cause is not yet found, and the hand-off of that run has no manifest.
+
 Setup and hold constraint tables are not compared between corners entry by
 entry, because they are differences of data and clock delays and can change
 sign. Model timing compares the port slack that the chip will see, so it also
 covers those tables.
+
+Open items
+----------
+
+What is known to be open or estimated at this hand-off, with its figure:
+
+- Hold at the ports into the slices: the timing views agree with flat timing
+  within 15 ps only on the flow's own extraction. With sign-off's extraction
+  flat timing differed from the views by up to 50 ps of setup and 104 ps of
+  hold at SS (measured on run r12's views), which is not explained. Take hold
+  at those ports from flat timing with the hand-off SPEF.
+- The top's SS timing view is up to 19.9 ps pessimistic on the hold of the
+  ``walk_req_data`` outputs against flat timing, beyond the read-back's 15 ps
+  bound (run r14); see Read-back checks.
+- No timing model for test mode. Shift, capture and BIST are timed by the mode
+  SDCs on the block's netlist.
+- The SRAM's timing and power views are typical only, so the derates of the
+  specification stand in for its corners, and every power and IR figure that
+  includes the SRAMs is an estimate from its abstract model.
+- DRC is judged on the windows that sign-off draws, and LVS traces metal to
+  the cells' pins without device extraction, since the kit has no deck for
+  either at this size.
+- BIST-mode power is not measured; the shift workload is the highest in test.
+- Sign-off proves each level's routed netlist equal to its synthesized
+  netlist (with ``scan_en`` low). The proof from the RTL to the synthesized
+  netlist (``make equiv-slice``) covers the slice only; the top's synthesized
+  netlist (sequencer, crossbars, test controller, AHB-Lite slave) is compared
+  with its RTL by simulation, not by a proof.
+- Mutation testing leaves six of the top's mutants and one of the slice's
+  alive; the verification note argues each.
