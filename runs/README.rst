@@ -381,3 +381,27 @@ over capacity) at the end of global routing.
      -
      - 246,781 die
      - r13_signoff
+   * - r14 slice
+     - 52e63b8
+     - slice
+     - one make signoff from a clean clone: both power runs SIGNOFF PASS with the release bars
+     - +0.001
+     - 0
+     - +0.004 (FF)
+     -
+     - 0 judged
+     - 35,497
+     - 21,558 die
+     - r14_release
+   * - r14 top
+     - 52e63b8
+     - top
+     - same make signoff: functional-power run SIGNOFF PASS (record written), shift-power power and IR pass, own checks, flat IR and hand-off pass; release run killed for memory
+     - +0.023
+     - 0
+     - +0.015 (FF)
+     -
+     - 0 judged
+     - 64,975
+     - 246,781 die
+     - r14_release
