@@ -197,7 +197,10 @@ lower than in flat timing, while their setup agrees within 0.5 ps: the view's
 earliest clock to output is earlier than flat timing finds it, so the view is
 pessimistic there, on about 900 ps of hold margin. The views are
 byte-identical to those written on r13's layout, where the check was not run;
-r12's agreed within 10.2 ps. The cause is not found, and the check and its
+r12's agreed within 10.2 ps. A lead read but not tested: the views' SDC
+sources the derates, and the check derates the model once more on the view
+that its arcs hold none, although setup agreeing within 0.5 ps argues against
+a plain double derate. The cause is not found, and the check and its
 15 ps bound stay as they are: the miss stands in ``signoff/pending`` as the
 project's own row ``handoff:model_timing:SS``.
 
