@@ -8,61 +8,70 @@ arbiter chain and fill return, the shootdown sequencer, AHB-Lite registers and
 the test controller. Full scan shifts in four staggered phases, and every SRAM
 has memory BIST.
 
-![routed top, run r13 (layout of commit 902b579)](doc/images/lltlb_top.png)
+<img src="doc/images/lltlb_top.png" alt="routed top, run r14 (layout of commit 52e63b8)" width="600">
 
-The routed top of run r13: the eight slices in two rows of four with 10 um
+The routed top of run r14: the eight slices in two rows of four with 10 um
 channels, the crossbar's buses over the south row on M7, and the strip along
 the south edge with the ports, the walk and fill logic, the registers and the
 test controller.
 
-The design is **not signed off**. The slice is: SIGNOFF PASS in run r13, in
-both its functional-power and its shift-power run, with the new capture mode.
-The top's whole functional-power run of r13 had not ended when this was
-written: 21 checks had passed and none had failed (timing in all four modes
-at SS, TT and FF, electrical, crossings, power, DRC, LVS as traced, mutants,
-coverage, macros and the rest), and routing, IR, clocks, the constraint checks,
-goals, levels and record were still running. The figures of every
-unfinished check are those of the runs named in the table.
+**Signed off; not yet release 1.0.** In run r14, one `make signoff` from a
+clean clone of commit 52e63b8, both levels are SIGNOFF PASS: the slice in its
+functional- and shift-power runs, both with the release bars, and the top in
+its functional-power run (28 checks: every mode, func, shift, BIST and
+capture, at SS, TT and FF), with the top's shift-power power and IR run, the
+own checks and the flat IR analysis passing. Two things keep it from release
+1.0. The top's run with the release bars was killed for memory beside the run
+that wrote its record, and needs about three and a half hours alone. The
+hand-off was gathered in full, but its read-back of the top's SS timing view
+fails: the view is up to 19.9 ps pessimistic on the hold of the walker request
+outputs against a 15 ps bound, so the set has no manifest and `make signoff`
+ended on its hand-off step. That miss is the one row, of the project's own, in
+`signoff/pending`.
 
 ## Targets and measured results
 
-Figures at SS (0.63 V, 100 C) unless stated. Each names the run whose record
-in `runs/` holds it, and the commit whose layouts it measured. SRAM power and
-everything that rests on it are estimates from the macro's abstract model.
+Figures from run r14, one `make signoff` from a clean clone of commit
+52e63b8 (`runs/r14_release.rst`), at SS (0.63 V, 100 C) unless stated. SRAM
+power and everything that rests on it are estimates from the macro's abstract
+model.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| slice sign-off, functional and shift power | SIGNOFF PASS | SIGNOFF PASS, 28 checks each | r13 | 902b579 |
-| top sign-off | SIGNOFF PASS | run in progress at landing: 21 checks pass, none failed; routing, ir, clocks, sdc, constrained, exceptions, goals, levels and record not yet reported | r13 | 902b579 |
-| slice setup slack, every mode and corner, routed | >= 0 at 1.176 ns | +1.0 ps | r13 | 902b579 |
-| slice hold slack, every mode, SS and FF, routed | >= 0 | +3.7 ps | r13 | 902b579 |
-| top setup slack, every mode and corner, routed (slices by their views) | >= 0 at 1.176 ns | +22.5 ps (func and BIST at SS) | r13 | 902b579 |
-| top hold slack, every mode, SS and FF, routed (slices by their views) | >= 0 | +14.8 ps (capture at FF) | r13 | 902b579 |
-| capture mode, setup / hold, slice and top | >= 0 | slice +1,651 ps / +3.7 ps; top +866 ps / +14.8 ps | r13 | 902b579 |
-| flat timing across the hierarchy, every mode, SS and FF | setup and hold met | setup +27.2 ps, hold +11.1 ps (own check, capture at FF) | r13 | 902b579 |
-| top static IR drop, functional peak workload | at most 1.8% | 1.30% VDD (r13, from the run's own node voltages; its verdict pending), 1.39% VSS (r13c, same grid) | r13 | 902b579 |
-| top static IR drop, shift workload | at most 1.8% | 0.46% VDD, 0.50% VSS | r13 | 902b579 |
-| whole-block static IR drop at 1.25 times the workload, flat | at most 3% per rail | function 2.38% VDD, 2.42% VSS; shift 0.65%, 0.58% (own check; top's share 2.12% and 2.07%) | r13 | 902b579 |
-| slice static IR drop, functional / shift | at most 0.6% | 0.345% / 0.113% | r13 | 902b579 |
-| power, functional peak workload: slice / top | none stated | 25.90 mW / about 216.7 mW (the slices' 8 x 25.90 mW that the run counts, and the top's own cells at 9.45 mW from its cell powers) | r13 | 902b579 |
-| power, shift workload: slice / top | none stated | 9.19 mW / 85.2 mW | r13 | 902b579 |
-| hit latency, port to port | at most 10 cycles | 9 cycles | bench `latency`, r13 | 902b579 |
-| hit throughput, uniformly interleaved | at least 7,960 per kcycle | 8,000 per kcycle | bench `throughput`, r13 | 902b579 |
-| random slice choices (expected, not a target) | about 4,900 per kcycle | 4,961 per kcycle | bench `random`, r13 | 902b579 |
-| miss-merge table | 8 to 24 entries, nearest 26,000 slice cells | 21 entries, 26,262 cells synthesized | r01, r13 | 902b579 |
-| slice routed utilization | 53% | 52.9% (own check) | r13 | 902b579 |
-| top channels | at most 12 um | 9.83 to 10.53 um (own check) | r13 | 902b579 |
-| SLVT share of instances, block | at most 32% | 5.3% (own check) | r13 | 902b579 |
-| chain length and group crossings | at most 600 flops; only g to g + 1 through a lockup | 132 chains at the top, longest 582, none leaves its group, so no lockup latch (own check) | r13 | 902b579 |
-| shift edge separation, closest pair of groups, at the flops, shift, capture and both changes of `scan_en` | at least 1.0 ns, SS and FF | 1,070 ps SS, 1,141 ps FF; capture 2,320 ps, changes 2,361 ps at SS (own check) | r13 | 902b579 |
-| one capture through paths between groups, final netlist | captured values as the group order gives | 128 bits on paths 0 to 1, 1 to 2, 2 to 3, 3 to 0 and back match (own check) | r13 | 902b579 |
-| BIST on the final netlist | passes on all 32 SRAMs | passes on 32 (own check) | r13 | 902b579 |
-| no unknown control output after reset | none | none, RTL and final netlist (own check) | r13 | 902b579 |
-| slice clock skew, insertion delay, clock-pin slew | none stated; 60 ps pin slew at typical | 26.8 ps, 254.5 ps, 30.7 ps | r13 | 902b579 |
-| mutants caught, all modules / control | at least 85% / 70% | slice 100% / 95%; top 93% / 80% (28 of 30, 16 of 20) | r13 | 902b579 |
-| DRC, routed (windows drawn by sign-off) | no class beyond a stock block's | slice 0 judged; top 0 judged (sign-off's windows) | r13 | 902b579 |
-| coverage from the bench, lines / branches | at least 90% | slice 99.6% / 99.2%; top passes (at least 90%; 12 lines and branches left uncovered) | r13 | 902b579 |
-| top clock: port skew at SS, clock-pin slew at TT | 58.8 ps; 60 ps | 29.3 ps by the ECO stage's own measure (sign-off's clocks check pending in r13; 32.9 ps in r13b's, which passed the flow's measure); 41.8 ps slew in r12 | r13 | 902b579 |
+| slice sign-off, functional and shift power | SIGNOFF PASS | SIGNOFF PASS, 28 checks each, with the release bars | r14 | 52e63b8 |
+| top sign-off, functional power | SIGNOFF PASS | SIGNOFF PASS, 28 checks (record written by this run) | r14 | 52e63b8 |
+| top sign-off, shift power (power and IR only) | pass | both checks pass | r14 | 52e63b8 |
+| top release bars | SIGNOFF PASS with --release | not run: the run started beside the recording run was killed for memory after 8 checks had passed; to be run alone | r14 | 52e63b8 |
+| slice setup slack, every mode and corner, routed | >= 0 at 1.176 ns | +1.0 ps (func and BIST at SS) | r14 | 52e63b8 |
+| slice hold slack, every mode, SS and FF, routed | >= 0 | +3.7 ps (FF) | r14 | 52e63b8 |
+| top setup slack, every mode and corner, routed (slices by their views) | >= 0 at 1.176 ns | +22.5 ps (func and BIST at SS) | r14 | 52e63b8 |
+| top hold slack, every mode, SS and FF, routed (slices by their views) | >= 0 | +14.8 ps (capture at FF) | r14 | 52e63b8 |
+| capture mode, setup / hold, slice and top | >= 0 | slice +1,651 ps / +3.7 ps; top +866 ps setup (+375 ps recovery of `rst_core_n`) / +14.8 ps | r14 | 52e63b8 |
+| flat timing across the hierarchy, every mode, SS and FF | setup and hold met | setup +27.2 ps (func and BIST at SS), hold +11.1 ps (capture at FF) (own check) | r14 | 52e63b8 |
+| top static IR drop, functional peak workload | at most 1.8% | 1.30% VDD, 1.39% VSS | r14 | 52e63b8 |
+| top static IR drop, shift workload | at most 1.8% | 0.50% (worst rail) | r14 | 52e63b8 |
+| whole-block static IR drop at 1.25 times the workload, flat | at most 3% per rail | function 2.38% VDD, 2.42% VSS; shift 0.65%, 0.58% (own check; top down to the slices' M6 pins 2.12% and 2.07%, slices 0.42% and 0.44%) | r14 | 52e63b8 |
+| slice static IR drop, functional / shift | at most 0.6% | 0.345% / 0.113% | r14 | 52e63b8 |
+| power, functional peak workload: slice / top | none stated | 25.90 mW / 216.7 mW (the slices' 8 x 25.90 mW that the run counts, and the top's own cells) | r14 | 52e63b8 |
+| power, shift workload: slice / top | none stated | 9.19 mW / 85.2 mW | r14 | 52e63b8 |
+| hit latency, port to port | at most 10 cycles | 9 cycles | bench `latency`, r14 | 52e63b8 |
+| hit throughput, uniformly interleaved | at least 7,960 per kcycle | 8,000 per kcycle | bench `throughput`, r14 | 52e63b8 |
+| random slice choices (expected, not a target) | about 4,900 per kcycle | 4,961 per kcycle | bench `random`, r14 | 52e63b8 |
+| miss-merge table | 8 to 24 entries, nearest 26,000 slice cells | 21 entries, 26,262 cells synthesized | r01, r14 | 52e63b8 |
+| slice routed utilization | 53% | 52.9% (own check) | r14 | 52e63b8 |
+| top channels | at most 12 um | 9.83 to 10.53 um (own check) | r14 | 52e63b8 |
+| SLVT share of instances, block | at most 32% | 5.3% (own check) | r14 | 52e63b8 |
+| chain length and group crossings | at most 600 flops; only g to g + 1 through a lockup | 132 chains at the top, longest 582, none leaves its group, so no lockup latch exists (own check) | r14 | 52e63b8 |
+| shift edge separation, closest pair of groups, at the flops, in shift, capture and both changes of `scan_en` | at least 1.0 ns, SS and FF | 1,070 ps SS, 1,142 ps FF; capture 2,320 ps, changes 2,361 ps at SS (own check) | r14 | 52e63b8 |
+| one capture through paths between groups, final netlist | captured values as the group order gives | 128 bits on paths 0 to 1, 1 to 2, 2 to 3, 3 to 0 and back match (own check) | r14 | 52e63b8 |
+| BIST on the final netlist | passes on all 32 SRAMs | passes on 32, 5,419 cycles from `bist_start` (own check) | r14 | 52e63b8 |
+| no unknown control output after reset | none | none, RTL and final netlist (own check) | r14 | 52e63b8 |
+| slice clock skew, clock-pin slew | none stated; 60 ps pin slew at typical | 26.8 ps skew, 30.7 ps slew | r14 | 52e63b8 |
+| top clock: port skew at SS, clock-pin slew at TT | 58.8 ps; 60 ps | port skew 26.3 ps (`clk_core`, SS; 0 of 3,613 port registers over), clock-pin slew 46.3 ps | r14 | 52e63b8 |
+| mutants caught, all modules / control | at least 85% / 70% | slice 100% / 95%; top 93% / 80% (28 of 30, 16 of 20) | r14 | 52e63b8 |
+| DRC, routed (windows drawn by sign-off) | no class beyond a stock block's | slice 0 judged; top 0 judged (512 of 2,556 windows; 204,208 markers in 18 rules that stock blocks break too) | r14 | 52e63b8 |
+| coverage from the bench, lines / branches | at least 90% | slice 99.6% / 99.2%; top 97.9% / 97.6% | r14 | 52e63b8 |
+| hand-off set | complete, read back | every file gathered; read-back passes ports, corners, GDS and model timing at FF, and fails model timing at SS: the view's hold on 75 `walk_req_data` outputs is up to 19.9 ps lower than flat timing (bound 15 ps), so no manifest was written (pending) | r14 | 52e63b8 |
 
 ### RTL freeze and outline
 
@@ -78,9 +87,9 @@ the first full pass: the slice is 165.996 x 129.87 um (21,558 um2, routing at
 
 ### Closed and open
 
-- Closed: the RTL at full size at both levels, reopened only for two cases of the plan's second review (scan capture between groups and the AHB-Lite slave in reset) with the third (completion order without response credit) shown handled by a new bench run; the bench's twelve runs passing, with coverage over 98% of lines and branches at both levels; both levels routed to GDS on the frozen outline, with the planned clock trunk, phase nets and group muxes, the top's port registers balanced to one clock arrival in the tree stage, a grid designed for the slices' real current, scan stitched by placement in 132 chains of at most 582 flops that never leave their group (so no lockup latch exists), and a scripted ECO stage that repairs slew and checks port skew; a fourth mode, capture, timed at both levels; the slice's whole sign-off, SIGNOFF PASS in both power modes; the own checks (four-state run, chain shift in every group, one capture through paths between groups, the scan and asynchronous port proofs, BIST on all 32 SRAMs, shift edge separation in shift, capture and both changes of `scan_en`, flat timing in every mode at SS and FF, layout targets), each seen to fail once on a planted fault; a flat static IR analysis of the whole block, which passes the specification's 3% at 1.25 times the workload; CI.
-- Open: the top's whole sign-off verdict of run r13 (its clocks, IR, routing and constraint checks had not reported at landing, so `signoff/pending` holds no row: a miss there fails the run rather than leaving it open); `make handoff` from that run, which needs its IR maps; one `make signoff` from a clean clone.
-- Weaknesses seen and not yet mended: seven mutants survive at the top (a counter's saturation that needs 2^32 stray fills, the reset value of an arbiter flop, the BIST engines' enables and busy flag that a fault-free SRAM model cannot show, a sweep's end three cycles early, and a fill check shown equivalent by reasoning) and one at the slice (an SRAM enable that only costs power); the assertions that an idle SRAM is deselected and that BIST reaches every word are not written in the RTL; the top's global route ends with an overflow of about 800 gcell-edge tracks (single tracks on M7 over the south slices and along the south edge), which costs no detour or timing and which detailed routing clears; flat timing finds the top's own port registers through a trace on the sign-off helper's internal procedure; the top's Liberty view and flat timing agree within 15 ps only with the flow's extraction, not with sign-off's (up to 104 ps of hold apart on the slices' scan and core ports, not explained); no timing model for test mode (the notes say that shift, capture and BIST are applied through the block's pins under the mode SDCs); DRC is judged on the windows that sign-off draws, and LVS traces metal to the cells' pins without device extraction, since the kit has no deck; the SRAM's timing and power views are typical only; `flow/settings/lltlb_top.tcl` still sets an M9 strap that the grid stage no longer reads.
+- Closed: the RTL at full size at both levels, reopened only for two cases of the plan's second review (scan capture between groups and the AHB-Lite slave in reset) with the third (completion order without response credit) shown handled by a new bench run; the bench's twelve runs; both levels routed to GDS on the frozen outline, with the planned clock trunk, phase nets and group muxes, the top's port registers balanced to one clock arrival in the tree stage (port skew 26.3 ps against 58.8), a grid designed for the slices' real current, scan stitched by placement in 132 chains of at most 582 flops that never leave their group (so no lockup latch exists), and a scripted ECO stage that repairs slew and checks port skew; a fourth mode, capture, timed at both levels; SIGNOFF PASS of both levels in every mode at SS, TT and FF from one `make signoff` on a clean clone (r14); the own checks (four-state run, chain shift in every group, one capture through paths between groups, the scan and asynchronous port proofs, BIST on all 32 SRAMs, shift edge separation, flat timing in every mode at SS and FF, layout targets), each seen to fail once on a planted fault; the flat static IR analysis of the whole block; the hand-off set and its read-back checks (all but one pass, above); the integration notes (`doc/integration.rst`); CI.
+- Open: the top's run with the release bars (the slice's passed); the hand-off's model timing read-back at SS and with it the hand-off manifest; release 1.0 itself.
+- Weaknesses seen and not yet mended: six mutants survive at the top (survivors 3, 6, 93, 101, 103 and 109 of r14) (a counter's saturation that needs 2^32 stray fills, the reset value of an arbiter flop, the BIST engine's enable and busy flag that a fault-free SRAM model cannot show, a sweep's end three cycles early, and a fill check shown equivalent by reasoning) and one at the slice (an SRAM enable that only costs power); the assertions that an idle SRAM is deselected and that BIST reaches every word are not written in the RTL; the top's global route ends with an overflow of about 800 gcell-edge tracks (single tracks on M7 over the south slices and along the south edge), which costs no detour or timing and which detailed routing clears; flat timing finds the top's own port registers through a trace on the sign-off helper's internal procedure; the top's Liberty view and flat timing agree within 15 ps only with the flow's extraction, not with sign-off's (up to 104 ps of hold apart on the slices' scan and core ports in r12, not explained); no timing model for test mode (shift, capture and BIST are applied through the block's pins under the mode SDCs); the RTL-to-netlist proof covers the slice only (sign-off proves each routed netlist equal to its synthesized one); DRC is judged on the windows that sign-off draws, and LVS traces metal to the cells' pins without device extraction, since the kit has no deck; the SRAM's timing and power views are typical only; the top's shift-power run judges power and IR only.
 
 ## Documents
 
@@ -104,19 +113,22 @@ which is the only judge of sign-off. The flow reads the ASAP7 platform under
 | command | what it does |
 |---|---|
 | `make test` | the test command: source sign-off with bench and mutants at both levels, the flow through global placement of the slice, equivalence, early sign-off, floorplan check |
-| `make -j3 signoff` | every level to GDS and views, then the sign-off runs side by side (the slice's functional- and shift-power runs and the own checks, then each of the top's two runs once the slice's run of its power variant has passed), the flat IR analysis and the hand-off set in `build/handoff`; step logs in `build/signoff/steps`; `SIGNOFF_RECORD=1` also writes `runs/signoff.csv` |
+| `make -j3 signoff` | every level to GDS and views, then the sign-off runs side by side (the slice's functional- and shift-power runs and the own checks, then each of the top's two runs once the slice's run of its power variant has passed), the flat IR analysis and the hand-off set in `build/handoff`; step logs in `build/signoff/steps`. `SIGNOFF_RECORD=LEVELS` writes the figures of those levels' whole runs to `runs/signoff.csv`, and `SIGNOFF_RELEASE=LEVELS` applies the release bars to them; each takes `1` (both), `slice` or `top`, and not both for one level |
 | `make final-slice views-final-slice final-top` | both levels from the committed files to GDS, through the ECO stage |
 | `make check-own` | the project's own checks on the final layouts; `make check-ir-flat` the flat IR analysis once the top's power runs exist; `make check-bad-inputs` shows each failing on a planted fault |
 | `make handoff` | GDS, LEF, Liberty (SS, FF), netlist, SPEF (SS, FF), SDC of every mode, scan definition and IR maps of both levels, a manifest with digests, and the read-back of each view |
 | `make bench` | the testbench runs |
 | `make model` | the protocol models (needs `rumur`), outside CI |
 
-A whole flow of both levels takes about 10 minutes at 8 threads. In run r13
-the slice's two sign-off runs took about an hour side by side and the top's
-functional-power run more than two hours and ten minutes (its clock audits run one session at a time).
+A whole flow of both levels takes about 6 minutes at 8 threads. In run r14,
+at 7 jobs a run, the slice's two sign-off runs took 41 and 45 minutes side by side,
+the own checks 1 hour 43 minutes beside them, and the top's functional-power run
+3 hours 21 minutes (its clock audits run one session at a time). A top run peaks
+near 17 GB, so two of them side by side with the own checks do not fit in
+48 GB: the top's release run, started beside the recording run, was killed for
+memory.
 
-`.ci/run` installs what is missing and runs `make test` on a clean clone. It
-passed on a clean clone of b1a726c with an empty HOME and a bare environment
-in 64 minutes at 3 jobs, beside run r13's sign-off; the commits after it
-change the hand-off fragment, the Makefile's hand-off section and stamps of
-the top's views SDC, `runs/` and the documents.
+`.ci/run` installs what is missing and runs `make test` on a clean clone. A
+clean clone of 52e63b8, run with an empty HOME and a bare environment at 4
+jobs: CI PASS in 31 minutes. The commits after it change only `doc/` (notes, pin table, pictures), `runs/`,
+`signoff/pending` and this file.
