@@ -396,7 +396,7 @@ over capacity) at the end of global routing.
    * - r14 top
      - 52e63b8
      - top
-     - same make signoff: functional-power run SIGNOFF PASS (record written), shift-power power and IR pass, own checks, flat IR and hand-off pass; release run killed for memory
+     - same make signoff: functional-power run SIGNOFF PASS (record written), shift-power power and IR pass, own checks and flat IR pass; hand-off gathered but its SS model timing read-back fails (pending)
      - +0.023
      - 0
      - +0.015 (FF)
@@ -404,4 +404,28 @@ over capacity) at the end of global routing.
      - 0 judged
      - 64,975
      - 246,781 die
+     - r14_release
+   * - r14 first attempt
+     - edd58c1
+     - both
+     - make signoff with SIGNOFF_RELEASE=1 SIGNOFF_RECORD=1: refused by sign-off (a release run can't write the record); led to the per-level settings of 52e63b8
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - r14_release
+   * - r14 top release
+     - 52e63b8
+     - top
+     - signoff run --release beside the recording run: killed for memory after 8 checks passed, no verdict; to be run alone
+     -
+     -
+     -
+     -
+     -
+     -
+     -
      - r14_release
