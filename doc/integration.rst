@@ -61,8 +61,8 @@ Clocks
 frequency or phase relation assumed. Every crossing between them goes through
 a two-flop synchronizer with a request and acknowledge handshake, and the
 constraints cut those paths with a reason for each. The chip may therefore
-take ``clk_fabric`` from any source within its period, and stop it while no
-AHB-Lite transfer is in progress.
+take ``clk_fabric`` from any source within its period. Stopping either clock
+in function mode was not specified or tested.
 
 Each clock is balanced inside the block to its port registers. The timing
 views hold the insertion delay from the clock pin as their clock tree path, and
@@ -180,7 +180,7 @@ Power
    * - power, shift workload
      - slice 9.19 mW; top 85.2 mW (run r14)
    * - static drop, sign-off, functional workload
-     - top 1.30% VDD, 1.39% VSS against the specification's 1.8%; slice 0.34% VDD, 0.31% VSS against 0.6% (run r14; the two add, as sign-off reads each level with the other as a point)
+     - top 1.30% VDD, 1.39% VSS against the specification's 1.8%; slice 0.34% VDD, 0.31% VSS against 0.6% (run r14; sign-off judges each level apart, so the two drops add)
    * - static drop, sign-off, shift workload
      - top 0.46% VDD, 0.50% VSS; slice 0.11% VDD, 0.09% VSS (run r14)
    * - static drop, whole block flat, at 1.25 times the workload
@@ -409,7 +409,7 @@ What is known to be open or estimated at this hand-off, with its figure:
 - DRC is judged on the windows that sign-off draws, and LVS traces metal to
   the cells' pins without device extraction, since the kit has no deck for
   either at this size.
-- BIST-mode power is not measured; the shift workload is the highest in test.
+- BIST-mode power is not measured.
 - Sign-off proves each level's routed netlist equal to its synthesized
   netlist (with ``scan_en`` low). The proof from the RTL to the synthesized
   netlist (``make equiv-slice``) covers the slice only; the top's synthesized

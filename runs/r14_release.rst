@@ -11,9 +11,10 @@ which laid out both levels (synthesis to GDS and views in 6 minutes at 8
 threads), ran the slice's two sign-off runs with the release bars, the top's
 functional-power run with ``--record``, the top's shift-power power and IR
 run, the own checks, the flat IR analysis and the hand-off, all from the one
-invocation, from 04:15 to 08:34 UTC. Every final file of both levels (DEF,
-netlist, GDS, SPEF, slice LEF and Liberty) is byte-identical to run r13's, so
-the layout pictures are unchanged; they were renewed from this build.
+invocation, from 04:15 to 08:34 UTC. The final DEF, netlist and GDS of both
+levels, the top's SPEF and the slice's SS Liberty were compared with run r13's
+and are byte-identical (other files were not compared), so the layout pictures
+are unchanged in their pixels; they were renewed from this build.
 
 A release run of the top can't write the record, and the top's record in
 ``runs/signoff.csv`` was still r12's, so the top's functional-power run wrote
