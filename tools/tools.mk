@@ -52,3 +52,8 @@ RUN_EQUIV = EQUIV_THREADS=$(THREADS) $(EQUIV_SCRIPT) $(@D) $(LEVEL) $(1) $(2) "$
 # LAYOUT HOOKS
 # Router commands outside OpenROAD's set, for the stages from routing on.
 LAYOUT_HOOKS := tools/layout_hooks.tcl
+
+# VIEW HOOKS
+# The same, with the settings that the top's final timing views need so
+# that they time gate inputs as sign-off does.
+VIEW_HOOKS := tools/view_hooks.tcl
