@@ -2,6 +2,9 @@
 # The abstract, the bump table and the timing models of the routed top, on
 # its extracted wires, one corner a session, with the slices read as their
 # final views of the same corner. They go beside the top's final database.
+# The session takes the view hooks in place of the layout hooks, so that
+# the models time each input of a gate on its own, as sign-off and the flat
+# timing of the read-back below do.
 TOP_VIEW_CORNERS := SS FF
 TOP_VIEWS_SDC    ?= constraints/$(TOP)/views.sdc
 TOP_FINAL_VIEWS  := $(addprefix $(B)/$(TOP)/final/,$(TOP).lef $(TOP).bumps.csv \
@@ -9,13 +12,14 @@ TOP_FINAL_VIEWS  := $(addprefix $(B)/$(TOP)/final/,$(TOP).lef $(TOP).bumps.csv \
 
 $(B)/$(TOP)/final/views.stamp: $(B)/$(TOP)/final/$(TOP).odb $(SLICE_FINAL_VIEWS) FORCE
 	@scripts/flow_stamp $@ $< $(B)/$(TOP)/final/$(TOP).spef $(LEVEL_SDC_FILES) $(TOP_VIEWS_SDC) $(FLOW_COMMON) \
-	    flow/views_final.tcl flow/views_top.tcl $(SETTINGS_$(TOP)) flow/settings/$(TOP).tcl $(SLICE_FINAL_VIEWS) \
+	    $(VIEW_HOOKS) flow/views_final.tcl flow/views_top.tcl $(SETTINGS_$(TOP)) flow/settings/$(TOP).tcl $(SLICE_FINAL_VIEWS) \
 	    $(foreach corner,$(TOP_VIEW_CORNERS),$(call kit_libs,$(corner))) $(LAYOUT_WORDS)
 
 $(TOP_FINAL_VIEWS) &: export FLOW_INPUT_DB = $(B)/$(TOP)/final/$(TOP).odb
 $(TOP_FINAL_VIEWS) &: export FLOW_SPEF = $(B)/$(TOP)/final/$(TOP).spef
 $(TOP_FINAL_VIEWS) &: export FLOW_VIEWS_SDC = $(TOP_VIEWS_SDC)
 $(TOP_FINAL_VIEWS) &: export FLOW_VIEW_DIR = $(B)/$(TOP)/final
+$(TOP_FINAL_VIEWS) &: export FLOW_HOOKS = $(VIEW_HOOKS)
 $(TOP_FINAL_VIEWS) &: export FLOW_STAGE_DIR = $(B)/$(TOP)/final/views
 $(TOP_FINAL_VIEWS) &: $(B)/$(TOP)/final/views.stamp
 	@echo "final views of $(TOP)"
