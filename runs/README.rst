@@ -429,3 +429,15 @@ over capacity) at the end of global routing.
      -
      -
      - r14_release
+   * - r15a
+     - eac2031
+     - top
+     - cause of r14's SS model-timing miss: the router timed one register on two inputs of a gate as switching together; with that off, the top's views agree with flat timing within 1.5 ps (SS) and 1.6 ps (FF)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - r15a_views
