@@ -31,7 +31,7 @@ and C2 the other), then a NOR2, the output buffer and a hold buffer. For
    * - the router's session that writes the view, as in r14
      - 916.83 ps
      - 27.16 ps
-   * - the same session with ``set_joint_inputs 0``
+   * - the same session with that timing turned off (``tools/view_hooks.tcl``)
      - 936.32 ps
      -
 
