@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
-# Usage: eqcheck.sh OUT TOP NETLIST STAGES "CLOCKS" "CONSTANTS" "REMOVED_PORTS" "LIBS" RTL...
+# Usage: eqcheck.sh OUT TOP NETLIST STAGES "CLOCKS" "CONSTANTS" "REMOVED_PORTS" "BLACKBOXES" "LIBS" RTL...
 set -euo pipefail
 
-out=$1 top=$2 netlist=$3 stages=$4 clocks=$5 constants=$6 removed=$7 libs=$8
-shift 8
+out=$1 top=$2 netlist=$3 stages=$4 clocks=$5 constants=$6 removed=$7 blackboxes=$8 libs=$9
+shift 9
 rtl=("$@")
 threads=${EQUIV_THREADS:-8}
 wall=${EQUIV_WALL:-3600}
+control_rule=${EQUIV_CONTROL_RULE:-on}
 here=$(cd "$(dirname "$0")" && pwd)
 
 # eqcheck refuses paths through a symbolic link and inputs beside its job.
@@ -26,7 +27,11 @@ port_args=()
 for port in $removed; do
     port_args+=(--remove-port "$port")
 done
-gatesyn ref --top "$top" "${lib_args[@]}" "${port_args[@]}" -I rtl \
+box_args=()
+for box in $blackboxes; do
+    box_args+=(--blackbox "$box")
+done
+gatesyn ref --top "$top" "${lib_args[@]}" "${port_args[@]}" "${box_args[@]}" -I rtl \
     --findings "$out/in/reference.findings" -o "$out/in/reference.v" "${rtl[@]}" \
     > "$out/reference.log" 2>&1 || { tail -20 "$out/reference.log"; exit 1; }
 
@@ -68,7 +73,7 @@ quote() { local list=(); for word in "$@"; do list+=("'$word'"); done; local IFS
 constant_map=$(for pair in $constants; do printf "%s: %s, " "${pair%%=*}" "${pair#*=}"; done | sed 's/, $//')
 sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|$(quote $libs)|" -e "s|@GOLDEN_X@|$golden_x|" \
     -e "s|@CLOCKS@|$(quote $clocks)|" -e "s|@CONSTANTS@|$constant_map|" \
-    -e "s|@THREADS@|$threads|" -e "s|@WALL@|$wall|" \
+    -e "s|@CONTROL_RULE@|$control_rule|" -e "s|@THREADS@|$threads|" -e "s|@WALL@|$wall|" \
     "$here/eqcheck.yaml.in" > "$out/job.yaml"
 
 cd "$out"
