@@ -72,6 +72,9 @@ $(B)/$(SLICE)/%: LEVEL_REMOVED_PORTS = scan_out
 $(B)/$(TOP)/%: LEVEL              = $(TOP)
 $(B)/$(TOP)/%: LEVEL_RTL          = $(ALL_SOURCES)
 $(B)/$(TOP)/%: LEVEL_SDC          = $(TOP_SDC)
+$(B)/$(TOP)/%: LEVEL_CLOCKS       = clk_core clk_fabric
+$(B)/$(TOP)/%: LEVEL_CONSTANTS    = scan_en=0
+$(B)/$(TOP)/%: LEVEL_REMOVED_PORTS = scan_out
 # The top is synthesized with the slice as a black box, or with
 # TOP_SLICE_VIEW=liberty on the slice's timing view.
 TOP_SLICE_VIEW ?= blackbox
@@ -465,7 +468,7 @@ check-bad-handoff:
 
 # TARGETS
 .PHONY: all synth-slice floorplan-slice place-slice views-slice synth-top floorplan-top \
-        place-top images ci-flow ci test signoff equiv-slice model FORCE \
+        place-top images ci-flow ci test signoff equiv-slice equiv-top model FORCE \
         cts-slice route-slice final-slice views-final-slice eco-slice \
         cts-top route-top final-top eco-top final-images shift-edges-top readme-images
 
@@ -550,6 +553,17 @@ $(B)/$(SLICE)/equiv/proved.txt: $(B)/$(SLICE)/equiv/inputs.stamp
 	@cp $(@D)/report.json $@
 
 equiv-slice: $(B)/$(SLICE)/equiv/proved.txt
+
+# The placed top against its RTL, with each slice compared at its pins.
+$(B)/$(TOP)/equiv/inputs.stamp: $(B)/$(TOP)/place/$(TOP).odb FORCE
+	@scripts/flow_stamp $@ $(B)/$(TOP)/place/$(TOP).v $(ALL_SOURCES) $(CELL_LIBS) $(EQUIV_WORDS)
+
+$(B)/$(TOP)/equiv/proved.txt: $(B)/$(TOP)/equiv/inputs.stamp
+	@echo "equivalence of the placed $(TOP) with its RTL"
+	@$(call RUN_EQUIV,$(B)/$(TOP)/place/$(TOP).v,$(B)/$(TOP)/synth/stages)
+	@cp $(@D)/report.json $@
+
+equiv-top: $(B)/$(TOP)/equiv/proved.txt
 
 model:
 	$(MAKE) -f model/model.mk
