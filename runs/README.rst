@@ -441,3 +441,15 @@ over capacity) at the end of global routing.
      -
      -
      - r15a_views
+   * - r15c
+     - 25eb9ca
+     - top
+     - equiv-top on r14's placed top: equivalent to the RTL with scan_en low and the slices at their pins (guard on clock and reset pulses off); two netlists with one gate changed fail
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - r15c_equiv_top
