@@ -296,6 +296,13 @@ tree path, and the derates of the specification are in its arcs. Exceptions
 given with ``-to`` (the clock crossings, and ``scan_out`` setup) are left out
 of the model, so the model is tighter than the block on those paths.
 
+The router's own timing counts two inputs of a gate that carry one signal as
+switching together, which makes such a gate faster on the early side. Sign-off
+times each input on its own, so the top's views are written with that turned
+off. The slice's views keep the router's default, because the top's layout and
+sign-off read them. Written the other way they differ by at most 9.95 ps at SS
+and 6.95 ps at FF, on input constraints (run r15a).
+
 There is no second model for test mode. Shift, capture and BIST are applied
 by the tester through the block's own pins, and are timed by the mode SDCs,
 which carry the port budgets of the specification: 20% of the ``clk_core``
@@ -411,9 +418,11 @@ What is known to be open or estimated at this hand-off, with its figure:
   either at this size.
 - BIST-mode power is not measured.
 - Sign-off proves each level's routed netlist equal to its synthesized
-  netlist (with ``scan_en`` low). The proof from the RTL to the synthesized
-  netlist (``make equiv-slice``) covers the slice only; the top's synthesized
-  netlist (sequencer, crossbars, test controller, AHB-Lite slave) is compared
-  with its RTL by simulation, not by a proof.
+  netlist (with ``scan_en`` low). ``make equiv-slice`` and ``make equiv-top``
+  prove each level's placed netlist equal to its RTL, the top with the slices
+  compared at their pins (run r15c). The top's proof runs without the
+  equivalence tool's guard on clock and reset pulses, which left it without an
+  answer, so glitches on clocks and resets and the crossings between
+  ``clk_core`` and ``clk_fabric`` are outside it. Shift is outside both proofs.
 - Mutation testing leaves six of the top's mutants and one of the slice's
   alive; the verification note argues each.
