@@ -379,14 +379,15 @@ $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v: $(HANDOFF)/$(1)/%:
 	@$$(call handoff_need,$(B)/$(1)/final/$$*,$(B)/$(1)/final/inputs.stamp)
 	@mkdir -p $$(@D) && cp $(B)/$(1)/final/$$* $$@
 
-# One SDC a mode, read on the routed netlist and written out flat, so that
-# it no longer sources the port budget helpers.
+# One SDC a mode, read on the routed netlist with sign-off's extraction and
+# written out flat, so that it no longer sources the port budget helpers.
 $(HANDOFF)/$(1)/$(1)_%.sdc:
-	@$$(call handoff_need,$(B)/$(1)/final/$(1).v $(B)/$(1)/final/$(1).spef,$(B)/$(1)/final/inputs.stamp)
-	@$$(call handoff_need,constraints/$(1)/$$*.sdc $(2))
+	@$$(call handoff_need,$(B)/$(1)/final/$(1).v,$(B)/$(1)/final/inputs.stamp)
+	@$$(call handoff_need,$(call signoff_run,$(1),func)/parasitics/SS.spef constraints/$(1)/$$*.sdc $(2))
+	@$$(call handoff_run_fresh,$(call signoff_run,$(1),func))
 	@mkdir -p $$(@D) $(HANDOFF)/logs
 	@SDC_LIBS="$$(CELL_LIBS) $(2)" SDC_NETLIST=$(B)/$(1)/final/$(1).v SDC_DESIGN=$(1) \
-	    SDC_SPEF=$(B)/$(1)/final/$(1).spef SDC_CONSTRAINTS=constraints/$(1)/$$*.sdc SDC_OUT=$$@ \
+	    SDC_SPEF=$(call signoff_run,$(1),func)/parasitics/SS.spef SDC_CONSTRAINTS=constraints/$(1)/$$*.sdc SDC_OUT=$$@ \
 	    sta -no_splash -exit scripts/write_mode_sdc.tcl > $(HANDOFF)/logs/$(1)_$$*_sdc.log 2>&1 \
 	    || { tail -5 $(HANDOFF)/logs/$(1)_$$*_sdc.log; echo "HANDOFF FAIL: $$@ not written"; exit 1; }
 
@@ -421,13 +422,12 @@ $(eval $(call HANDOFF_LEVEL,$(TOP),$(B)/$(SLICE)/final/$(SLICE)_SS.lib))
 $(foreach level,$(SLICE) $(TOP),$(foreach mode,$(IR_MODES),$(foreach net,$(IR_NETS), \
     $(eval $(call HANDOFF_IR,$(level),$(mode),$(net))))))
 
-# The slice's abstract and timing views go with it.
-$(HANDOFF)/$(SLICE)/$(SLICE).lef $(HANDOFF)/$(SLICE)/$(SLICE)_SS.lib $(HANDOFF)/$(SLICE)/$(SLICE)_FF.lib: \
-    $(HANDOFF)/$(SLICE)/%:
-	@$(call handoff_need,$(B)/$(SLICE)/final/$*,$(B)/$(SLICE)/final/views.stamp)
-	@mkdir -p $(@D) && cp $(B)/$(SLICE)/final/$* $@
+# The slice's abstract goes with it (its timing views are in handoff.mk).
+$(HANDOFF)/$(SLICE)/$(SLICE).lef:
+	@$(call handoff_need,$(B)/$(SLICE)/final/$(SLICE).lef,$(B)/$(SLICE)/final/views.stamp)
+	@mkdir -p $(@D) && cp $(B)/$(SLICE)/final/$(SLICE).lef $@
 
-HANDOFF_FILES += $(foreach file,$(SLICE).lef $(SLICE)_SS.lib $(SLICE)_FF.lib,$(HANDOFF)/$(SLICE)/$(file))
+HANDOFF_FILES += $(HANDOFF)/$(SLICE)/$(SLICE).lef
 
 # The top's views, the sign-off parasitics, the scan definitions with their
 # phases, the read-back checks and the manifest.

@@ -1,22 +1,52 @@
-# FINAL TOP VIEWS
-# The abstract, the bump table and the timing models of the routed top, on
-# its extracted wires, one corner a session, with the slices read as their
-# final views of the same corner. They go beside the top's final database.
-# The session takes the view hooks in place of the layout hooks, so that
-# the models time each input of a gate on its own, as sign-off and the flat
-# timing of the read-back below do.
+# SIGN-OFF VIEWS
+# The timing models of the hand-off are written on sign-off's extraction of
+# each level, the one that the set's SPEF holds, one corner a session, with
+# the view hooks in place of the layout hooks so that each input of a gate is
+# timed on its own, as sign-off does. The slice's go into a folder of their
+# own: the flow's final views of the slice, on the router's extraction, are
+# inputs of the top's layout and sign-off and stay as they are.
 TOP_VIEW_CORNERS := SS FF
 TOP_VIEWS_SDC    ?= constraints/$(TOP)/views.sdc
+handoff_spef      = $(call signoff_run,$(1),func)/parasitics/$(2).spef
+
+SLICE_SIGNOFF_VIEW_DIR := $(B)/$(SLICE)/final/signoff_views
+SLICE_SIGNOFF_VIEWS    := $(foreach corner,$(TOP_VIEW_CORNERS),$(SLICE_SIGNOFF_VIEW_DIR)/$(SLICE)_$(corner).lib)
+
+$(SLICE_SIGNOFF_VIEW_DIR)/views.stamp: $(B)/$(SLICE)/final/$(SLICE).odb FORCE
+	@$(call handoff_need,$(foreach corner,$(TOP_VIEW_CORNERS),$(call handoff_spef,$(SLICE),$(corner))))
+	@$(call handoff_run_fresh,$(call signoff_run,$(SLICE),func))
+	@scripts/flow_stamp $@ $< $(foreach corner,$(TOP_VIEW_CORNERS),$(call handoff_spef,$(SLICE),$(corner))) \
+	    $(SLICE_VIEWS_SDC) $(FLOW_COMMON) $(VIEW_HOOKS) flow/views_final.tcl $(SETTINGS_$(SLICE)) \
+	    flow/settings/$(SLICE).tcl $(foreach corner,$(TOP_VIEW_CORNERS),$(call kit_libs,$(corner))) $(SRAM_LIB) \
+	    $(LAYOUT_WORDS)
+
+$(SLICE_SIGNOFF_VIEWS) &: export FLOW_INPUT_DB = $(B)/$(SLICE)/final/$(SLICE).odb
+$(SLICE_SIGNOFF_VIEWS) &: export FLOW_VIEWS_SDC = $(SLICE_VIEWS_SDC)
+$(SLICE_SIGNOFF_VIEWS) &: export FLOW_VIEW_DIR = $(SLICE_SIGNOFF_VIEW_DIR)
+$(SLICE_SIGNOFF_VIEWS) &: export FLOW_HOOKS = $(VIEW_HOOKS)
+$(SLICE_SIGNOFF_VIEWS) &: export FLOW_STAGE_DIR = $(SLICE_SIGNOFF_VIEW_DIR)/views
+$(SLICE_SIGNOFF_VIEWS) &: $(SLICE_SIGNOFF_VIEW_DIR)/views.stamp
+	@echo "sign-off views of $(SLICE)"
+	@mkdir -p $(SLICE_SIGNOFF_VIEW_DIR)/views
+	@$(foreach corner,$(TOP_VIEW_CORNERS),FLOW_VIEW_CORNER=$(corner) FLOW_SPEF=$(call handoff_spef,$(SLICE),$(corner)) \
+	    FLOW_LIBS="$(call kit_libs,$(corner)) $(SRAM_LIB)" $(call RUN_LAYOUT,flow/views_final.tcl,views/views_$(corner));)
+
+# FINAL TOP VIEWS
+# The abstract, the bump table and the timing models of the routed top, with
+# the slices read as their sign-off views of the same corner. They go beside
+# the top's final database.
 TOP_FINAL_VIEWS  := $(addprefix $(B)/$(TOP)/final/,$(TOP).lef $(TOP).bumps.csv \
                       $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP)_$(corner).lib))
 
-$(B)/$(TOP)/final/views.stamp: $(B)/$(TOP)/final/$(TOP).odb $(SLICE_FINAL_VIEWS) FORCE
-	@scripts/flow_stamp $@ $< $(B)/$(TOP)/final/$(TOP).spef $(LEVEL_SDC_FILES) $(TOP_VIEWS_SDC) $(FLOW_COMMON) \
-	    $(VIEW_HOOKS) flow/views_final.tcl flow/views_top.tcl $(SETTINGS_$(TOP)) flow/settings/$(TOP).tcl $(SLICE_FINAL_VIEWS) \
+$(B)/$(TOP)/final/views.stamp: $(B)/$(TOP)/final/$(TOP).odb $(SLICE_FINAL_VIEWS) $(SLICE_SIGNOFF_VIEWS) FORCE
+	@$(call handoff_need,$(foreach corner,$(TOP_VIEW_CORNERS),$(call handoff_spef,$(TOP),$(corner))))
+	@$(call handoff_run_fresh,$(call signoff_run,$(TOP),func))
+	@scripts/flow_stamp $@ $< $(foreach corner,$(TOP_VIEW_CORNERS),$(call handoff_spef,$(TOP),$(corner))) \
+	    $(LEVEL_SDC_FILES) $(TOP_VIEWS_SDC) $(FLOW_COMMON) $(VIEW_HOOKS) flow/views_final.tcl flow/views_top.tcl \
+	    $(SETTINGS_$(TOP)) flow/settings/$(TOP).tcl $(SLICE_FINAL_VIEWS) $(SLICE_SIGNOFF_VIEWS) \
 	    $(foreach corner,$(TOP_VIEW_CORNERS),$(call kit_libs,$(corner))) $(LAYOUT_WORDS)
 
 $(TOP_FINAL_VIEWS) &: export FLOW_INPUT_DB = $(B)/$(TOP)/final/$(TOP).odb
-$(TOP_FINAL_VIEWS) &: export FLOW_SPEF = $(B)/$(TOP)/final/$(TOP).spef
 $(TOP_FINAL_VIEWS) &: export FLOW_VIEWS_SDC = $(TOP_VIEWS_SDC)
 $(TOP_FINAL_VIEWS) &: export FLOW_VIEW_DIR = $(B)/$(TOP)/final
 $(TOP_FINAL_VIEWS) &: export FLOW_HOOKS = $(VIEW_HOOKS)
@@ -24,16 +54,16 @@ $(TOP_FINAL_VIEWS) &: export FLOW_STAGE_DIR = $(B)/$(TOP)/final/views
 $(TOP_FINAL_VIEWS) &: $(B)/$(TOP)/final/views.stamp
 	@echo "final views of $(TOP)"
 	@mkdir -p $(B)/$(TOP)/final/views
-	@$(foreach corner,$(TOP_VIEW_CORNERS),FLOW_VIEW_CORNER=$(corner) \
-	    FLOW_LIBS="$(call kit_libs,$(corner)) $(B)/$(SLICE)/final/$(SLICE)_$(corner).lib" \
+	@$(foreach corner,$(TOP_VIEW_CORNERS),FLOW_VIEW_CORNER=$(corner) FLOW_SPEF=$(call handoff_spef,$(TOP),$(corner)) \
+	    FLOW_LIBS="$(call kit_libs,$(corner)) $(SLICE_SIGNOFF_VIEW_DIR)/$(SLICE)_$(corner).lib" \
 	    $(call RUN_LAYOUT,flow/views_top.tcl,views/views_$(corner));)
 
 .PHONY: views-final-top
 views-final-top: $(TOP_FINAL_VIEWS)
 
-# The hand-off writes the top's views when their stamp has changed, but
-# never the layouts beneath them.
-HANDOFF_LAYOUTS := $(B)/$(TOP)/final/$(TOP).odb $(SLICE_FINAL_VIEWS)
+# The hand-off writes the views when their stamps have changed, but never
+# the layouts beneath them.
+HANDOFF_LAYOUTS := $(B)/$(TOP)/final/$(TOP).odb $(B)/$(SLICE)/final/$(SLICE).odb $(SLICE_FINAL_VIEWS)
 
 # HAND-OFF VIEWS
 $(HANDOFF)/$(TOP)/$(TOP).lef $(HANDOFF)/$(TOP)/$(TOP).bumps.csv $(HANDOFF)/$(TOP)/$(TOP)_SS.lib \
@@ -42,6 +72,12 @@ $(HANDOFF)/$(TOP)/$(TOP)_FF.lib: $(HANDOFF)/$(TOP)/%:
 	@mkdir -p $(@D) && cp $(B)/$(TOP)/final/$* $@
 
 HANDOFF_FILES += $(foreach file,$(TOP).lef $(TOP).bumps.csv $(TOP)_SS.lib $(TOP)_FF.lib,$(HANDOFF)/$(TOP)/$(file))
+
+$(HANDOFF)/$(SLICE)/$(SLICE)_SS.lib $(HANDOFF)/$(SLICE)/$(SLICE)_FF.lib: $(HANDOFF)/$(SLICE)/%:
+	@$(call handoff_need,$(SLICE_SIGNOFF_VIEW_DIR)/$*,$(SLICE_SIGNOFF_VIEW_DIR)/views.stamp)
+	@mkdir -p $(@D) && cp $(SLICE_SIGNOFF_VIEW_DIR)/$* $@
+
+HANDOFF_FILES += $(foreach corner,$(TOP_VIEW_CORNERS),$(HANDOFF)/$(SLICE)/$(SLICE)_$(corner).lib)
 
 # A sign-off run is stale when a file of the build that it read has changed.
 # $(1) the run's folder
@@ -102,15 +138,13 @@ endif
 # the timing views against the netlist's ports, the FF view against the SS
 # view, the top's GDS for its eight merged slices, and the top's timing view
 # against flat timing of the routed design, port by port in function mode.
-# The flat side reads both netlists of this set with the flow's extraction,
-# the one that the views were written on. Against sign-off's extraction the
-# r12 views differed by up to 50 ps of setup and 104 ps of hold at SS on
-# ports into the slices, which is not yet explained.
+# The flat side reads both netlists and both SPEF files of this set, the
+# extraction that the views were written on.
 HANDOFF_CHECKS      := $(HANDOFF)/checks
 HANDOFF_CHECK_VIEWS := python3 scripts/check_views.py
 # The view's tables are read between their index points, and a port's worst
-# path in the view may end on another register than flat. On r12 with the
-# flow's extraction, port slack agreed within 10.2 ps at SS and 8.9 ps at FF.
+# path in the view may end on another register than flat. On r14's layout,
+# port slack agreed within 2.5 ps at SS.
 HANDOFF_MODEL_MARGIN ?= 15
 HANDOFF_STA          ?= sta -no_splash -exit
 # These inputs are bounded by set_max_delay -ignore_clock_latency from the
@@ -153,13 +187,12 @@ $(HANDOFF_CHECKS)/model_timing/wrapper.v: $(HANDOFF)/$(TOP)/$(TOP).v
 
 # $(1) corner
 define HANDOFF_MODEL_TIMING
-$(HANDOFF_CHECKS)/model_timing/flat_$(1).txt: $(addprefix $(HANDOFF)/,$(TOP)/$(TOP).v $(SLICE)/$(SLICE).v)
-	@$$(call handoff_need,$(B)/$(TOP)/final/$(TOP).spef,$(B)/$(TOP)/final/inputs.stamp)
-	@$$(call handoff_need,$(B)/$(SLICE)/final/$(SLICE).spef,$(B)/$(SLICE)/final/inputs.stamp)
+$(HANDOFF_CHECKS)/model_timing/flat_$(1).txt: $(addprefix $(HANDOFF)/,$(TOP)/$(TOP).v $(SLICE)/$(SLICE).v \
+    $(TOP)/$(TOP)_$(1).spef $(SLICE)/$(SLICE)_$(1).spef)
 	@mkdir -p $$(@D) $(HANDOFF)/logs
 	@env CHECK_SIDE=flat CHECK_CORNER=$(1) CHECK_LIBS="$(call kit_libs,$(1)) $(SRAM_LIB)" \
 	    CHECK_TOP_NETLIST=$(HANDOFF)/$(TOP)/$(TOP).v CHECK_SLICE_NETLIST=$(HANDOFF)/$(SLICE)/$(SLICE).v \
-	    CHECK_TOP_SPEF=$(B)/$(TOP)/final/$(TOP).spef CHECK_SLICE_SPEF=$(B)/$(SLICE)/final/$(SLICE).spef \
+	    CHECK_TOP_SPEF=$(HANDOFF)/$(TOP)/$(TOP)_$(1).spef CHECK_SLICE_SPEF=$(HANDOFF)/$(SLICE)/$(SLICE)_$(1).spef \
 	    CHECK_REPORT=$$@ $(HANDOFF_STA) scripts/check_model_timing.tcl > $(HANDOFF)/logs/flat_timing_$(1).log 2>&1 \
 	    || { rm -f $$@; tail -5 $(HANDOFF)/logs/flat_timing_$(1).log; exit 1; }
 
@@ -188,7 +221,8 @@ $(foreach corner,$(TOP_VIEW_CORNERS),$(eval $(call HANDOFF_MODEL_TIMING,$(corner
 # beneath the set that make would redo.
 HANDOFF_MANIFEST := $(HANDOFF)/manifest.tsv
 HANDOFF_RECORD   ?=
-HANDOFF_STAMPS   := $(foreach level,$(SLICE) $(TOP),$(foreach stage,synth floorplan place cts route eco final,                       $(B)/$(level)/$(stage)/inputs.stamp) $(B)/$(level)/final/views.stamp)
+HANDOFF_STAMPS   := $(foreach level,$(SLICE) $(TOP),$(foreach stage,synth floorplan place cts route eco final,                       $(B)/$(level)/$(stage)/inputs.stamp) $(B)/$(level)/final/views.stamp) \
+                    $(SLICE_SIGNOFF_VIEW_DIR)/views.stamp
 
 $(HANDOFF_MANIFEST): $(HANDOFF_FILES)
 	@mkdir -p $(HANDOFF)/logs
