@@ -453,3 +453,15 @@ over capacity) at the end of global routing.
      -
      -
      - r15c_equiv_top
+   * - r15b
+     - 58c4f25
+     - top
+     - flat timing of r14's layout on sign-off's extraction: every mode met at SS and FF, worst setup and hold equal sign-off's; the r12 gap between the views and that timing is the extraction, and views written on it agree within 2.5 ps
+     - +0.023
+     - 0
+     - +0.015 (FF)
+     -
+     -
+     -
+     -
+     - r15b_signoff_extraction
