@@ -296,12 +296,14 @@ tree path, and the derates of the specification are in its arcs. Exceptions
 given with ``-to`` (the clock crossings, and ``scan_out`` setup) are left out
 of the model, so the model is tighter than the block on those paths.
 
-The router's own timing counts two inputs of a gate that carry one signal as
-switching together, which makes such a gate faster on the early side. Sign-off
-times each input on its own, so the top's views are written with that turned
-off. The slice's views keep the router's default, because the top's layout and
-sign-off read them. Written the other way they differ by at most 9.95 ps at SS
-and 6.95 ps at FF, on input constraints (run r15a).
+The views of both levels are written on sign-off's extraction, the one in
+the SPEF files of the set, and they time each input of a gate on its own, as
+sign-off does. The router's own timing counts two inputs that carry one
+signal as switching together, which made the top's SS view 19.9 ps short of
+flat timing on the hold of ``walk_req_data`` (run r15a). The flow keeps
+views of the slice on its own extraction, which the top's layout and
+sign-off read. They are not handed off, because they differ from sign-off's
+timing at the slice's ports by up to 104 ps of hold (run r15b).
 
 There is no second model for test mode. Shift, capture and BIST are applied
 by the tester through the block's own pins, and are timed by the mode SDCs,
@@ -316,12 +318,9 @@ block's pins and balances its own clock to the views' clock tree path.
 
 The SPEF files are the extraction that sign-off timed. ASAP7 has a single set
 of extraction rules, so the SS and FF files hold the same extraction. The
-views and the mode SDCs were made on the flow's own extraction of the same
-layout, which counts via resistance differently. Flat timing with sign-off's
-extraction differed from the r12 views by up to 50 ps of setup and 104 ps of
-hold at SS on ports into the slices, where the flow's extraction agreed within
-11 ps. Until that is explained, hold at those ports must be taken from flat
-timing with these SPEF files rather than from the views.
+views and the mode SDCs were made on it. Flat timing of both netlists with
+these files gives exactly sign-off's worst slack, +22.5 ps of setup at SS and
++14.8 ps of hold at FF, and meets every mode at both corners (run r15b).
 
 Supply
 ~~~~~~
@@ -400,11 +399,6 @@ Open items
 
 What is known to be open or estimated at this hand-off, with its figure:
 
-- Hold at the ports into the slices: the timing views agree with flat timing
-  within 15 ps only on the flow's own extraction. With sign-off's extraction
-  flat timing differed from the views by up to 50 ps of setup and 104 ps of
-  hold at SS (measured on run r12's views), which is not explained. Take hold
-  at those ports from flat timing with the hand-off SPEF.
 - The top's SS timing view is up to 19.9 ps pessimistic on the hold of the
   ``walk_req_data`` outputs against flat timing, beyond the read-back's 15 ps
   bound (run r14); see Read-back checks.
