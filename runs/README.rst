@@ -465,3 +465,27 @@ over capacity) at the end of global routing.
      -
      -
      - r15b_signoff_extraction
+   * - r15 top release
+     - 52e63b8
+     - top
+     - signoff run --release alone on r14's build: SIGNOFF PASS, 29 checks, record matched
+     - +0.023
+     - 0
+     - +0.015 (FF)
+     -
+     - 0 judged
+     - 64,975
+     - 246,781 die
+     - r15_release
+   * - r15 hand-off
+     - 75da882
+     - both
+     - make handoff on r14's build with views on sign-off's extraction: HANDOFF PASS, model timing within 2.5 ps (SS) and 1.7 ps (FF), manifest of 61 files
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - r15_release
