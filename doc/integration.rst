@@ -382,12 +382,10 @@ to fail on a bad input (``make check-bad-handoff-views``, after a hand-off).
    * - model timing
      - at SS and FF, the setup and hold slack of every top port through the timing view is within 15 ps of flat timing of both routed netlists with the extraction that the views were written on, in function mode with every port delay counted from its clock at the port
 
-In run r14 every read-back passed but model timing at SS: there the view's
-hold of the 75 ``walk_req_data`` outputs is 15.5 to 19.9 ps lower than flat
-timing's, while their setup agrees within 0.5 ps and every other port within
-15 ps (at FF the same outputs differ by up to 10.7 ps). The view is therefore
-pessimistic on those outputs' hold, which has about 900 ps of margin. The
-cause is not yet found, and the hand-off of that run has no manifest.
+In run r15 every read-back passed. Through the top's views, port slack
+agreed with flat timing within 2.5 ps at SS (hold at ``scan_out[101]``) and
+1.7 ps at FF, on every one of 1,429 setup and 1,692 hold comparisons, and the
+manifest lists 61 files for commit 75da882.
 
 Setup and hold constraint tables are not compared between corners entry by
 entry, because they are differences of data and clock delays and can change
@@ -399,9 +397,12 @@ Open items
 
 What is known to be open or estimated at this hand-off, with its figure:
 
-- The top's SS timing view is up to 19.9 ps pessimistic on the hold of the
-  ``walk_req_data`` outputs against flat timing, beyond the read-back's 15 ps
-  bound (run r14); see Read-back checks.
+- The flow keeps views of the slice on the router's extraction, with the
+  router's timing of gate inputs, because the top's layout and sign-off read
+  them. They are not handed off. Through them a top port into the slices
+  read up to 104 ps more hold than flat timing on sign-off's extraction
+  (``scan_in[54]`` at SS). Flat timing of the whole block on that extraction
+  meets every mode at SS and FF, with sign-off's worst slack (run r15b).
 - No timing model for test mode. Shift, capture and BIST are timed by the mode
   SDCs on the block's netlist.
 - The SRAM's timing and power views are typical only, so the derates of the
