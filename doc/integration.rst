@@ -232,9 +232,11 @@ Hand-off set
 ``make handoff`` gathers what integration takes into ``build/handoff/lltlb_slice``
 and ``build/handoff/lltlb_top``, and ``make signoff`` runs it after the sign-off.
 Every file comes from the final layout of its level, from that layout's views,
-or from its sign-off runs, and no layout is rebuilt on the way. The top's views
-are written by the target ``views-final-top``, which the hand-off runs first and
-which redoes them only when their inputs have changed.
+or from its sign-off runs, and no layout is rebuilt on the way. The timing
+views are written on sign-off's extraction, so they need the level's
+functional-power sign-off run. The target ``views-final-top``, which the
+hand-off runs first, writes the slice's into ``final/signoff_views`` and then
+the top's, and redoes them only when their inputs have changed.
 
 A file that is missing, empty or stale fails the target with its name, and the
 other files are still gathered. A file is stale when the stamp of the stage
@@ -257,7 +259,7 @@ since. In the table, LEVEL stands for ``lltlb_slice`` or ``lltlb_top``.
      - final views of the level
    * - ``LEVEL_SS.lib``, ``LEVEL_FF.lib``
      - timing models in function mode
-     - final views of the level
+     - the level's routed database on sign-off's extraction
    * - ``lltlb_top.bumps.csv``
      - net and centre of every bump
      - final views of the top
@@ -399,8 +401,9 @@ What is known to be open or estimated at this hand-off, with its figure:
 
 - The flow keeps views of the slice on the router's extraction, with the
   router's timing of gate inputs, because the top's layout and sign-off read
-  them. They are not handed off. Through them a top port into the slices
-  read up to 104 ps more hold than flat timing on sign-off's extraction
+  them. They are not handed off. Through views of both levels on the
+  router's extraction, a top port into the slices read up to 104 ps more
+  hold than flat timing on sign-off's extraction
   (``scan_in[54]`` at SS). Flat timing of the whole block on that extraction
   meets every mode at SS and FF, with sign-off's worst slack (run r15b).
 - No timing model for test mode. Shift, capture and BIST are timed by the mode
