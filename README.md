@@ -15,24 +15,23 @@ channels, the crossbar's buses over the south row on M7, and the strip along
 the south edge with the ports, the walk and fill logic, the registers and the
 test controller.
 
-**Signed off; not yet release 1.0.** In run r14, one `make signoff` from a
-clean clone of commit 52e63b8, both levels are SIGNOFF PASS: the slice in its
-functional- and shift-power runs, both with the release bars, and the top in
-its functional-power run (28 checks: every mode, func, shift, BIST and
-capture, at SS, TT and FF), with the top's shift-power power and IR run, the
-own checks and the flat IR analysis passing. Two things keep it from release
-1.0. The top's run with the release bars was killed for memory beside the run
-that wrote its record, and needs about three and a half hours alone. The
-hand-off was gathered in full, but its read-back of the top's SS timing view
-fails: the view is up to 19.9 ps pessimistic on the hold of the walker request
-outputs against a 15 ps bound, so the set has no manifest and `make signoff`
-ended on its hand-off step. That miss is the one row, of the project's own, in
-`signoff/pending`.
+**Release 1.0.** The layouts of run r14, one `make signoff` from a clean
+clone of commit 52e63b8, are SIGNOFF PASS at both levels: the slice in its
+functional- and shift-power runs and the top in its functional-power run
+(every mode, func, shift, BIST and capture, at SS, TT and FF), with the
+top's shift-power power and IR run, the own checks and the flat IR analysis
+passing. Every level and power variant has also passed with the release
+bars, the slice's in r14 and the top's in run r15, alone on the same build.
+The hand-off set of run r15, made at commit 75da882 on that build, passes
+every read-back and carries its manifest. The design, constraints, flow
+scripts, tests and sign-off configurations have not changed since 52e63b8,
+and `signoff/pending` is empty.
 
 ## Targets and measured results
 
 Figures from run r14, one `make signoff` from a clean clone of commit
-52e63b8 (`runs/r14_release.rst`), at SS (0.63 V, 100 C) unless stated. SRAM
+52e63b8 (`runs/r14_release.rst`), and from the runs on its build named in the
+table (`runs/r15_release.rst` and the r15 records), at SS (0.63 V, 100 C) unless stated. SRAM
 power and everything that rests on it are estimates from the macro's abstract
 model.
 
@@ -41,7 +40,7 @@ model.
 | slice sign-off, functional and shift power | SIGNOFF PASS | SIGNOFF PASS, 28 checks each, with the release bars | r14 | 52e63b8 |
 | top sign-off, functional power | SIGNOFF PASS | SIGNOFF PASS, 28 checks (record written by this run) | r14 | 52e63b8 |
 | top sign-off, shift power (power and IR only) | pass | both checks pass | r14 | 52e63b8 |
-| top release bars | SIGNOFF PASS with --release | not run: the run started beside the recording run was killed for memory after 8 checks had passed; to be run alone | r14 | 52e63b8 |
+| top release bars | SIGNOFF PASS with --release | SIGNOFF PASS, 29 checks, figures equal to the record | r15 | 52e63b8 |
 | slice setup slack, every mode and corner, routed | >= 0 at 1.176 ns | +1.0 ps (func and BIST at SS) | r14 | 52e63b8 |
 | slice hold slack, every mode, SS and FF, routed | >= 0 | +3.7 ps (FF) | r14 | 52e63b8 |
 | top setup slack, every mode and corner, routed (slices by their views) | >= 0 at 1.176 ns | +22.5 ps (func and BIST at SS) | r14 | 52e63b8 |
@@ -71,7 +70,9 @@ model.
 | mutants caught, all modules / control | at least 85% / 70% | slice 100% / 95%; top 93% / 80% (28 of 30, 16 of 20) | r14 | 52e63b8 |
 | DRC, routed (windows drawn by sign-off) | no class beyond a stock block's | slice 0 judged; top 0 judged (512 of 2,556 windows; 204,208 markers in 18 rules that stock blocks break too) | r14 | 52e63b8 |
 | coverage from the bench, lines / branches | at least 90% | slice 99.6% / 99.2%; top 97.9% / 97.6% | r14 | 52e63b8 |
-| hand-off set | complete, read back | every file gathered; read-back passes ports, corners, GDS and model timing at FF, and fails model timing at SS: the view's hold on 75 `walk_req_data` outputs is up to 19.9 ps lower than flat timing (bound 15 ps), so no manifest was written (pending) | r14 | 52e63b8 |
+| hand-off set | complete, read back | HANDOFF PASS: 49 files and a manifest of 61 for commit 75da882; ports, corners, GDS and scan definition read back; top model port slack within 2.5 ps of flat timing at SS, 1.7 ps at FF (bound 15 ps), views and flat timing both on sign-off's extraction | r15 | 75da882 |
+| flat timing on sign-off's extraction, every mode, SS and FF | setup and hold met | setup +22.5 ps, hold +14.8 ps, equal to sign-off's (own check on the hand-off SPEF) | r15b | 52e63b8 |
+| placed top netlist equal to its RTL | none stated | equivalent, slices compared at their pins, `scan_en` low, without the guard on clock and reset pulses | r15c | 52e63b8 |
 
 ### RTL freeze and outline
 
@@ -87,9 +88,9 @@ the first full pass: the slice is 165.996 x 129.87 um (21,558 um2, routing at
 
 ### Closed and open
 
-- Closed: the RTL at full size at both levels, reopened only for two cases of the plan's second review (scan capture between groups and the AHB-Lite slave in reset) with the third (completion order without response credit) shown handled by a new bench run; the bench's twelve runs; both levels routed to GDS on the frozen outline, with the planned clock trunk, phase nets and group muxes, the top's port registers balanced to one clock arrival in the tree stage (port skew 26.3 ps against 58.8), a grid designed for the slices' real current, scan stitched by placement in 132 chains of at most 582 flops that never leave their group (so no lockup latch exists), and a scripted ECO stage that repairs slew and checks port skew; a fourth mode, capture, timed at both levels; SIGNOFF PASS of both levels in every mode at SS, TT and FF from one `make signoff` on a clean clone (r14); the own checks (four-state run, chain shift in every group, one capture through paths between groups, the scan and asynchronous port proofs, BIST on all 32 SRAMs, shift edge separation, flat timing in every mode at SS and FF, layout targets), each seen to fail once on a planted fault; the flat static IR analysis of the whole block; the hand-off set and its read-back checks (all but one pass, above); the integration notes (`doc/integration.rst`); CI.
-- Open: the top's run with the release bars (the slice's passed); the hand-off's model timing read-back at SS and with it the hand-off manifest; release 1.0 itself.
-- Weaknesses seen and not yet mended: six mutants survive at the top (survivors 3, 6, 93, 101, 103 and 109 of r14) (a counter's saturation that needs 2^32 stray fills, the reset value of an arbiter flop, the BIST engine's enable and busy flag that a fault-free SRAM model cannot show, a sweep's end three cycles early, and a fill check shown equivalent by reasoning) and one at the slice (an SRAM enable that only costs power); the assertions that an idle SRAM is deselected and that BIST reaches every word are not written in the RTL; the top's global route ends with an overflow of about 800 gcell-edge tracks (single tracks on M7 over the south slices and along the south edge), which costs no detour or timing and which detailed routing clears; flat timing finds the top's own port registers through a trace on the sign-off helper's internal procedure; the top's Liberty view and flat timing agree within 15 ps only with the flow's extraction, not with sign-off's (up to 104 ps of hold apart on the slices' scan and core ports in r12, not explained); no timing model for test mode (shift, capture and BIST are applied through the block's pins under the mode SDCs); the RTL-to-netlist proof covers the slice only (sign-off proves each routed netlist equal to its synthesized one); DRC is judged on the windows that sign-off draws, and LVS traces metal to the cells' pins without device extraction, since the kit has no deck; the SRAM's timing and power views are typical only; the top's shift-power run judges power and IR only.
+- Closed: the RTL at full size at both levels, reopened only for two cases of the plan's second review (scan capture between groups and the AHB-Lite slave in reset) with the third (completion order without response credit) shown handled by a new bench run; the bench's twelve runs; both levels routed to GDS on the frozen outline, with the planned clock trunk, phase nets and group muxes, the top's port registers balanced to one clock arrival in the tree stage (port skew 26.3 ps against 58.8), a grid designed for the slices' real current, scan stitched by placement in 132 chains of at most 582 flops that never leave their group (so no lockup latch exists), and a scripted ECO stage that repairs slew and checks port skew; a fourth mode, capture, timed at both levels; SIGNOFF PASS of both levels in every mode at SS, TT and FF from one `make signoff` on a clean clone (r14); the own checks (four-state run, chain shift in every group, one capture through paths between groups, the scan and asynchronous port proofs, BIST on all 32 SRAMs, shift edge separation, flat timing in every mode at SS and FF, layout targets), each seen to fail once on a planted fault; the flat static IR analysis of the whole block; the top's release run (r15); the hand-off set on sign-off's extraction, every read-back passing, with its manifest (r15); the placed top proved equal to its RTL (r15c); the integration notes (`doc/integration.rst`); CI.
+- Open: nothing on the pending list. The items below are known weaknesses, and `doc/integration.rst` lists what the chip team must allow for.
+- Weaknesses seen and not yet mended: six mutants survive at the top (survivors 3, 6, 93, 101, 103 and 109 of r14) (a counter's saturation that needs 2^32 stray fills, the reset value of an arbiter flop, the BIST engine's enable and busy flag that a fault-free SRAM model cannot show, a sweep's end three cycles early, and a fill check shown equivalent by reasoning) and one at the slice (an SRAM enable that only costs power); the assertions that an idle SRAM is deselected and that BIST reaches every word are not written in the RTL; the top's global route ends with an overflow of about 800 gcell-edge tracks (single tracks on M7 over the south slices and along the south edge), which costs no detour or timing and which detailed routing clears; flat timing finds the top's own port registers through a trace on the sign-off helper's internal procedure; the flow's own views of the slice, which the top's layout and sign-off read, are on the router's extraction and timing of gate inputs, and are not the handed-off views (r15a, r15b); no timing model for test mode (shift, capture and BIST are applied through the block's pins under the mode SDCs); the top's RTL proof leaves out glitches on clocks and resets, the crossings between the two clocks and shift (r15c), and it is not part of CI; DRC is judged on the windows that sign-off draws, and LVS traces metal to the cells' pins without device extraction, since the kit has no deck; the SRAM's timing and power views are typical only; the top's shift-power run judges power and IR only.
 
 ## Documents
 
@@ -116,6 +117,7 @@ which is the only judge of sign-off. The flow reads the ASAP7 platform under
 | `make -j3 signoff` | every level to GDS and views, then the sign-off runs side by side (the slice's functional- and shift-power runs and the own checks, then each of the top's two runs once the slice's run of its power variant has passed), the flat IR analysis and the hand-off set in `build/handoff`; step logs in `build/signoff/steps`. `SIGNOFF_RECORD=LEVELS` writes the figures of those levels' whole runs to `runs/signoff.csv`, and `SIGNOFF_RELEASE=LEVELS` applies the release bars to them; each takes `1` (both), `slice` or `top`, and not both for one level |
 | `make final-slice views-final-slice final-top` | both levels from the committed files to GDS, through the ECO stage |
 | `make check-own` | the project's own checks on the final layouts; `make check-ir-flat` the flat IR analysis once the top's power runs exist; `make check-bad-inputs` shows each failing on a planted fault |
+| `make equiv-slice`, `make equiv-top` | each level's placed netlist against its RTL, the top with the slices compared at their pins |
 | `make handoff` | GDS, LEF, Liberty (SS, FF), netlist, SPEF (SS, FF), SDC of every mode, scan definition and IR maps of both levels, a manifest with digests, and the read-back of each view |
 | `make bench` | the testbench runs |
 | `make model` | the protocol models (needs `rumur`), outside CI |
@@ -126,9 +128,10 @@ the own checks 1 hour 43 minutes beside them, and the top's functional-power run
 3 hours 21 minutes (its clock audits run one session at a time). A top run peaks
 near 17 GB, so two of them side by side with the own checks do not fit in
 48 GB: the top's release run, started beside the recording run, was killed for
-memory.
+memory. Alone, in run r15, it took 3 hours 30 minutes and peaked at 12.8 GB.
+The hand-off of r15 took 26 minutes.
 
 `.ci/run` installs what is missing and runs `make test` on a clean clone. A
-clean clone of 52e63b8, run with an empty HOME and a bare environment at 4
-jobs: CI PASS in 31 minutes. The commits after it change only `doc/` (notes, pin table, pictures), `runs/`,
-`signoff/pending` and this file.
+clean clone of 75da882, run with an empty HOME and a bare environment:
+CI PASS in 29 minutes (13:18 to 13:47 UTC). The commits after it change only
+`doc/`, `runs/`, `signoff/pending` and this file.
