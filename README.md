@@ -23,9 +23,10 @@ top's shift-power power and IR run, the own checks and the flat IR analysis
 passing. Every level and power variant has also passed with the release
 bars, the slice's in r14 and the top's in run r15, alone on the same build.
 The hand-off set of run r15, made at commit 75da882 on that build, passes
-every read-back and carries its manifest. The design, constraints, flow
-scripts, tests and sign-off configurations have not changed since 52e63b8,
-and `signoff/pending` is empty.
+every read-back and carries its manifest. The RTL, constraints, layout
+scripts (`flow/`), tests and sign-off configurations have not changed since
+52e63b8. The later commits change the hand-off, add the top's equivalence
+target and bring the documents up to date, and `signoff/pending` is empty.
 
 ## Targets and measured results
 
