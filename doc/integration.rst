@@ -294,7 +294,9 @@ several corners gives every view the slow corner's clock to output. Their
 constraints (``constraints/LEVEL/views.sdc``) leave out the port drivers,
 because the model would otherwise count the driver of the clock port into
 every arc. Each model holds the level's clock insertion delay as its clock
-tree path, and the derates of the specification are in its arcs. Exceptions
+tree path. Its arcs hold no derate, although the views' constraints set them:
+the chip must derate the model as a cell with the specification's 0.95 early
+and 1.05 late, as the read-back does. Exceptions
 given with ``-to`` (the clock crossings, and ``scan_out`` setup) are left out
 of the model, so the model is tighter than the block on those paths.
 
