@@ -296,7 +296,7 @@ because the model would otherwise count the driver of the clock port into
 every arc. Each model holds the level's clock insertion delay as its clock
 tree path. Its arcs hold no derate, although the views' constraints set them:
 the chip must derate the model as a cell with the specification's 0.95 early
-and 1.05 late, as the read-back does. Exceptions
+and 1.05 late, as the read-back does (run r15a). Exceptions
 given with ``-to`` (the clock crossings, and ``scan_out`` setup) are left out
 of the model, so the model is tighter than the block on those paths.
 

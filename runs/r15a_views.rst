@@ -63,6 +63,12 @@ and clock limits faster at FF, slow to fast 1.27 to 2.43). OpenSTA's own
 model writer was tried as well: it writes one arc a pin with late delays
 alone, so it can't give the hold of a port.
 
+The same probe shows that the views' arcs hold no derate, although the
+views' constraints set 0.95 early and 1.05 late: the router's session put
+``walk_req_data[20]``'s early arrival at 916.83 ps with the derates and
+965.09 ps without, and the r14 view's arc at that load is 964.4 ps. The
+read-back derates the model as a cell, which is why it agrees.
+
 The slice's final views keep the router's default, because the top's layout
 and sign-off read them. Written again with the setting off, they differed from
 the flow's by at most 9.95 ps at SS and 6.95 ps at FF (on input constraints,
