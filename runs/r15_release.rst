@@ -1,5 +1,5 @@
 r15: the top's release run and the hand-off of record
-====================================================
+=====================================================
 
 Run r14 left two things between the design and release 1.0: the top's
 sign-off run with the release bars, which had been killed for memory beside
