@@ -49,12 +49,12 @@ LAYOUT_WORDS = -- $(TOOL_VERSIONS) $(THREADS)
 # crossings between clk_core and clk_fabric are then unchecked.
 EQUIV_CONTROL_RULE            := on
 EQUIV_CONTROL_RULE_lltlb_top  := off
+equiv_control_rule = $(or $(EQUIV_CONTROL_RULE_$(LEVEL)),$(EQUIV_CONTROL_RULE))
 EQUIV_SCRIPT := tools/eqcheck.sh
 EQUIV_WORDS   = $(EQUIV_SCRIPT) tools/eqcheck.yaml.in -- $(TOOL_VERSIONS) $(THREADS) \
                 $(LEVEL_CLOCKS) $(LEVEL_CONSTANTS) $(LEVEL_REMOVED_PORTS) $(LEVEL_BLACKBOXES) \
-                $(or $(EQUIV_CONTROL_RULE_$(LEVEL)),$(EQUIV_CONTROL_RULE))
-RUN_EQUIV = EQUIV_THREADS=$(THREADS) \
-    EQUIV_CONTROL_RULE=$(or $(EQUIV_CONTROL_RULE_$(LEVEL)),$(EQUIV_CONTROL_RULE)) \
+                $(equiv_control_rule)
+RUN_EQUIV = EQUIV_THREADS=$(THREADS) EQUIV_CONTROL_RULE=$(equiv_control_rule) \
     $(EQUIV_SCRIPT) $(@D) $(LEVEL) $(1) $(2) "$(LEVEL_CLOCKS)" "$(LEVEL_CONSTANTS)" \
     "$(LEVEL_REMOVED_PORTS)" "$(LEVEL_BLACKBOXES)" "$(CELL_LIBS) $(LEVEL_MACRO_LIBS)" $(LEVEL_RTL)
 
