@@ -383,11 +383,11 @@ $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v: $(HANDOFF)/$(1)/%:
 # written out flat, so that it no longer sources the port budget helpers.
 $(HANDOFF)/$(1)/$(1)_%.sdc:
 	@$$(call handoff_need,$(B)/$(1)/final/$(1).v,$(B)/$(1)/final/inputs.stamp)
-	@$$(call handoff_need,$(call signoff_run,$(1),func)/parasitics/SS.spef constraints/$(1)/$$*.sdc $(2))
+	@$$(call handoff_need,$(call handoff_spef,$(1),SS) constraints/$(1)/$$*.sdc $(2))
 	@$$(call handoff_run_fresh,$(call signoff_run,$(1),func))
 	@mkdir -p $$(@D) $(HANDOFF)/logs
 	@SDC_LIBS="$$(CELL_LIBS) $(2)" SDC_NETLIST=$(B)/$(1)/final/$(1).v SDC_DESIGN=$(1) \
-	    SDC_SPEF=$(call signoff_run,$(1),func)/parasitics/SS.spef SDC_CONSTRAINTS=constraints/$(1)/$$*.sdc SDC_OUT=$$@ \
+	    SDC_SPEF=$(call handoff_spef,$(1),SS) SDC_CONSTRAINTS=constraints/$(1)/$$*.sdc SDC_OUT=$$@ \
 	    sta -no_splash -exit scripts/write_mode_sdc.tcl > $(HANDOFF)/logs/$(1)_$$*_sdc.log 2>&1 \
 	    || { tail -5 $(HANDOFF)/logs/$(1)_$$*_sdc.log; echo "HANDOFF FAIL: $$@ not written"; exit 1; }
 
@@ -399,6 +399,8 @@ endef
 # sign-off variant "-shift"; the top's functional run is its variant "-func".
 FUNC_VARIANT_$(TOP) := -func
 signoff_run = $(B)/signoff/$(1)$(if $(filter shift,$(2)),-shift,$(FUNC_VARIANT_$(1)))
+# $(1) level, $(2) corner. Sign-off's extraction, from the functional run.
+handoff_spef = $(call signoff_run,$(1),func)/parasitics/$(2).spef
 define HANDOFF_IR
 $(HANDOFF)/$(1)/ir/$(1)_$(2)_$(3).png $(HANDOFF)/$(1)/ir/$(1)_$(2)_$(3).txt &:
 	@$$(call handoff_need,$(call signoff_run,$(1),$(2))/ir/$(3).voltage.csv \

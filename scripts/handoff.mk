@@ -7,7 +7,6 @@
 # inputs of the top's layout and sign-off and stay as they are.
 TOP_VIEW_CORNERS := SS FF
 TOP_VIEWS_SDC    ?= constraints/$(TOP)/views.sdc
-handoff_spef      = $(call signoff_run,$(1),func)/parasitics/$(2).spef
 
 SLICE_SIGNOFF_VIEW_DIR := $(B)/$(SLICE)/final/signoff_views
 SLICE_SIGNOFF_VIEWS    := $(foreach corner,$(TOP_VIEW_CORNERS),$(SLICE_SIGNOFF_VIEW_DIR)/$(SLICE)_$(corner).lib)
@@ -93,9 +92,9 @@ handoff_run_fresh = inputs=$$($(call handoff_run_inputs,$(1)/report.json)) && [ 
 # $(1) level, $(2) corner
 define HANDOFF_SPEF
 $(HANDOFF)/$(1)/$(1)_$(2).spef:
-	@$$(call handoff_need,$(call signoff_run,$(1),func)/parasitics/$(2).spef $(call signoff_run,$(1),func)/report.json)
+	@$$(call handoff_need,$(call handoff_spef,$(1),$(2)) $(call signoff_run,$(1),func)/report.json)
 	@$$(call handoff_run_fresh,$(call signoff_run,$(1),func))
-	@mkdir -p $$(@D) && cp $(call signoff_run,$(1),func)/parasitics/$(2).spef $$@
+	@mkdir -p $$(@D) && cp $(call handoff_spef,$(1),$(2)) $$@
 
 HANDOFF_FILES += $(HANDOFF)/$(1)/$(1)_$(2).spef
 endef
