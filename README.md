@@ -26,7 +26,9 @@ The hand-off set of run r15, made at commit 75da882 on that build, passes
 every read-back and carries its manifest. The RTL, constraints, layout
 scripts (`flow/`), tests and sign-off configurations have not changed since
 52e63b8. The later commits change the hand-off, add the top's equivalence
-target and bring the documents up to date, and `signoff/pending` is empty.
+target, name sign-off's SPEF through one make helper (the commands that make
+prints are unchanged) and bring the documents up to date, and
+`signoff/pending` is empty.
 
 ## Targets and measured results
 
@@ -133,6 +135,6 @@ memory. Alone, in run r15, it took 3 hours 30 minutes and peaked at 12.8 GB.
 The hand-off of r15 took 26 minutes.
 
 `.ci/run` installs what is missing and runs `make test` on a clean clone. A
-clean clone of 75da882, run with an empty HOME and a bare environment:
-CI PASS in 29 minutes (13:18 to 13:47 UTC). The commits after it change only
-`doc/`, `runs/`, `signoff/pending` and this file.
+clean clone of 004a5a1, run with an empty HOME and a bare environment:
+CI PASS in 29 minutes (13:49 to 14:19 UTC), as on 75da882 before it. The
+commits after it change only this file.
