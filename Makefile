@@ -510,8 +510,9 @@ $(B)/$(SLICE)/checks/checks.txt: $(B)/$(SLICE)/place/$(SLICE).odb FORCE
 
 ci-flow: $(B)/$(SLICE)/checks/checks.txt
 
-# What CI runs: the slice's flow and its proof, and the top's synthesis.
-ci: ci-flow equiv-slice synth-top
+# What CI runs: the slice's flow and its proof, and the placed top and its
+# proof.
+ci: ci-flow equiv-slice equiv-top
 
 # SIGN-OFF
 # Every level from the committed files to GDS and views, then the sign-off

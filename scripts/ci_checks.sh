@@ -22,9 +22,10 @@ step "sources of the top" \
     signoff run signoff/lltlb_top.toml -j $jobs --only $checks --out build/ci/lltlb_top
 
 # FLOW
-# The slice through global placement with its checks, the equivalence check
-# of its last netlist, and the top's synthesis. The placed slice's views let
-# the top's early run time the paths into and out of the slices.
+# The slice through global placement with its checks and the equivalence
+# check of its last netlist, then the top placed on the slice's views and its
+# own equivalence check. The same views let the top's early run time the
+# paths into and out of the slices.
 step "flow" make ci
 step "views of the placed slice" make views-slice
 
