@@ -510,8 +510,8 @@ $(B)/$(SLICE)/checks/checks.txt: $(B)/$(SLICE)/place/$(SLICE).odb FORCE
 
 ci-flow: $(B)/$(SLICE)/checks/checks.txt
 
-# What CI runs: the slice's flow and its proof, and the placed top and its
-# proof.
+# What CI runs: the slice's flow and its proof, and the top placed on the
+# routed slice's views with its own proof.
 ci: ci-flow equiv-slice equiv-top
 
 # SIGN-OFF

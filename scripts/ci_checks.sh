@@ -23,9 +23,9 @@ step "sources of the top" \
 
 # FLOW
 # The slice through global placement with its checks and the equivalence
-# check of its last netlist, then the top placed on the slice's views and its
-# own equivalence check. The same views let the top's early run time the
-# paths into and out of the slices.
+# check of its placed netlist, then the slice routed, and the top placed on
+# its final views with its own equivalence check. The placed slice's views let
+# the top's early run time the paths into and out of the slices.
 step "flow" make ci
 step "views of the placed slice" make views-slice
 
