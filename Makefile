@@ -8,6 +8,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/ir.mk
 -include scripts/capture.mk
+-include scripts/rules.mk
 
 B     := build
 SLICE := lltlb_slice
