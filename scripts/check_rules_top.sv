@@ -106,7 +106,7 @@ module check_rules_top (
                     if (stray_count !== 32'hFFFF_0000 + 32'(pending) - 32'd1) begin
                         stray_failures++;
                         report("stray_saturate", "top", stray_failures,
-                               $sformatf("STRAY_FILLS went from fffeffff to %08h on %0d stray fills",
+                               $sformatf("STRAY_FILLS went from fffeffff to %08h, counting %0d in one cycle",
                                          stray_count, pending));
                     end
                     true_count  = add_events(true_count, pending);
@@ -117,7 +117,7 @@ module check_rules_top (
                     if (stray_count !== 32'hFFFF_FFFF) begin
                         stray_failures++;
                         report("stray_saturate", "top", stray_failures,
-                               $sformatf("STRAY_FILLS went from ffffffff to %08h on %0d more stray fills", stray_count,
+                               $sformatf("STRAY_FILLS went from ffffffff to %08h, counting %0d in one cycle", stray_count,
                                          pending));
                     end else begin
                         saturations++;
