@@ -21,6 +21,10 @@ step "sources of the slice" \
 step "sources of the top" \
     signoff run signoff/lltlb_top.toml -j $jobs --only $checks --out build/ci/lltlb_top
 
+# DESIGN RULES
+# Rules inside the block that no port shows, judged on the RTL.
+step "design rules" make check-rules
+
 # FLOW
 # The slice through global placement with its checks and the equivalence
 # check of its placed netlist, then the slice routed, and the top placed on
