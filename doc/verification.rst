@@ -638,12 +638,148 @@ shootdown run grew from 13,937 to 22,502 cycles (about 7 s).
      - the SRAM is read in every cycle, 3.0 mW instead of 0.2 mW when idle
      - power only
 
-Survivors 93 and 103 of the top and the slice's survivor change only the SRAM
-pins or a slice's internal idle flag. The rules they break (an SRAM is
-deselected in every cycle in which it is not accessed, BIST reads and writes
-every word of every way, and a slice is not idle while its BIST engine runs) can
-only be stated inside the block. We tried a checker bound to the SRAM macro
-model from the testbench, but the sign-off design check counts a bind as
-reaching inside the design, so the bench does not have it. These rules need
-assertions in the RTL, which the mutant check cannot use either, since it reads
-the RTL without its assertions.
+Rules inside the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+Six of the survivors change only a slice's SRAM pins, an internal flag or a
+count that no run can reach. The sign-off bench must stay at the ports, so we
+check these rules apart from it with ``make check-rules``. It runs the same
+testbench, unchanged and with the design as ``dut``, in four of its runs, and
+binds a checker into every slice and one into the top. The rules are stated
+from the specification and judged at the SRAM pins and the flags that carry
+them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - rule
+     - runs
+     - asserted
+   * - ``sram_select``
+     - all four
+     - Outside BIST, an SRAM's chip enable is high only in a cycle in which
+       the slice's pipeline holds an operation at its SRAM stage, a write for
+       a write enable and a read otherwise. In a cycle in which the slice
+       reports idle and no lookup reached its pins in the cycle before, every
+       SRAM of the slice is deselected.
+   * - ``bist_words``
+     - ``bist``
+     - In each BIST run every word of every way is read exactly ten times and
+       written exactly ten times at the SRAM pins (March C- on two
+       backgrounds).
+   * - ``bist_busy``
+     - ``bist``
+     - A slice does not report idle while its BIST engine holds the SRAMs or
+       while it initializes its tags.
+   * - ``live_after_init``
+     - ``resets``
+     - A slice's live flag at its request arbiter is low while the slice is in
+       reset or initializing its tags.
+   * - ``sweep_settle``
+     - ``shootdown``, ``workload``
+     - The invalidation handler stops holding reads, which ends the sweep, only
+       in a cycle after the one in which the sweep's last write stood at the
+       SRAM pins, that is after the edge that stores it.
+   * - ``stray_saturate``
+     - ``resets``
+     - At the first of two stray fills within 64 cycles the checker sets
+       ``STRAY_FILLS`` to FFFEFFFF, and at the second it sets the low half to
+       FFFF again. The count must then read FFFFFFFF. The true count is put
+       back afterwards for the testbench's own check of the register.
+
+Because the flags are registers, the flag rules start in the second cycle of
+BIST, a reset or an initialization. Each failure prints a ``RULES FAIL`` line
+with the rule and the instance, and each checker prints how often it judged
+each rule.
+The check fails on a missing log, a crash, a time-out, a run that does not end
+in ``BENCH PASS``, any rule failure, and a count that stays at zero in any
+slice, and it ends with ``CHECK RULES PASS`` or ``CHECK RULES FAIL``.
+
+On the RTL the check passed in about 6 s, with these counts over each rule's
+runs and all eight slices:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - rule
+     - exercised
+   * - ``sram_select``
+     - 78,658 cycles with an SRAM selected, 207,905 with no operation at the
+       SRAM stage, 135,770 idle cycles
+   * - ``bist_words``
+     - 16 BIST runs, 16,384 words read and written ten times each
+   * - ``bist_busy``
+     - 81,968 engine cycles and 6,128 initialization cycles
+   * - ``live_after_init``
+     - 9,256 cycles in reset or initialization, 32 initializations
+   * - ``sweep_settle``
+     - 351 sweeps, 196 of them with writes at the pins, the last write at
+       least 3 cycles before the end of the sweep
+   * - ``stray_saturate``
+     - one saturation, at the first two of the four stale fills
+
+``make check-bad-inputs`` plants each survivor in a copy of the RTL from a
+patch in ``tests/cases/`` and must see the check fail with the rule's own
+line. A patch changes the module and with it every instance, where
+sign-off's mutant sits in one. The expected line names that instance. With
+each patch all twelve runs of the testbench still pass in the four-state
+simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - survivor
+     - patch
+     - result
+   * - top 3, ``STRAY_FILLS`` wraps
+     - ``rules_stray_wraps``
+     - caught by ``stray_saturate``: the count went from FFFFFFFF to 0
+   * - top 6, slice 3 live through reset
+     - ``rules_live_in_reset``
+     - caught by ``live_after_init`` in slice 3 from the first reset
+   * - top 93, slice 0's BIST never selects the SRAMs
+     - ``rules_bist_no_select``
+     - caught by ``bist_words``: every word of slice 0 read and written 0
+       times
+   * - top 101, slice 0's sweep settled early
+     - ``rules_sweep_settles_early``
+     - caught by ``sweep_settle`` in slice 0: the sweep ended in the cycle in
+       which its last write stood at the pins
+   * - top 103, slice 1 idle during BIST
+     - ``rules_bist_busy_never``
+     - caught by ``bist_busy`` in slice 1
+   * - slice 103, way 2 always enabled
+     - ``rules_way_ce_stuck``
+     - caught by ``sram_select``: way 2 selected with no operation, from the
+       first reset
+
+Top 109 is not checked, because it is equivalent. Sign-off's mutant check
+does not run ``check-rules``, and these mutants still count as survivors
+there.
+
+The check has these limits:
+
+- The first half of ``sram_select`` compares the enables with the operation
+  register beside them, which the same slot choice writes. A slot that issues
+  an operation it should not would pass it, and only the idle half judges
+  the enables from the slice's own report.
+- Top 101 is caught only because the rule counts a write as done once the
+  edge that stores it has passed. The early end falls on that very edge, and
+  any later slot reaches the pins after the write, so the mutant changes the
+  margin (3 cycles on the RTL) but no result. A set with nothing covered
+  writes nothing, so such sweeps are not judged.
+- ``stray_saturate`` needs two stray fills within 64 cycles. Of the four runs
+  only ``resets`` has stray fills, and it gives one such pair. The rule moves
+  the count from outside, and a read of ``STRAY_FILLS`` in that window would
+  see the moved value. The testbench's background reads there do not check
+  values.
+- ``live_after_init`` starts at the slice's own reset, a few cycles after
+  ``rst_core_n`` falls.
+- The checkers name internal signals (the pipeline's operation register, the
+  handler's read hold, the engine's select, the pins of each way and the
+  counter's registers), so a rename needs their binds changed.
+- The check runs in the four-state simulator only, while sign-off runs its
+  mutants in a two-state build.
