@@ -489,3 +489,15 @@ over capacity) at the end of global routing.
      -
      -
      - r15_release
+   * - r16a
+     - 943846b
+     - both
+     - check-rules on the RTL: six rules inside the block pass and catch six of the seven mutant survivors planted from patches; make ci with the top's proof on a clean clone in 2 min 42 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - r16a_rules
