@@ -312,7 +312,15 @@ timing at the slice's ports by up to 104 ps of hold (run r15b).
 There is no second model for test mode. Shift, capture and BIST are applied
 by the tester through the block's own pins, and are timed by the mode SDCs,
 which carry the port budgets of the specification: 20% of the ``clk_core``
-period outside for the test and scan pins, in shift as in function.
+period outside for the test and scan pins, in shift as in function. In
+shift and capture each group is clocked by a phase that the test controller
+divides from ``clk_core``, and the ports of group G are timed against phase
+G, which rises G ``clk_core`` cycles after phase 0 in shift. A Liberty model
+from the open timer holds arcs against ``clk_core`` alone, and that timer
+reads no generated clock from Liberty, so such a model would lose the
+phase's edge offset of up to three cycles. For test mode, the chip therefore
+times the block from its netlist and SPEF under the shift, capture and BIST
+SDCs of the set, which create the phases as the block's sign-off does.
 
 The mode SDCs time the block's own netlist with its SPEF. Their port delays
 refer to the register clock pin nearest the mean clock arrival, so they are
