@@ -432,5 +432,8 @@ What is known to be open or estimated at this hand-off, with its figure:
   equivalence tool's guard on clock and reset pulses, which left it without an
   answer, so glitches on clocks and resets and the crossings between
   ``clk_core`` and ``clk_fabric`` are outside it. Shift is outside both proofs.
-- Mutation testing leaves six of the top's mutants and one of the slice's
-  alive; the verification note argues each.
+- Sign-off's mutation testing leaves six of the top's mutants and one of the
+  slice's alive, since none changes a port. The project's check of the rules
+  inside the block catches six of them when each is planted in a copy of the
+  RTL (run r16a), and the seventh is equivalent. The verification note gives
+  each rule and its limits.
