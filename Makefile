@@ -512,7 +512,8 @@ $(B)/$(SLICE)/checks/checks.txt: $(B)/$(SLICE)/place/$(SLICE).odb FORCE
 ci-flow: $(B)/$(SLICE)/checks/checks.txt
 
 # What CI runs: the slice's flow and its proof, and the top placed on the
-# routed slice's views with its own proof.
+# slice's views with its own proof. CI passes SLICE_VIEW_STAGE=views, so
+# that the top is placed on the placed slice and no GDS is merged.
 ci: ci-flow equiv-slice equiv-top
 
 # SIGN-OFF

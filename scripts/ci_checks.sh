@@ -27,10 +27,10 @@ step "design rules" make check-rules
 
 # FLOW
 # The slice through global placement with its checks and the equivalence
-# check of its placed netlist, then the slice routed, and the top placed on
-# its final views with its own equivalence check. The placed slice's views let
-# the top's early run time the paths into and out of the slices.
-step "flow" make ci
+# check of its placed netlist, then the top placed on the placed slice's
+# views with its own equivalence check. The same views let the top's early
+# run time the paths into and out of the slices.
+step "flow" make ci SLICE_VIEW_STAGE=views
 step "views of the placed slice" make views-slice
 
 # EARLY SIGN-OFF
