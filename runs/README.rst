@@ -492,7 +492,7 @@ over capacity) at the end of global routing.
    * - r16a
      - 943846b
      - both
-     - check-rules on the RTL: six rules inside the block pass and catch six of the seven mutant survivors planted from patches; make ci with the top's proof on a clean clone in 2 min 42 s
+     - check-rules on the RTL: six rules inside the block pass and catch six of the seven mutant survivors planted from patches; CI's flow places the top and proves it (87 s in a bare environment, after a CI failure on the slice's GDS merge)
      -
      -
      -

@@ -63,7 +63,13 @@ the operation register written by the same slot choice, so only its idle
 half judges them independently.
 
 The check runs in CI after the sources' sign-off. CI's flow now also places
-the top on the routed slice's views and proves the placed top equal to its
-RTL (commit 046c214): ``make ci`` on a clean clone took 2 min 42 s with both
-proofs, the top's equivalent with ``scan_en`` low and the slices at their
-pins, as in run r15c.
+the top and proves the placed top equal to its RTL, with ``scan_en`` low and
+the slices at their pins, as in run r15c. In the first form (commit 046c214)
+the top was placed on the routed slice's views. ``make ci`` passed in 2 min
+42 s in a full environment, but ``.ci/run`` on a clean clone of 8ee6df3, with
+an empty HOME and a bare environment, failed in its flow step: routing the
+slice ends in the GDS merge, which needs the Python that has the layout
+module, and the bare environment does not name it. CI now places the top on
+the placed slice's views (``SLICE_VIEW_STAGE=views``, commit 268763e), and
+``make ci`` in the bare environment proved both placed levels in 87 s. The
+other steps of that CI run passed, ``check-rules`` among them.
