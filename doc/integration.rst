@@ -183,12 +183,14 @@ Power
      - top 1.30% VDD, 1.39% VSS against the specification's 1.8%; slice 0.34% VDD, 0.31% VSS against 0.6% (run r14; sign-off judges each level apart, so the two drops add)
    * - static drop, sign-off, shift workload
      - top 0.46% VDD, 0.50% VSS; slice 0.11% VDD, 0.09% VSS (run r14)
+   * - power and static drop, BIST from the pin
+     - slice 26.45 mW, 0.34% VDD, 0.31% VSS; top 216.5 mW, 1.33% VDD, 1.42% VSS, the highest of the three modes at the top (sign-off power and IR, run r16b)
    * - static drop, whole block flat, at 1.25 times the workload
      - function 2.38% VDD, 2.42% VSS; shift 0.65% VDD, 0.58% VSS, against the specification's 3% (own flat analysis, run r14). In function mode 2.12% and 2.07% of that is the top's grid down to the slices' M6 pins
 
-BIST mode has no workload of its own and its power is not measured. The SRAM's
-power comes from its abstract model, so every figure that includes the SRAMs is
-an estimate.
+The flat analysis was not run for BIST mode, for which the specification
+sets no drop. The SRAM's power comes from its abstract model, so every figure
+that includes the SRAMs is an estimate.
 
 Port budgets and timing models
 ------------------------------
@@ -424,7 +426,8 @@ What is known to be open or estimated at this hand-off, with its figure:
 - DRC is judged on the windows that sign-off draws, and LVS traces metal to
   the cells' pins without device extraction, since the kit has no deck for
   either at this size.
-- BIST-mode power is not measured.
+- BIST-mode drop is judged by sign-off at each level (run r16b) but not by
+  the flat analysis of the whole block.
 - Sign-off proves each level's routed netlist equal to its synthesized
   netlist (with ``scan_en`` low). ``make equiv-slice`` and ``make equiv-top``
   prove each level's placed netlist equal to its RTL, the top with the slices
