@@ -55,7 +55,8 @@ runs apart from the workload.
     lltlb_top-bist drop/VSS  1.4175 % (at most 1.8), 8.93 mV at u_slice6 (439.398, 250.753)
 
 BIST draws about as much as the functional peak, and its drop at the top is
-0.03 points higher, because nearly all of it is in the SRAMs (211.6 of
-216.5 mW), which sit under the same M6 pin rows in both modes. The flat
+0.03 points higher. Nearly all of it is in the slices (211.6 of 216.5 mW),
+and within a slice in its SRAMs (21.7 of 26.45 mW), which draw the same
+current in both modes. The flat
 analysis of the whole block at 1.25 times the workload was not run for BIST,
 and the specification sets its 3% for function and shift only.
