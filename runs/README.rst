@@ -513,3 +513,15 @@ over capacity) at the end of global routing.
      -
      -
      - r16b_bist_power
+   * - r16
+     - ef814c3
+     - both
+     - release: one make -j3 signoff from a clean clone with the release bars on both levels, SIGNOFF PASS for the slice's two runs (28 checks) and the top (29), own checks, flat IR and hand-off (HANDOFF PASS, 61 files) passing, layouts byte-identical to r14's
+     - +0.023
+     - 0
+     - +0.015 (FF)
+     - 
+     - 0 judged
+     - 64,975
+     - 246,781 die
+     - r16_release
