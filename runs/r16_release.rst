@@ -54,7 +54,8 @@ outside the project folder. In the project folder ``signoff lock`` printed
 
 The final DEF, netlist and GDS of both levels are byte-identical to those of
 r14's build, and sign-off's top SPEF differs from r14's only in its date
-line. The layout pictures of r14 therefore stand for this run.
+line. The layout pictures were renewed from this build with ``make
+readme-images`` (commit 89b2afc), and no pixel differs from r14's.
 
 Figures
 -------
