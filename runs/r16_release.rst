@@ -1,5 +1,5 @@
 r16: release 1.0, one make signoff from a clean clone with the release bars
-==========================================================================
+===========================================================================
 
 Runs r14 and r15 reached release 1.0 in three pieces: r14's ``make signoff``
 from nothing at commit 52e63b8, which wrote the top's record, the top's
