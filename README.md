@@ -134,10 +134,10 @@ them side by side with the own checks do not fit in 48 GB: in run r14 a
 second top run started beside the recording run was killed for memory.
 
 `.ci/run` installs what is missing and runs `make test` on a clean clone. A
-clean clone of f44bae6, run with an empty HOME and a bare environment:
-CI PASS in 30 minutes (16:15 to 16:46 UTC), with the rules inside the block
-and the placed top's proof. A CI run of 8ee6df3 before it failed in its flow
-step, because the routed slice's GDS merge needs the Python that has the
-layout module (`PYTHON_EXE`), which the bare environment does not name; CI
-now places the top on the placed slice's views (r16a). The commits after
-f44bae6 change sign-off power variants, records and documents.
+clean clone of b5c6328, run with an empty HOME and a bare environment:
+CI PASS in 27 minutes (19:09 to 19:37 UTC), with the rules inside the block
+and the placed top's proof, as on f44bae6 before it. A CI run of 8ee6df3
+failed in its flow step, because the routed slice's GDS merge needs the
+Python that has the layout module (`PYTHON_EXE`), which the bare environment
+does not name; CI now places the top on the placed slice's views (r16a). The
+commits after b5c6328 change only this file.
