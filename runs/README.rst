@@ -504,7 +504,7 @@ over capacity) at the end of global routing.
    * - r16b
      - 36e714c
      - both
-     - BIST power variants on r14's build: slice 26.45 mW, drop 0.34%; top 216.5 mW, drop 1.33% VDD, 1.42% VSS (power and IR pass); the slice's whole run failed record only (no row for the variant)
+     - BIST power variants on r14's build: slice 26.45 mW, drop 0.34%; top 216.5 mW, drop 1.33% VDD, 1.42% VSS (power and IR pass); the slice's whole run failed record only (no row for the variant), and passed once run with --record
      -
      -
      -

@@ -19,8 +19,17 @@ counted each slice only at what its Liberty view states, 4.91 mW for the
 whole block, because it takes a slice's power only from a whole run of the
 slice. The slice's whole run passed 27 checks and failed ``record``, since
 ``runs/signoff.csv`` has no row for a BIST variant and the run was not made
-with ``--record``. Its timing, power and drop are those of the slice's other
-runs apart from the workload.
+with ``--record``. It was then run once more with ``--record`` (the same
+command with that flag), which passed and wrote the variant's 25 figures
+into ``runs/signoff.csv``:
+
+::
+
+    SIGNOFF PASS lltlb_slice-bist: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its timing, power and drop are those of the slice's other runs apart from
+the workload. The top's BIST run read the earlier whole run's report, whose
+power and drop are the same.
 
 .. list-table::
    :header-rows: 1

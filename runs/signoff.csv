@@ -24,6 +24,31 @@ lltlb_slice,setup_slack_ns,0.001049
 lltlb_slice,synth_cells,26262
 lltlb_slice,timed_endpoints,68258
 lltlb_slice,wire_length_um,256392
+lltlb_slice-bist,bench_ahb_core_wait_states,6
+lltlb_slice-bist,bench_bist_cycles_from_ctrl,5912
+lltlb_slice-bist,bench_bist_cycles_from_pin,5860
+lltlb_slice-bist,bench_cycles,13715
+lltlb_slice-bist,bench_hit_latency_cycles,9
+lltlb_slice-bist,bench_hit_lookups_per_kcycle,8000
+lltlb_slice-bist,bench_mmt_entries,21
+lltlb_slice-bist,bench_random_lookups_per_kcycle,4961
+lltlb_slice-bist,bench_workload_end_ns,6747
+lltlb_slice-bist,bench_workload_invalidations,128
+lltlb_slice-bist,bench_workload_lookups_per_kcycle,4206
+lltlb_slice-bist,bench_workload_start_ns,3219
+lltlb_slice-bist,bench_workload_walks,120
+lltlb_slice-bist,cell_area_um2,5667.11
+lltlb_slice-bist,core_area_um2,21468.3
+lltlb_slice-bist,die_area_um2,21557.9
+lltlb_slice-bist,excepted_endpoints,0
+lltlb_slice-bist,exceptions,9
+lltlb_slice-bist,hold_slack_ns,0.003706
+lltlb_slice-bist,period_ns,1.176
+lltlb_slice-bist,power_mw,26.4535
+lltlb_slice-bist,setup_slack_ns,0.001049
+lltlb_slice-bist,synth_cells,26262
+lltlb_slice-bist,timed_endpoints,68258
+lltlb_slice-bist,wire_length_um,256392
 lltlb_slice-shift,bench_ahb_core_wait_states,6
 lltlb_slice-shift,bench_bist_cycles_from_ctrl,5912
 lltlb_slice-shift,bench_bist_cycles_from_pin,5860
