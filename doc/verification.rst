@@ -430,7 +430,7 @@ Figures from the runs on the RTL, Verilator, ``clk_core`` at 1.176 ns.
      - bar
    * - ``hit_lookups_per_kcycle``
      - 8000
-     - the specification's goal is 7,960 or more
+     - the specification's goal is 8,000 (eight a cycle)
    * - ``random_lookups_per_kcycle``
      - 4961
      - recorded, about 4,900 expected

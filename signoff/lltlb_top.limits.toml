@@ -79,7 +79,7 @@ load_ff = 2.0
 
 [[goal]]
 figure = "bench_min_hit_lookups_per_kcycle"
-min = 7960
+min = 8000                         # eight lookups a cycle on uniformly interleaved traffic
 
 [[goal]]
 figure = "bench_max_hit_latency_cycles"

@@ -54,7 +54,7 @@ are estimates from the macro's abstract model.
 | power, functional peak workload: slice / top | none stated | 25.90 mW / 216.7 mW (the slices' 8 x 25.90 mW that the run counts, and the top's own cells) | r16 | ef814c3 |
 | power, shift workload: slice / top | none stated | 9.19 mW / 85.2 mW | r16 | ef814c3 |
 | hit latency, port to port | at most 10 cycles | 9 cycles | bench `latency`, r16 | ef814c3 |
-| hit throughput, uniformly interleaved | at least 7,960 per kcycle | 8,000 per kcycle | bench `throughput`, r16 | ef814c3 |
+| hit throughput, uniformly interleaved | 8,000 per kcycle (eight a cycle) | 8,000 per kcycle | bench `throughput`, r16 | ef814c3 |
 | random slice choices (expected, not a target) | about 4,900 per kcycle | 4,961 per kcycle | bench `random`, r16 | ef814c3 |
 | miss-merge table | 8 to 24 entries, nearest 26,000 slice cells | 21 entries, 26,262 cells synthesized | r01, r16 | ef814c3 |
 | slice routed utilization | 53% | 52.9% (own check) | r16 | ef814c3 |
