@@ -3,7 +3,7 @@ module lltlb_ctrl_fabric #(
     parameter MMT_ENTRIES = 21
 ) (
     input  wire        clk,
-    input  wire        rst_n,
+    input  wire        rst_n,            // asserted asynchronously
     input  wire        ahb_hsel,
     input  wire [11:0] ahb_haddr,
     input  wire        ahb_htrans_active, // ahb_htrans[1], NONSEQ or SEQ
@@ -34,6 +34,7 @@ module lltlb_ctrl_fabric #(
     localparam [7:0]  CONFIG_SLICE = 8'd8;
     localparam [7:0]  CONFIG_MMT   = MMT_ENTRIES;
 
+    reg        rst_q;                    // rst_n sampled, the reset of every term below
     reg  [2:0] state;
     reg  [2:0] next_state;
     reg        ready_q;                  // HREADYOUT, not reset
@@ -70,10 +71,18 @@ module lltlb_ctrl_fabric #(
         .sync_out (core_up)
     );
 
+    // RESET SAMPLE
+    // rst_n falls at any time, so flops that took it as data could disagree
+    // at the edge where it falls. Every reset term of this module comes from
+    // this one register instead, which changes only at a clock edge.
+    always @(posedge clk) begin
+        rst_q <= rst_n;
+    end
+
     // ADDRESS PHASE DECODE
     assign bus_ready       = ready_q;
     assign selected        = ahb_hsel & ahb_htrans_active & ahb_hready & bus_ready;
-    assign transfer        = selected & rst_n;
+    assign transfer        = selected & rst_q;
     assign size_ok         = ahb_hsize == 3'b010;
     assign address_listed  = (ahb_haddr[11:5] == 7'd0) & (ahb_haddr[1:0] == 2'd0);
     assign fabric_register = ahb_haddr[4:3] == 2'd0;
@@ -119,10 +128,8 @@ module lltlb_ctrl_fabric #(
         endcase
     end
 
-    // The held bus changes only at a launch, with request and the
-    // synchronized acknowledge both low, so the core never samples it moving.
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_q) begin
             state      <= IDLE;
             request    <= 1'b0;
             ahb_hrdata <= 32'd0;
@@ -147,8 +154,12 @@ module lltlb_ctrl_fabric #(
         end
     end
 
+    // The held bus changes only at a launch, with request and the
+    // synchronized acknowledge both low, so the core never samples it moving.
+    // It loads whole, in reset too, so a request always carries its own
+    // transfer.
     always @(posedge clk) begin
-        if (rst_n && state == LAUNCH && core_up && !acknowledge_sync) begin
+        if (state == LAUNCH && core_up && !acknowledge_sync) begin
             held_write <= pending_write;
             held_index <= pending_index;
             held_wdata <= ahb_hwdata_fields;
@@ -160,12 +171,12 @@ module lltlb_ctrl_fabric #(
     // or a data phase that the reset cuts off, must still end in the two-cycle
     // ERROR response, because the master has seen it accepted.
     assign data_phase  = (state == LAUNCH) | (state == WAIT);
-    assign error_first = rst_n ? next_state == ERROR_FIRST : selected | data_phase;
-    assign error_last  = rst_n ? (next_state == ERROR_LAST) | (~ready_q & resp_q & (state == IDLE))
+    assign error_first = rst_q ? next_state == ERROR_FIRST : selected | data_phase;
+    assign error_last  = rst_q ? (next_state == ERROR_LAST) | (~ready_q & resp_q & (state == IDLE))
                                : (~ready_q & resp_q) | (state == ERROR_FIRST);
 
     always @(posedge clk) begin
-        ready_q <= ~error_first & (!rst_n | (next_state == IDLE) | (next_state == ERROR_LAST));
+        ready_q <= ~error_first & (!rst_q | (next_state == IDLE) | (next_state == ERROR_LAST));
         resp_q  <= error_first | error_last;
     end
 

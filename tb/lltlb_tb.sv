@@ -112,6 +112,7 @@ module lltlb_tb;
   localparam int        TAG_INIT_MAX_CYCLES = 600;
   localparam int        BIST_STOP_CYCLES    = 8;     // synchronizer and ready register
   localparam real       RESET_MIN_NS        = 32.0;
+  localparam int        SLAVE_RELEASE_EDGES = 3;     // fabric edges after the release still in reset
   localparam int        BIST_MIN_CYCLES     = 2 * 10 * 256 + 256;   // March C- twice, then the tags
   localparam real       SHIFT_CORE_PERIOD_NS = 1.25;   // tester clock in test mode
   localparam int        SHIFT_SETTLE_CYCLES = 640;     // longer than the longest chain
@@ -282,6 +283,8 @@ module lltlb_tb;
   bit             ahb_result_error;
   realtime        ahb_result_time;
   longint         fabric_release_cycle;
+  int             fabric_low_edges;       // consecutive fabric edges with rst_fabric_n low
+  bit             fabric_slave_reset;     // the slave acts on the fabric reset at this edge
   bit             ahb_reset_hit;
   longint         ahb_taken_cycle;
   int             ahb_wait_states;
@@ -395,6 +398,8 @@ module lltlb_tb;
     core_release_at = 0.0;
     core_release_cycle = 0;
     fabric_release_cycle = 0;
+    fabric_low_edges = 0;
+    fabric_slave_reset = 1'b0;
     last_traffic_cycle = 0;
     bist_stop_cycle = 0;
     bist_done_time = 0.0;
@@ -856,6 +861,11 @@ module lltlb_tb;
     logic        hresp_s;
     logic [31:0] hrdata_s;
     fabric_cycle = fabric_cycle + 1;
+    // The slave samples its synchronized reset once and acts on that sample at the next edge,
+    // so it is in reset from the second edge with rst_fabric_n low to the third after it rises.
+    fabric_low_edges = rst_fabric_n ? 0 : fabric_low_edges + 1;
+    fabric_slave_reset = rst_fabric_n ? fabric_cycle - fabric_release_cycle <= SLAVE_RELEASE_EDGES
+                                      : fabric_low_edges >= 2;
     hreadyout_s = ahb_hreadyout;
     hready_s = ahb_hready;
     hresp_s = ahb_hresp;
@@ -902,7 +912,7 @@ module lltlb_tb;
           ahb_wait_states++;
         end
       end
-      if (ahb_data_phase && !rst_fabric_n)
+      if (ahb_data_phase && fabric_slave_reset)
         ahb_reset_hit = 1'b1;
       if (ahb_hsel && ahb_htrans == 2'b10 && hready_s && !ahb_data_phase && !ahb_result_ready) begin
         ahb_addr_taken = 1'b1;
@@ -910,7 +920,7 @@ module lltlb_tb;
         ahb_data_write = ahb_hwrite;
         ahb_error_first = 1'b0;
         ahb_wait_states = 0;
-        ahb_reset_hit = !rst_fabric_n || fabric_cycle - fabric_release_cycle <= 2;
+        ahb_reset_hit = fabric_slave_reset;
         ahb_taken_cycle = fabric_cycle;
       end
     end
@@ -924,8 +934,8 @@ module lltlb_tb;
       @(negedge clk_fabric);
     ahb_busy = 1'b1;
     @(negedge clk_fabric);
-    // The block answers ERROR until its reset synchronizer lets go, two edges after a release.
-    while (rst_fabric_n && fabric_cycle - fabric_release_cycle < 2)
+    // The block answers ERROR until it lets go of the reset, three edges after a release.
+    while (rst_fabric_n && fabric_cycle - fabric_release_cycle < SLAVE_RELEASE_EDGES)
       @(negedge clk_fabric);
     ahb_addr_taken = 1'b0;
     ahb_result_ready = 1'b0;
@@ -3115,18 +3125,22 @@ module lltlb_tb;
   endtask
 
   // AHB-LITE IN RESET
-  // The block's own synchronizer keeps it in reset for two edges after rst_fabric_n rises, so
-  // those edges count as reset here. Judged from the bus alone, in every run.
+  // The slave takes the fabric reset from its synchronizer through one sampling register, so it
+  // acts on an assertion at the second edge with rst_fabric_n low and stays in reset for three
+  // edges after rst_fabric_n rises. Those edges count as reset here. Judged from the bus alone,
+  // in every run.
   localparam int RESET_ERROR_WAITS = 4;   // wait states allowed once the reset has reached a transfer
   localparam real CORE_SIDE_SETTLE_NS = 12.0;
 
   int  watch_released;
+  int  watch_low;
   bit  watch_data_phase;
   bit  watch_error_due;
   int  watch_due_waits;
 
   initial begin
     watch_released = 0;
+    watch_low = 0;
     watch_data_phase = 1'b0;
     watch_error_due = 1'b0;
     watch_due_waits = 0;
@@ -3144,11 +3158,15 @@ module lltlb_tb;
     hreadyout_s = ahb_hreadyout;
     hresp_s = ahb_hresp;
     hrdata_s = ahb_hrdata;
-    if (!rst_fabric_n)
+    if (!rst_fabric_n) begin
       watch_released = 0;
-    else if (watch_released < 3)
-      watch_released++;
-    in_reset = watch_released < 3;
+      watch_low++;
+    end else begin
+      watch_low = 0;
+      if (watch_released <= SLAVE_RELEASE_EDGES)
+        watch_released++;
+    end
+    in_reset = rst_fabric_n ? watch_released <= SLAVE_RELEASE_EDGES : watch_low >= 2;
 
     // The response registers are not reset, so they are judged once the first reset has been
     // held for its minimum length, like the other data outputs.
@@ -3312,7 +3330,7 @@ module lltlb_tb;
   endtask
 
   // A transfer taken at each fabric edge from four before to six after the release of
-  // rst_fabric_n. Edges up to the second after the release are in reset and answer ERROR.
+  // rst_fabric_n. Edges up to the third after the release are in reset and answer ERROR.
   task automatic ahb_release_sweep(bit write, bit [11:0] addr, bit [31:0] wdata);
     for (int k = -4; k <= 6; k++) begin
       longint    release_edge;
@@ -3334,8 +3352,8 @@ module lltlb_tb;
         end
         bus_transfer(release_edge + k, waits, write, addr, wdata, data, error, in_reset);
       join
-      want_error = k <= 2 || !listed(addr);
-      if (in_reset != (k <= 2))
+      want_error = k <= SLAVE_RELEASE_EDGES || !listed(addr);
+      if (in_reset != (k <= SLAVE_RELEASE_EDGES))
         fail($sformatf("bench error: transfer at edge %0d of the release counted %s reset", k, in_reset ? "in" : "out of"));
       if (error != want_error)
         fail($sformatf("%s of %03h taken at edge %0d after the fabric reset release: %s, expected %s",
