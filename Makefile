@@ -9,6 +9,7 @@ include tools/tools.mk
 -include scripts/ir.mk
 -include scripts/capture.mk
 -include scripts/rules.mk
+-include scripts/skew.mk
 
 B     := build
 SLICE := lltlb_slice

@@ -307,7 +307,9 @@ registers, the invalidate-all command, BIST control) use a request and
 acknowledge handshake with two-flop synchronizers and held data. Each ready and
 valid output is ANDed with its domain's synchronized reset, which is asserted
 asynchronously, so no transfer completes in a cycle in which its reset is
-asserted. The minimum reset length of 32 ns with both clocks running covers,
+asserted. The AHB-Lite slave takes every reset term from one register that
+samples the synchronized fabric reset, so that all its flops act on an
+assertion at the same edge. The minimum reset length of 32 ns with both clocks running covers,
 in the slower fabric domain, three cycles to see the other domain's reset
 through a synchronizer and one to withdraw a request, with a factor of four to
 spare, and in the core domain the two synchronizer stages and the slice reset

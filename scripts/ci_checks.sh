@@ -25,6 +25,10 @@ step "sources of the top" \
 # Rules inside the block that no port shows, judged on the RTL.
 step "design rules" make check-rules
 
+# RESET SKEW
+# Every mix of early and late reset arrival in the register crossing.
+step "reset skew" make check-reset-skew
+
 # FLOW
 # The slice through global placement with its checks and the equivalence
 # check of its placed netlist, then the top placed on the placed slice's
