@@ -28,13 +28,14 @@ Walker pool
 
 - The walker must answer every walk request with exactly one fill that carries the request's slice, table index and VPN.
 - The walker must abandon every walk of this block while ``rst_core_n`` is asserted, and send no fill for them afterwards. A walk request has no room for an epoch, so a late fill could otherwise answer a new miss with the wrong page. A fill that matches no walking entry is dropped and counted in ``STRAY_FILLS``.
-- Larger pages must arrive splintered to 4 KB. Each fill installs one 4 KB entry.
+- Larger pages must arrive splintered to 4 KB. Each fill with a mapping installs one 4 KB entry. A fill with a fault status answers its waiters and is not installed, so the next miss walks again.
 - A fault status means that no valid mapping exists. Permissions go in the attributes, and the block checks them for each request.
 
 Cores
 -----
 
 - A core gives its response credits after it first sees its ``coreC_req_ready`` high, one pulse per response buffer, from 1 to 15. Three or more are needed for one response a cycle.
+- The cores are reset with ``rst_core_n``, or drop their requests in flight and hand over their credits again once they see ready high, as after power-up.
 - A core must return a credit for every response it takes. An invalidation's completion waits until the responses ahead of it have left the block, so a core that withholds credits delays every shootdown.
 
 Clocks
@@ -73,8 +74,9 @@ Resets
 
 Both resets are active low, asserted asynchronously and released through
 two-flop synchronizers in their own domain. Each must be held for at least
-32 ns with both clocks running, which covers the other domain's detection and
-withdrawal of a crossing in flight and the reset pipeline to the slices.
+32 ns, and for at least 16 cycles of the slower clock, with both clocks
+running, which covers the other domain's detection and withdrawal of a
+crossing in flight and the reset pipeline to the slices.
 
 .. list-table::
    :header-rows: 1
@@ -83,14 +85,14 @@ withdrawal of a crossing in flight and the reset pipeline to the slices.
    * - reset
      - what it does
    * - ``rst_core_n`` alone
-     - Clears every core-domain register: ports, crossbars, slices, tables, sequencer, counters and BIST results. Outstanding walks and invalidations are lost, and no response is sent for requests in flight. After release each slice writes valid = 0 into all 256 sets, and the ports take requests about 270 cycles later. The AHB-Lite side keeps running; a transfer to a core-side register gets ERROR until the release.
+     - Clears every core-domain register: ports, crossbars, slices, tables, sequencer, counters and BIST results. Outstanding walks and invalidations are lost, and no response is sent for requests in flight. After release each slice writes valid = 0 into all 256 sets, and the ports take requests about 270 cycles later. The AHB-Lite side keeps running; a transfer to a core-side register gets ERROR up to the fifth ``clk_fabric`` edge after the release, so a master that must not see these errors waits five ``clk_fabric`` cycles.
    * - ``rst_fabric_n`` alone
-     - Clears the AHB-Lite slave and the fabric half of each crossing. ``ahb_hreadyout`` stays high while no transfer is pending. An address phase taken in reset, and a data phase cut by the reset, end in the two-cycle ERROR response. The first two ``clk_fabric`` edges after release still answer ERROR. Core traffic goes on undisturbed.
+     - Clears the AHB-Lite slave and the fabric half of each crossing. The slave samples the synchronized reset once, so it acts on an assertion at the second ``clk_fabric`` edge (the third when it falls close to an edge) and answers ERROR up to the third edge after release (the fourth when it rises close to one). An address phase taken in reset, and a data phase cut by the reset, end in the two-cycle ERROR response, and only the transfer in flight can have reached the core side. Unlike AHB-Lite's reset rule, ``ahb_hreadyout`` can be low in a fabric reset: in the first cycle of that ERROR and, from power-up, until the fourth ``clk_fabric`` edge in reset. Otherwise it is high in reset. Core traffic goes on undisturbed.
    * - both together
      - Both of the above; the block starts as after power-up.
 
 ``ahb_hreadyout`` and ``ahb_hresp`` come from response registers that no
-reset clears, so they are known from the third ``clk_fabric`` edge in reset.
+reset clears, so they are known from the fourth ``clk_fabric`` edge in reset.
 The core and walker ready outputs are low while ``rst_core_n`` is asserted.
 Test mode holds both synchronized resets released, so the reset pins have no
 effect on scan.
@@ -129,8 +131,10 @@ scan definition gives each chain's count of inversions from ``scan_in`` to
 Memory BIST
 ~~~~~~~~~~~
 
-BIST starts on a rising edge of ``bist_start`` (synchronized to ``clk_core``)
-or on a write of 1 to ``CTRL`` bit 1 over AHB-Lite. The block stops taking
+BIST starts on a rising edge of ``bist_start`` or on a write of 1 to ``CTRL``
+bit 1 over AHB-Lite. ``bist_start`` passes a two-flop synchronizer and an edge
+detector on ``clk_core``, so it must be high for at least three ``clk_core``
+cycles, and low for at least three before the next start. The block stops taking
 requests and invalidate-all commands, waits until every request, walk and
 invalidation has been answered, runs March C- with a solid and a checkerboard
 background on all 32 SRAMs (the four ways of each slice in parallel, the eight

@@ -127,7 +127,7 @@ Ports
      - in
      - 1
      - asynchronous
-     - a rising edge starts memory BIST
+     - a rising edge starts memory BIST; high for at least three ``clk_core`` cycles, and low for at least three before the next start, since it passes a two-flop synchronizer and an edge detector
    * - ``bist_done``, ``bist_fail``
      - out
      - 1
@@ -138,10 +138,11 @@ All valid/ready handshakes follow the usual rule: valid and data stay
 unchanged from the cycle valid rises until the cycle in which ready is also
 high. Every ready and valid output of the core ports and the walker port is low
 while its domain's reset is asserted, in the same cycle as the assertion. The
-AHB-Lite slave follows the AHB-Lite protocol instead, as given below. The data outputs
-``coreC_rsp_data`` and ``walk_req_data`` are zero in every cycle in which their
-valid is low, and ``ahb_hrdata`` is zero outside the data phase of a read, so
-that idle buses do not toggle.
+AHB-Lite slave follows the AHB-Lite protocol except in a fabric reset, as given
+below. The data outputs ``coreC_rsp_data`` and ``walk_req_data`` are zero in
+every cycle in which their valid is low, and ``ahb_hrdata`` is zero outside the
+data phase of a read from the second ``clk_fabric`` edge in reset, so that idle
+buses do not toggle.
 
 Request word
 ------------
@@ -216,7 +217,7 @@ Walk request word
    * - 79:78
      - zero
    * - 77:76
-     - access type of the first request
+     - access type of the first request, as sent (3 stays 3)
    * - 75:60
      - VMID
    * - 59:44
@@ -256,9 +257,16 @@ Fill word
 The walker answers each walk request with one fill carrying the slice, table
 index and VPN of that request, in any order and after any delay. A fill whose
 slice and index name no walking entry, or whose VPN differs from that entry's,
-is dropped and counted in ``STRAY_FILLS``. The walker pool must abandon every
+is dropped and counted in ``STRAY_FILLS``. Each fill with a mapping installs
+one 4 KB entry. A fill with a fault status answers its waiters and is not
+installed, so the next miss walks again. The walker pool must abandon every
 walk of this block while ``rst_core_n`` is asserted and send none of their
 fills afterwards, because a walk request has no room for an epoch.
+
+The fill port keeps taking fills during the tag initialization and BIST while
+its two-entry buffer has room. Such a fill matches no walking entry and is
+counted in ``STRAY_FILLS`` when its slice takes it, which for one taken during
+BIST is after the run.
 
 Core ports
 ----------
@@ -364,7 +372,7 @@ or the order is stated to be free.
    * - BIST start while traffic is in flight
      - the ports stop taking requests; BIST starts only when every request and walk has been answered
    * - AHB-Lite invalidate-all while BIST is pending or running
-     - held until BIST and the tag initialization are done
+     - held until BIST and the tag initialization are done, and completed before any invalidation taken after the ports reopen
 
 An invalidation's completion is a response with status 2, the invalidation's
 request ID, and zero PPN and attributes, on the port that sent it. It is sent
@@ -379,30 +387,43 @@ AHB-Lite registers
 ------------------
 
 Only single 32-bit transfers are supported. A transfer with ``ahb_hsize`` other
-than 2, or to an address not listed, gets an ERROR response. Registers marked
-core-side live in the ``clk_core`` domain and are reached through a request and
-acknowledge handshake, so their transfers take a few wait states. A transfer to
-a core-side register while the core domain is in reset gets an ERROR response,
-and a write then has no effect.
+than 2, or to an address not listed, gets an ERROR response. A transfer
+answered with ERROR has no effect. A write to a read-only register or field is
+ignored with OKAY. Bits not listed read 0 and are ignored on write. Registers
+marked core-side live in the ``clk_core`` domain and are reached through a
+request and acknowledge handshake, so their transfers take a few wait states.
+A transfer to a core-side register while the core domain is in reset gets an
+ERROR response, and a write then has no effect. The core reset's release
+reaches the slave through the core domain's synchronizer and then the slave's
+own, so an address phase to a core-side register gets ERROR up to the fifth
+``clk_fabric`` edge after ``rst_core_n`` rises. A master that must not see these
+errors waits five ``clk_fabric`` cycles after the release.
 
-``ahb_hreadyout`` is high during a fabric reset while no transfer is owed a
-response, so that the bus is never held. An address phase that selects the
-block while ``rst_fabric_n`` is asserted (``ahb_hsel``, ``ahb_htrans`` NONSEQ
-or SEQ and ``ahb_hready`` high) gets the two-cycle ERROR response and has no
-effect. The release passes a two-flop synchronizer, so this holds for address
-phases sampled up to the second rising edge of ``clk_fabric`` after
-``rst_fabric_n`` rises. A master that must not see these errors waits three
-``clk_fabric`` cycles after the release.
+The slave takes its reset from a register that samples the synchronized fabric
+reset, so it acts on an assertion at the second ``clk_fabric`` edge after
+``rst_fabric_n`` falls, or the third when it falls close to an edge. An address
+phase that selects the block (``ahb_hsel``, ``ahb_htrans`` NONSEQ or SEQ and
+``ahb_hready`` high) at an edge at which the slave is in reset gets the
+two-cycle ERROR response and has no effect. The release passes a two-flop
+synchronizer and the sampling register, so this holds for address phases
+sampled up to the third rising edge of ``clk_fabric`` after ``rst_fabric_n``
+rises, or the fourth when it rises close to an edge. A master that must not see
+these errors waits four ``clk_fabric`` cycles after the release.
 
-A data phase that is still waiting when the reset asserts, such as a core-side
-write waiting on its handshake, also ends in the two-cycle ERROR response, and
-whether a core-side write took effect is then unknown. A data phase whose last
-cycle (HREADYOUT high with OKAY) has begun when the reset asserts completes as
-given, with its read data. An ERROR response whose first cycle has passed
-completes its second cycle. The registers that drive ``ahb_hreadyout`` and
-``ahb_hresp`` are not reset for this reason. From an unknown state, with the
-block not selected, they are known after the third ``clk_fabric`` edge in
-reset.
+A data phase that is still waiting when the slave acts on the reset, such as a
+core-side write waiting on its handshake, also ends in the two-cycle ERROR
+response, and whether a core-side write took effect is then unknown; only the
+transfer in flight can have reached the core side. A data phase whose last
+cycle (HREADYOUT high with OKAY) has begun by then completes as given, with
+its read data. An ERROR response whose first cycle has passed completes its
+second cycle. The registers that drive ``ahb_hreadyout`` and ``ahb_hresp`` are
+not reset for this reason. Unlike AHB-Lite's reset rule, ``ahb_hreadyout`` can
+therefore be low in a fabric reset: in the first cycle of the ERROR that ends a
+data phase waiting when the slave acts on the reset or an address phase taken
+in reset, and, from power-up, until the fourth ``clk_fabric`` edge in reset.
+Otherwise it is high in reset. From an unknown state, with the block not
+selected, ``ahb_hreadyout`` and ``ahb_hresp`` are known after the fourth
+``clk_fabric`` edge in reset.
 
 .. list-table::
    :header-rows: 1
@@ -430,13 +451,13 @@ reset.
      - core
      - WO
      - 0
-     - bit 0 invalidate-all, bit 1 BIST start; write 1 to start, reads 0
+     - bit 0 invalidate-all, bit 1 BIST start; write 1 to start, reads 0. A write of both bits starts BIST and holds the invalidate-all until after it
    * - 0x00C
      - ``STATUS``
      - core
      - RO, W1C
      - 0
-     - bit 0 invalidate-all busy, bit 1 invalidate-all done (write 1 to clear), bit 2 BIST busy, bit 3 BIST done, bit 4 BIST fail, bit 5 tag initialization busy
+     - bit 0 invalidate-all busy, bit 1 invalidate-all done (write 1 to clear), bit 2 BIST busy, from the start until ``bist_done`` rises, bit 3 BIST done, bit 4 BIST fail, bit 5 tag initialization busy
    * - 0x010
      - ``BIST_RESULT``
      - core
@@ -448,27 +469,33 @@ reset.
      - core
      - RO, write clears
      - 0
-     - ways found with a parity error, saturating at 0xFFFFFFFF
+     - ways found with a parity error, saturating at 0xFFFFFFFF. A count that meets a clearing write is kept
    * - 0x018
      - ``STRAY_FILLS``
      - core
      - RO, write clears
      - 0
-     - fills dropped because they matched no walking entry, saturating
+     - fills dropped because they matched no walking entry, saturating. A count that meets a clearing write is kept
    * - 0x01C
      - ``ERR_INJECT``
      - core
-     - WO
+     - WO, reads 0
      - 0
      - 6:4 slice, bit 1 entry word, bit 0 tag word; the slice's next fill write flips the parity bit of each word selected
 
 ``ERR_INJECT`` exists so that the parity path can be tested from the ports. A
-way read with a parity error counts as a miss, is cleared, and adds one to
-``PARITY_ERRORS``.
+second write before that fill write adds its words to those armed; an armed
+injection stays through BIST and is cleared by a core reset. A way read with a
+parity error counts as a miss. A corrupted way is counted once and cleared, by
+the first read of any kind that finds it (a lookup, a fill's read of its set, a
+sweep or an invalidation by VA).
 
 Invalidate-all from ``CTRL`` enters the shootdown order like a port's
 invalidation, and sets ``STATUS`` bit 0 until its completion, which sets bit 1.
-A second invalidate-all written while bit 0 is set is ignored.
+A second invalidate-all written while bit 0 is set is ignored, so software
+writes invalidate-all only while ``STATUS`` bit 0 is clear, and its command is
+done when bit 0 clears. Bit 1 stays set from an earlier completion until it is
+written.
 
 Memory BIST
 -----------
@@ -487,9 +514,10 @@ Reset
 -----
 
 Both resets are asserted asynchronously and released through two-flop
-synchronizers in their own domain. Each must be held for at least 32 ns with
-both clocks running, which covers the other domain's detection and withdrawal
-of a crossing in flight and the reset pipeline to the slices.
+synchronizers in their own domain. Each must be held for at least 32 ns, and
+for at least 16 cycles of the slower clock, with both clocks running, which
+covers the other domain's detection and withdrawal of a crossing in flight and
+the reset pipeline to the slices.
 
 .. list-table::
    :header-rows: 1
@@ -497,9 +525,9 @@ of a crossing in flight and the reset pipeline to the slices.
    * - reset
      - effect
    * - ``rst_core_n`` alone
-     - every core-domain register clears: ports, crossbars, slices, tables, sequencer, counters and BIST results. Outstanding walks and invalidations are lost, and no response is sent for requests in flight. After release, each slice writes valid = 0 into all 256 sets, and the ports take requests only when that is done, about 270 cycles later. The AHB-Lite side keeps running, and a transfer to a core-side register gets ERROR until the release
+     - every core-domain register clears: ports, crossbars, slices, tables, sequencer, counters and BIST results. Outstanding walks and invalidations are lost, and no response is sent for requests in flight. After release, each slice writes valid = 0 into all 256 sets, and the ports take requests only when that is done, about 270 cycles later. The AHB-Lite side keeps running, and a transfer to a core-side register gets ERROR up to the fifth ``clk_fabric`` edge after the release. The cores are reset with ``rst_core_n``, or drop their requests in flight and hand over their credits again once they see ready high, as after power-up
    * - ``rst_fabric_n`` alone
-     - the AHB-Lite slave and the fabric half of each crossing clear. A transfer in its data phase ends in ERROR, and a core-side register transfer in flight may have completed in the core domain or not. Transfers during the reset get ERROR. Core traffic goes on undisturbed
+     - the AHB-Lite slave and the fabric half of each crossing clear, from the second ``clk_fabric`` edge after the assertion to the third after the release. A transfer still in its data phase then ends in ERROR, and a core-side register transfer in flight may have completed in the core domain or not; no other transfer reaches the core side. Transfers during the reset get ERROR. Core traffic goes on undisturbed
    * - both together
      - both of the above; the block starts as after power-up
 

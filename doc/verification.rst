@@ -36,9 +36,9 @@ The bench has four kinds of agent:
   while ``rst_core_n`` is asserted.
 - An AHB-Lite master with single NONSEQ transfers. In most runs the block is
   the only slave, so ``ahb_hready`` is its own ``ahb_hreadyout``. After a
-  fabric reset the master starts no transfer until the block's synchronizer
-  has let go (the third ``clk_fabric`` edge after the release), since the
-  block answers ERROR until then.
+  fabric reset the master starts no transfer until the slave has let go (the
+  fourth ``clk_fabric`` edge after the release), since the block answers
+  ERROR until then.
 - In the ``ahb_reset`` test, a second slave on the same bus. The bench then
   plays the decoder and multiplexor of an AHB-Lite system: ``ahb_hready`` is
   the ``HREADYOUT`` of whichever slave owns the data phase, or high from the
@@ -109,8 +109,9 @@ Checks in every run
 - Every ready and valid output of the core ports and the walker port is low
   at every edge while its reset is asserted, from the edge after the
   assertion. The AHB-Lite slave is held to the AHB-Lite rules instead.
-- While the fabric reset is asserted, and for the two edges after its release
-  that the block's synchronizer adds, the idle slave answers OKAY with
+- The slave is in reset from the second edge with ``rst_fabric_n`` low to the
+  third edge after its release, since its synchronizer and sampling register
+  delay both. In that time the idle slave answers OKAY with
   ``ahb_hreadyout`` high and ``ahb_hrdata`` zero. A transfer whose address
   phase is taken in that time, or whose data phase is still waiting at an edge
   in it, must end in ERROR and never OKAY, with at most 4 wait states once
@@ -293,7 +294,7 @@ in one run, named by ``+then=``. Each can also run alone with ``+test=``.
        eleven resets for each of an ``ID`` read, a ``STRAY_FILLS`` read, a
        ``PARITY_ERRORS`` write and a ``CONFIG`` read (the last behind the
        default slave, the others behind 0 to 3 wait states of the second
-       slave). Edges up to the second after the release must give ERROR, and
+       slave). Edges up to the third after the release must give ERROR, and
        later ones the register's answer. Eight transfers in one held fabric
        reset, an invalidate-all and an ``ERR_INJECT`` write among them, all
        ERROR and without effect. The fabric reset asserted at 0.9 ns steps
@@ -316,15 +317,15 @@ in one run, named by ``+then=``. Each can also run alone with ``+test=``.
        VA in one slice, A by ASID with B by VA, and A by VA with B by VMID.
      - S6, with the invalidation rows
 
-Both tests pass on the RTL with the AHB-Lite reset change, in Verilator and
-in the four-state simulator. In the ``ahb`` run the fabric reset turned 12
-of the 16 invalidate-all writes and 14 of the 16 ``STATUS`` reads into ERROR,
-and the others had finished OKAY before an edge in reset saw them. A
-core-side register first answered OKAY at the fourth or fifth fabric edge
-after the release of ``rst_core_n``. On the RTL from before the change the
-test failed at once. ``ahb_hreadyout`` was low in reset, address phases taken
-by the second slave's ``HREADY`` in reset were answered OKAY after the
-release, and a transfer taken in a held reset waited until the release.
+Both tests pass on the RTL, in Verilator and in the four-state simulator. In
+the ``ahb`` run the fabric reset turned 9 of the 16 invalidate-all writes and
+11 of the 16 ``STATUS`` reads into ERROR, and the others had finished OKAY
+before an edge in reset saw them. A core-side register first answered OKAY at
+the fourth fabric edge after the release of ``rst_core_n``. On an RTL whose
+response registers were cleared by the reset the test failed at once:
+``ahb_hreadyout`` was low in reset, address phases taken by the second
+slave's ``HREADY`` in reset were answered OKAY after the release, and a
+transfer taken in a held reset waited until the release.
 
 ``completion_order`` passed on the unchanged RTL, so the case was already
 handled. In every round B's completion left 22 to 536 cycles after A's, and
@@ -783,3 +784,60 @@ The check has these limits:
   counter's registers), so a rename needs their binds changed.
 - The check runs in the four-state simulator only, while sign-off runs its
   mutants in a two-state build.
+
+Reset skew in the register crossing
+-----------------------------------
+
+Both synchronized resets are asserted asynchronously, and a flop that takes
+one as data sees an assertion at one edge or the next as its own path
+decides. A two-state simulation applies the reset to every flop at one
+instant and cannot show a mix. ``make check-reset-skew`` runs
+``tb/lltlb_ctrl_skew_tb.sv``, which builds the mix from two copies of the
+register block (``lltlb_ctrl``) in lockstep on the same inputs. Copy E sees
+the reset fall 0.2 ns before an edge and copy L 1 ps after it. 1 ps later L
+takes from E every flop of the trial's early set, and so holds the state that
+the skew leaves when the reset reaches those flops before the edge and the
+rest after it. The other clock's edges lie a multiple of 4 ps from this
+clock's, so none samples L in between. L runs on and is judged:
+
+- only the transfer in flight reaches the core half's access, at most once,
+  with its own write flag, index and write data;
+- its data phase ends OKAY only after that access, with a read's data equal
+  to the value read, or else in the two-cycle ERROR, and never waits past 80
+  fabric edges.
+
+Fabric trials cut ``rst_fabric_n`` and take every subset of the slave's nine
+flop groups (state, request, read data, the pending address, the held write
+flag, index and data, HREADYOUT and HRESP); core trials cut ``rst_core_n`` and
+take every subset of the core half's six (armed, access, acknowledge, and the
+captured write flag, index and data). Each trial resets both domains, runs an
+earlier transfer to a core-side register and then the transfer in flight:
+an ``ERR_INJECT`` write then a ``STATUS`` read, a ``STRAY_FILLS`` read then a
+``PARITY_ERRORS`` write, and an ``ERR_INJECT`` write then a ``STATUS`` write.
+The cut falls at each of 12 fabric edges or 20 core edges from the edge before
+the address phase, which covers the launch and every cycle of the handshake.
+Before the transfer in flight the bench compares both copies on the listed
+flops and every output, and a difference is a bench error.
+
+On the RTL the check passed its 22,272 trials in under a second, 11,677 of
+them ending OKAY and 10,595 in ERROR. ``make check-bad-inputs`` runs it on the
+slave as it was before its reset terms came from one sampling register
+(``tests/cases/skew_reset_as_data.patch``), where it failed in 5,034 trials,
+all fabric trials with a mixed set: the core side ran the earlier transfer
+again (the ``ERR_INJECT`` write among them) or the transfer in flight with the
+earlier one's fields, reads ended OKAY with zero data, data phases ended OKAY
+with no access, and ERROR responses lost their first cycle. The empty and full
+sets and every core trial passed there too, as each is one arrival time for
+all flops.
+
+The check has these limits:
+
+- The groups are listed by name in the bench. A flop added to the slave or
+  the core half later is not mixed until it is listed, and stays with L.
+- The mix is taken at whole flops, in the RTL. A metastable flop, the
+  sampling register among them, and a mix inside the synthesized logic of one
+  flop's input are not modelled.
+- The register file and BIST control stay with L in core trials, and only
+  their effects through the core half's access and acknowledge are judged.
+- The bench stubs the slices, sequencer and walker with constant inputs, so
+  an invalidate-all or BIST start is not among the transfers.
