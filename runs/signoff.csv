@@ -87,16 +87,16 @@ lltlb_top-func,bench_workload_invalidations,128
 lltlb_top-func,bench_workload_lookups_per_kcycle,4206
 lltlb_top-func,bench_workload_start_ns,3219
 lltlb_top-func,bench_workload_walks,120
-lltlb_top-func,cell_area_um2,9013.63
+lltlb_top-func,cell_area_um2,9059.65
 lltlb_top-func,core_area_um2,154404
 lltlb_top-func,die_area_um2,246781
 lltlb_top-func,excepted_endpoints,1090
 lltlb_top-func,exceptions,22
-lltlb_top-func,hold_slack_ns,0.014752
+lltlb_top-func,hold_slack_ns,0.00614
 lltlb_top-func,max_delays_ns,1
 lltlb_top-func,period_ns,1.176
-lltlb_top-func,power_mw,216.68
-lltlb_top-func,setup_slack_ns,0.022531
-lltlb_top-func,synth_cells,27974
-lltlb_top-func,timed_endpoints,88934
-lltlb_top-func,wire_length_um,1.33782e+06
+lltlb_top-func,power_mw,216.83
+lltlb_top-func,setup_slack_ns,0.009644
+lltlb_top-func,synth_cells,27730
+lltlb_top-func,timed_endpoints,88940
+lltlb_top-func,wire_length_um,1.34041e+06
