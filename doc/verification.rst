@@ -697,8 +697,8 @@ The check fails on a missing log, a crash, a time-out, a run that does not end
 in ``BENCH PASS``, any rule failure, and a count that stays at zero in any
 slice, and it ends with ``CHECK RULES PASS`` or ``CHECK RULES FAIL``.
 
-On the RTL the check passed in about 6 s, with these counts over each rule's
-runs and all eight slices:
+On the RTL of run r17 the check passed in about 6 s, with these counts over
+each rule's runs and all eight slices:
 
 .. list-table::
    :header-rows: 1
@@ -707,8 +707,8 @@ runs and all eight slices:
    * - rule
      - exercised
    * - ``sram_select``
-     - 78,658 cycles with an SRAM selected, 207,905 with no operation at the
-       SRAM stage, 135,770 idle cycles
+     - 78,775 cycles with an SRAM selected, 208,276 with no operation at the
+       SRAM stage, 135,812 idle cycles
    * - ``bist_words``
      - 16 BIST runs, 16,384 words read and written ten times each
    * - ``bist_busy``

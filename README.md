@@ -80,10 +80,12 @@ are estimates from the macro's abstract model.
 
 The RTL was frozen at commit 9f924ba. From there on an RTL change needs a reason
 from a report, a review or a failing test, given in its commit and in
-`runs/`. Two were made, both for open cases of the plan's second review: the
+`runs/`. Three were made: two for open cases of the plan's second review, the
 capture scheme of the test controller (02605cd, case 4) and the AHB-Lite
 slave's response in reset (e61bb25, case 5), recorded in
-`runs/r13_review_cases.rst`. The outline is fixed from the routed area of
+`runs/r13_review_cases.rst`; and the slave's reset terms taken from one
+register that samples the synchronized fabric reset, with its held bundle
+loaded whole at each launch (1931b57), recorded in `runs/r17_release.rst`. The outline is fixed from the routed area of
 the first full pass: the slice is 165.996 x 129.87 um (21,558 um2, routing at
 52.9%) and the top 702.54 x 351.27 um (246,781 um2, 2:1, channels 9.8 and
 10.5 um). Both stand as `die_area_um2` goals in the sign-off configurations.
@@ -92,7 +94,7 @@ the first full pass: the slice is 165.996 x 129.87 um (21,558 um2, routing at
 
 - Closed: the RTL at full size at both levels, reopened only for two cases of the plan's second review (scan capture between groups and the AHB-Lite slave in reset) with the third (completion order without response credit) shown handled by a new bench run; the bench's twelve runs; both levels routed to GDS on the frozen outline, with the planned clock trunk, phase nets and group muxes, the top's port registers balanced to one clock arrival in the tree stage (port skew 26.3 ps against 58.8), a grid designed for the slices' real current, scan stitched by placement in 132 chains of at most 582 flops that never leave their group (so no lockup latch exists), and a scripted ECO stage that repairs slew and checks port skew; a fourth mode, capture, timed at both levels; SIGNOFF PASS of both levels in every mode at SS, TT and FF, with the release bars, from one `make signoff` on a clean clone (r14, and r16 at the release commit); the own checks (four-state run, chain shift in every group, one capture through paths between groups, the scan and asynchronous port proofs, BIST on all 32 SRAMs, shift edge separation, flat timing in every mode at SS and FF, layout targets), each seen to fail once on a planted fault; the flat static IR analysis of the whole block; the top's release run (r15); the hand-off set on sign-off's extraction, every read-back passing, with its manifest (r15); the placed top proved equal to its RTL (r15c), now in every CI run; the rules inside the block that no port shows, checked on the RTL with bound checkers (r16a); the integration notes (`doc/integration.rst`); CI.
 - Open: nothing on the pending list. The items below are known weaknesses, and `doc/integration.rst` lists what the chip team must allow for.
-- Weaknesses seen and not yet mended: sign-off's mutant check still counts six survivors at the top (3, 6, 93, 101, 103 and 109 of r14) and one at the slice, since none of them changes a port and its bench may not look inside; `make check-rules` states the rules they break with checkers bound into the block and catches six of them on planted copies (r16a), top 101 only on the sweep's margin, and top 109 is equivalent; the top's global route ends with an overflow of about 800 gcell-edge tracks (single tracks on M7 over the south slices and along the south edge), which costs no detour or timing and which detailed routing clears; flat timing finds the top's own port registers through a trace on the sign-off helper's internal procedure; the flow's own views of the slice, which the top's layout and sign-off read, are on the router's extraction and timing of gate inputs, and are not the handed-off views (r15a, r15b); no timing model for test mode, because each group's phase is divided inside the block and a Liberty model against `clk_core` would lose its edge offset, so the chip times test mode from the netlist, SPEF and mode SDCs; the top's RTL proof leaves out glitches on clocks and resets, the crossings between the two clocks and shift (r15c); DRC is judged on the windows that sign-off draws, and LVS traces metal to the cells' pins without device extraction, since the kit has no deck; the SRAM's timing and power views are typical only; the top's shift-power run judges power and IR only.
+- Weaknesses seen and not yet mended: the reset skew check mixes whole flops of the register crossing in the RTL and lists them by name, so a metastable flop, a mix inside one flop's input logic, or a flop added later and not listed is not covered; sign-off's mutant check still counts six survivors at the top (3, 6, 93, 101, 103 and 109 of r14) and one at the slice, since none of them changes a port and its bench may not look inside; `make check-rules` states the rules they break with checkers bound into the block and catches six of them on planted copies (r16a), top 101 only on the sweep's margin, and top 109 is equivalent; the top's global route ends with an overflow of 611 gcell-edge tracks on 610 edges in r17 (about 800 in r16, single tracks on M7 over the south slices and along the south edge, which r13b found to cost no detour or timing), and detailed routing clears it; flat timing finds the top's own port registers through a trace on the sign-off helper's internal procedure; the flow's own views of the slice, which the top's layout and sign-off read, are on the router's extraction and timing of gate inputs, and are not the handed-off views (r15a, r15b); no timing model for test mode, because each group's phase is divided inside the block and a Liberty model against `clk_core` would lose its edge offset, so the chip times test mode from the netlist, SPEF and mode SDCs; the top's RTL proof leaves out glitches on clocks and resets, the crossings between the two clocks and shift (r15c); DRC is judged on the windows that sign-off draws, and LVS traces metal to the cells' pins without device extraction, since the kit has no deck; the SRAM's timing and power views are typical only; the top's shift-power run judges power and IR only.
 
 ## Documents
 
@@ -115,10 +117,10 @@ which is the only judge of sign-off. The flow reads the ASAP7 platform under
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: source sign-off with bench and mutants at both levels, the rules inside the block (`make check-rules`), the slice's flow through global placement with its proof, the top placed on the routed slice with its proof, early sign-off, floorplan check |
+| `make test` | the test command: source sign-off with bench and mutants at both levels, the rules inside the block (`make check-rules`), the reset skew check of the register crossing (`make check-reset-skew`), the slice's flow through global placement with its proof, the top placed on the routed slice with its proof, early sign-off, floorplan check |
 | `make -j3 signoff` | every level to GDS and views, then the sign-off runs side by side (the slice's functional- and shift-power runs and the own checks, then each of the top's two runs once the slice's run of its power variant has passed), the flat IR analysis and the hand-off set in `build/handoff`; step logs in `build/signoff/steps`. `SIGNOFF_RECORD=LEVELS` writes the figures of those levels' whole runs to `runs/signoff.csv`, and `SIGNOFF_RELEASE=LEVELS` applies the release bars to them; each takes `1` (both), `slice` or `top`, and not both for one level |
 | `make final-slice views-final-slice final-top` | both levels from the committed files to GDS, through the ECO stage |
-| `make check-own` | the project's own checks on the final layouts and `make check-rules` on the RTL; `make check-ir-flat` the flat IR analysis once the top's power runs exist; `make check-bad-inputs` shows each failing on a planted fault |
+| `make check-own` | the project's own checks on the final layouts, and `make check-rules` and `make check-reset-skew` on the RTL; `make check-ir-flat` the flat IR analysis once the top's power runs exist; `make check-bad-inputs` shows each failing on a planted fault |
 | `make equiv-slice`, `make equiv-top` | each level's placed netlist against its RTL, the top with the slices compared at their pins |
 | `make handoff` | GDS, LEF, Liberty (SS, FF), netlist, SPEF (SS, FF), SDC of every mode, scan definition and IR maps of both levels, a manifest with digests, and the read-back of each view |
 | `make bench` | the testbench runs |
