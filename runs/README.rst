@@ -525,3 +525,15 @@ over capacity) at the end of global routing.
      - 64,975
      - 246,781 die
      - r16_release
+   * - r17
+     - 458ec1b
+     - both
+     - the fabric slave's sampled reset (1931b57): both levels laid out from nothing, the slice unchanged; SIGNOFF PASS for the slice's three runs with the release bars, the top's recording run (29 checks) and its release run beside it (30 checks); own checks with the new reset skew check, flat IR and hand-off (HANDOFF PASS, 61 files) passing
+     - +0.010
+     - 0
+     - +0.006 (FF)
+     - 611
+     - 0 judged
+     - 65,847
+     - 246,781 die
+     - r17_release

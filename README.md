@@ -8,73 +8,79 @@ arbiter chain and fill return, the shootdown sequencer, AHB-Lite registers and
 the test controller. Full scan shifts in four staggered phases, and every SRAM
 has memory BIST.
 
-<img src="doc/images/lltlb_top.png" alt="routed top, runs r14 and r16 (layout of commit 52e63b8, rebuilt unchanged at ef814c3)" width="600">
+<img src="doc/images/lltlb_top.png" alt="routed top, run r17 (layout of the RTL of commit 1931b57, built at 458ec1b)" width="600">
 
-The routed top of runs r14 and r16 (the same layout): the eight slices in two rows of four with 10 um
+The routed top of run r17: the eight slices in two rows of four with 10 um
 channels, the crossbar's buses over the south row on M7, and the strip along
 the south edge with the ports, the walk and fill logic, the registers and the
 test controller.
 
-**Release 1.0.** Run r16 is one `make signoff` from a clean clone of commit
-ef814c3 with the release bars on both levels: SIGNOFF PASS for the slice in
-its functional- and shift-power runs and for the top in its functional-power
-run (every mode, func, shift, BIST and capture, at SS, TT and FF), each
-figure equal to the record, with the top's shift-power power and IR run, the
-own checks, the flat IR analysis and the hand-off set (HANDOFF PASS, every
-read-back passing, a manifest of 61 files) from the same invocation. Its
-layouts are byte-identical to those of run r14 (commit 52e63b8), and the RTL,
-constraints, layout scripts (`flow/`), tests and sign-off configurations have
-not changed since 52e63b8. The commits after ef814c3 add the check of the
-rules inside the block (r16a), the placed top's proof in CI, the BIST power
-variants (r16b) and documents, and `signoff/pending` is empty.
+**Release 1.1.** Release 1.0 (run r16, commit ef814c3) was laid out before
+the AHB-Lite slave took every reset term from one register that samples the
+synchronized fabric reset, with its held bundle loaded whole at each launch
+(commit 1931b57), so that a reset falling between its flops' paths can no
+longer run an earlier transfer again or end a waiting read OKAY with zero
+data. Run r17 laid both levels out again from nothing in the build of commit
+458ec1b and signed them off there (`runs/r17_release.rst`): SIGNOFF PASS with
+the release bars for the slice in its functional-, shift- and BIST-power runs
+(the slice is unchanged, every recorded figure equals r16's, and its picture
+differs in no pixel); SIGNOFF PASS for the top's new layout in its
+functional-power run (every mode, func, shift, BIST and capture, at SS, TT
+and FF), which wrote the top's record, and again for the same layout with the
+release bars (30 checks, `record` among them); the top's shift-power
+power and IR run; the own checks, among them the new reset skew check
+(`make check-reset-skew`); the flat IR analysis; and the hand-off set
+(HANDOFF PASS, every read-back passing, a manifest of 61 files naming run
+r17). `signoff/pending` is empty.
 
 ## Targets and measured results
 
-Figures from run r16, one `make signoff` from a clean clone of commit
-ef814c3 with the release bars (`runs/r16_release.rst`), and from the runs
-named in the table, at SS (0.63 V, 100 C) unless stated. Runs r14, r15, r15b
-and r15c are on the same layouts. SRAM power and everything that rests on it
+Figures from run r17 in the build of commit 458ec1b (`runs/r17_release.rst`),
+and from the runs named in the table, at SS (0.63 V, 100 C) unless stated.
+Run r15b is on the layout of release 1.0, whose slice r17 rebuilt unchanged
+and whose top RTL differs from r17's only in the slave's reset terms. SRAM power and everything that rests on it
 are estimates from the macro's abstract model.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| slice sign-off, functional and shift power | SIGNOFF PASS | SIGNOFF PASS, 28 checks each, with the release bars | r16 | ef814c3 |
-| top sign-off, functional power | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the release bars, figures equal to the record written by r14 | r16 | ef814c3 |
-| top sign-off, shift power (power and IR only) | pass | both checks pass | r16 | ef814c3 |
-| slice setup slack, every mode and corner, routed | >= 0 at 1.176 ns | +1.0 ps (func and BIST at SS) | r16 | ef814c3 |
-| slice hold slack, every mode, SS and FF, routed | >= 0 | +3.7 ps (FF) | r16 | ef814c3 |
-| top setup slack, every mode and corner, routed (slices by their views) | >= 0 at 1.176 ns | +22.5 ps (func and BIST at SS) | r16 | ef814c3 |
-| top hold slack, every mode, SS and FF, routed (slices by their views) | >= 0 | +14.8 ps (capture at FF) | r16 | ef814c3 |
-| capture mode, setup / hold, slice and top | >= 0 | slice +1,651 ps / +3.7 ps; top +866 ps setup (+375 ps recovery of `rst_core_n`) / +14.8 ps | r16 | ef814c3 |
-| flat timing across the hierarchy, every mode, SS and FF | setup and hold met | setup +27.2 ps (func and BIST at SS), hold +11.1 ps (capture at FF) (own check) | r16 | ef814c3 |
-| top static IR drop, functional peak workload | at most 1.8% | 1.30% VDD, 1.39% VSS | r16 | ef814c3 |
-| top static IR drop, shift workload | at most 1.8% | 0.50% (worst rail) | r16 | ef814c3 |
-| whole-block static IR drop at 1.25 times the workload, flat | at most 3% per rail | function 2.38% VDD, 2.42% VSS; shift 0.65%, 0.58% (own check; top down to the slices' M6 pins 2.12% and 2.07%, slices 0.42% and 0.44%) | r16 | ef814c3 |
-| slice static IR drop, functional / shift | at most 0.6% | 0.345% / 0.113% | r16 | ef814c3 |
-| power, functional peak workload: slice / top | none stated | 25.90 mW / 216.7 mW (the slices' 8 x 25.90 mW that the run counts, and the top's own cells) | r16 | ef814c3 |
-| power, shift workload: slice / top | none stated | 9.19 mW / 85.2 mW | r16 | ef814c3 |
-| hit latency, port to port | at most 10 cycles | 9 cycles | bench `latency`, r16 | ef814c3 |
-| hit throughput, uniformly interleaved | 8,000 per kcycle (eight a cycle) | 8,000 per kcycle | bench `throughput`, r16 | ef814c3 |
-| random slice choices (expected, not a target) | about 4,900 per kcycle | 4,961 per kcycle | bench `random`, r16 | ef814c3 |
-| miss-merge table | 8 to 24 entries, nearest 26,000 slice cells | 21 entries, 26,262 cells synthesized | r01, r16 | ef814c3 |
-| slice routed utilization | 53% | 52.9% (own check) | r16 | ef814c3 |
-| top channels | at most 12 um | 9.83 to 10.53 um (own check) | r16 | ef814c3 |
-| SLVT share of instances, block | at most 32% | 5.3% (own check) | r16 | ef814c3 |
-| chain length and group crossings | at most 600 flops; only g to g + 1 through a lockup | 132 chains at the top, longest 582, none leaves its group, so no lockup latch exists (own check) | r16 | ef814c3 |
-| shift edge separation, closest pair of groups, at the flops, in shift, capture and both changes of `scan_en` | at least 1.0 ns, SS and FF | 1,070 ps SS, 1,142 ps FF; capture 2,320 ps, changes 2,361 ps at SS (own check) | r16 | ef814c3 |
-| one capture through paths between groups, final netlist | captured values as the group order gives | 128 bits on paths 0 to 1, 1 to 2, 2 to 3, 3 to 0 and back match (own check) | r16 | ef814c3 |
-| BIST on the final netlist | passes on all 32 SRAMs | passes on 32, 5,419 cycles from `bist_start` (own check) | r16 | ef814c3 |
-| no unknown control output after reset | none | none, RTL and final netlist (own check) | r16 | ef814c3 |
-| slice clock skew, clock-pin slew | none stated; 60 ps pin slew at typical | 26.8 ps skew, 30.7 ps slew | r16 | ef814c3 |
-| top clock: port skew at SS, clock-pin slew at TT | 58.8 ps; 60 ps | port skew 26.3 ps (`clk_core`, SS; 0 of 3,613 port registers over), clock-pin slew 46.3 ps | r16 | ef814c3 |
-| mutants caught, all modules / control | at least 85% / 70% | slice 100% / 95%; top 93% / 80% (28 of 30, 16 of 20) | r16 | ef814c3 |
-| DRC, routed (windows drawn by sign-off) | no class beyond a stock block's | slice 0 judged; top 0 judged (512 of 2,556 windows; 204,208 markers in 18 rules that stock blocks break too) | r16 | ef814c3 |
-| coverage from the bench, lines / branches | at least 90% | slice 99.6% / 99.2%; top 97.9% / 97.6% | r16 | ef814c3 |
-| hand-off set | complete, read back | HANDOFF PASS: 49 files and a manifest of 61 for commit ef814c3; ports, corners, GDS and scan definition read back; top model port slack within 2.5 ps of flat timing at SS, 1.7 ps at FF (bound 15 ps), views and flat timing both on sign-off's extraction; seven bad copies each seen to fail | r16 | ef814c3 |
-| flat timing on sign-off's extraction, every mode, SS and FF | setup and hold met | setup +22.5 ps, hold +14.8 ps, equal to sign-off's (own check on the hand-off SPEF) | r15b | 52e63b8 |
-| placed top netlist equal to its RTL | none stated | equivalent, slices compared at their pins, `scan_en` low, without the guard on clock and reset pulses | r15c | 52e63b8 |
-| rules inside the block that no port shows (own check on the RTL) | none stated | six rules pass with every rule exercised; six of the seven mutant survivors, each planted in a copy of the RTL, fail it | r16a | 943846b |
-| power and static drop, BIST from the pin | none stated | slice 26.45 mW, 0.34%; top 216.5 mW, 1.33% VDD, 1.42% VSS | r16b | 36e714c |
+| slice sign-off, functional and shift power | SIGNOFF PASS | SIGNOFF PASS, 29 checks each, with the release bars, figures equal to the record | r17 | 458ec1b |
+| top sign-off, functional power | SIGNOFF PASS | SIGNOFF PASS, 29 checks, writing the record; with the release bars on the same build, SIGNOFF PASS, 30 checks, the record's 28 figures passed | r17 | 458ec1b |
+| top sign-off, shift power (power and IR only) | pass | both checks pass | r17 | 458ec1b |
+| slice setup slack, every mode and corner, routed | >= 0 at 1.176 ns | +1.0 ps (func and BIST at SS) | r17 | 458ec1b |
+| slice hold slack, every mode, SS and FF, routed | >= 0 | +3.7 ps (FF) | r17 | 458ec1b |
+| top setup slack, every mode and corner, routed (slices by their views) | >= 0 at 1.176 ns | +9.6 ps (func and BIST at SS) | r17 | 458ec1b |
+| top hold slack, every mode, SS and FF, routed (slices by their views) | >= 0 | +6.1 ps (capture at FF) | r17 | 458ec1b |
+| capture mode, setup / hold, slice and top | >= 0 | slice +1,651 ps / +3.7 ps; top +887 ps setup (+396 ps recovery of `rst_core_n`) / +6.1 ps | r17 | 458ec1b |
+| flat timing across the hierarchy, every mode, SS and FF | setup and hold met | setup +10.1 ps (func and BIST at SS), hold +3.8 ps (capture at FF) (own check) | r17 | 458ec1b |
+| top static IR drop, functional peak workload | at most 1.8% | 1.30% VDD, 1.39% VSS | r17 | 458ec1b |
+| top static IR drop, shift workload | at most 1.8% | 0.50% (worst rail) | r17 | 458ec1b |
+| whole-block static IR drop at 1.25 times the workload, flat | at most 3% per rail | function 2.38% VDD, 2.42% VSS; shift 0.59%, 0.56% (own check; top down to the slices' M6 pins 2.12% and 2.07%, slices 0.42% and 0.44%) | r17 | 458ec1b |
+| slice static IR drop, functional / shift | at most 0.6% | 0.345% / 0.113% | r17 | 458ec1b |
+| power, functional peak workload: slice / top | none stated | 25.90 mW / 216.8 mW (the slices' 8 x 25.90 mW that the run counts, and the top's own cells) | r17 | 458ec1b |
+| power, shift workload: slice / top | none stated | 9.19 mW / 85.2 mW | r17 | 458ec1b |
+| hit latency, port to port | at most 10 cycles | 9 cycles | bench `latency`, r17 | 458ec1b |
+| hit throughput, uniformly interleaved | 8,000 per kcycle (eight a cycle) | 8,000 per kcycle | bench `throughput`, r17 | 458ec1b |
+| random slice choices (expected, not a target) | about 4,900 per kcycle | 4,961 per kcycle | bench `random`, r17 | 458ec1b |
+| miss-merge table | 8 to 24 entries, nearest 26,000 slice cells | 21 entries, 26,262 cells synthesized | r01, r17 | 458ec1b |
+| slice routed utilization | 53% | 52.9% (own check) | r17 | 458ec1b |
+| top channels | at most 12 um | 9.83 to 10.53 um (own check) | r17 | 458ec1b |
+| SLVT share of instances, block | at most 32% | 4.9% (own check) | r17 | 458ec1b |
+| chain length and group crossings | at most 600 flops; only g to g + 1 through a lockup | 132 chains at the top, longest 582, none leaves its group, so no lockup latch exists (own check) | r17 | 458ec1b |
+| shift edge separation, closest pair of groups, at the flops, in shift, capture and both changes of `scan_en` | at least 1.0 ns, SS and FF | 1,060 ps SS, 1,143 ps FF; capture 2,310 ps, changes 2,338 ps at SS (own check) | r17 | 458ec1b |
+| one capture through paths between groups, final netlist | captured values as the group order gives | 128 bits on paths 0 to 1, 1 to 2, 2 to 3, 3 to 0 and back match (own check) | r17 | 458ec1b |
+| BIST on the final netlist | passes on all 32 SRAMs | passes on 32, 5,419 cycles from `bist_start` (own check) | r17 | 458ec1b |
+| no unknown control output after reset | none | none, RTL and final netlist (own check) | r17 | 458ec1b |
+| slice clock skew, clock-pin slew | none stated; 60 ps pin slew at typical | 26.8 ps skew, 30.7 ps slew | r17 | 458ec1b |
+| top clock: port skew at SS, clock-pin slew at TT | 58.8 ps; 60 ps | port skew 31.3 ps (`clk_core`, SS; 0 of 3,613 port registers over), clock-pin slew 48.1 ps | r17 | 458ec1b |
+| mutants caught, all modules / control | at least 85% / 70% | slice 100% / 95%; top 93% / 80% (28 of 30, 16 of 20) | r17 | 458ec1b |
+| DRC, routed (windows drawn by sign-off) | no class beyond a stock block's | slice 0 judged; top 0 judged (512 of 2,556 windows; 204,964 markers in 18 rules that stock blocks break too) | r17 | 458ec1b |
+| coverage from the bench, lines / branches | at least 90% | slice 99.6% / 99.2%; top 97.9% / 97.6% | r17 | 458ec1b |
+| hand-off set | complete, read back | HANDOFF PASS: 49 files and a manifest of 61 naming run r17; ports, corners, GDS and scan definition read back; top model port slack within 2.4 ps of flat timing at SS, 1.8 ps at FF (bound 15 ps), views and flat timing both on sign-off's extraction; seven bad copies each seen to fail | r17 | 458ec1b |
+| flat timing on sign-off's extraction, every mode, SS and FF | setup and hold met | on the layout of release 1.0: setup +22.5 ps, hold +14.8 ps, equal to sign-off's (own check on the hand-off SPEF); not run on r17's layout | r15b | 52e63b8 |
+| placed top netlist equal to its RTL | none stated | equivalent, slices compared at their pins, `scan_en` low, without the guard on clock and reset pulses | CI (r17) | 5b52c95 |
+| rules inside the block that no port shows (own check on the RTL) | none stated | six rules pass with every rule exercised; six of the seven mutant survivors, each planted in a copy of the RTL, fail it | r17 | 458ec1b |
+| power and static drop, BIST from the pin | none stated | slice 26.45 mW, 0.34% (SIGNOFF PASS with the release bars); top 216.7 mW, 1.33% VDD, 1.42% VSS | r17 | 458ec1b |
+| reset skew in the register crossing (own check on the RTL) | no transfer but the one in flight reaches the core side; a cut data phase ends in ERROR | 22,272 trials pass (every mix of the slave's 9 flop groups and the core half's 6); the slave before its sampled reset fails 5,034 | r17 | 458ec1b |
 
 ### RTL freeze and outline
 
@@ -92,7 +98,7 @@ the first full pass: the slice is 165.996 x 129.87 um (21,558 um2, routing at
 
 ### Closed and open
 
-- Closed: the RTL at full size at both levels, reopened only for two cases of the plan's second review (scan capture between groups and the AHB-Lite slave in reset) with the third (completion order without response credit) shown handled by a new bench run; the bench's twelve runs; both levels routed to GDS on the frozen outline, with the planned clock trunk, phase nets and group muxes, the top's port registers balanced to one clock arrival in the tree stage (port skew 26.3 ps against 58.8), a grid designed for the slices' real current, scan stitched by placement in 132 chains of at most 582 flops that never leave their group (so no lockup latch exists), and a scripted ECO stage that repairs slew and checks port skew; a fourth mode, capture, timed at both levels; SIGNOFF PASS of both levels in every mode at SS, TT and FF, with the release bars, from one `make signoff` on a clean clone (r14, and r16 at the release commit); the own checks (four-state run, chain shift in every group, one capture through paths between groups, the scan and asynchronous port proofs, BIST on all 32 SRAMs, shift edge separation, flat timing in every mode at SS and FF, layout targets), each seen to fail once on a planted fault; the flat static IR analysis of the whole block; the top's release run (r15); the hand-off set on sign-off's extraction, every read-back passing, with its manifest (r15); the placed top proved equal to its RTL (r15c), now in every CI run; the rules inside the block that no port shows, checked on the RTL with bound checkers (r16a); the integration notes (`doc/integration.rst`); CI.
+- Closed: the RTL at full size at both levels, reopened only for two cases of the plan's second review (scan capture between groups and the AHB-Lite slave in reset) with the third (completion order without response credit) shown handled by a new bench run, and for the slave's reset terms from one sampled copy of the synchronized fabric reset, with a check that mixes early and late reset arrival over every flop group of the register crossing (r17); the bench's twelve runs; both levels routed to GDS on the frozen outline, with the planned clock trunk, phase nets and group muxes, the top's port registers balanced to one clock arrival in the tree stage (port skew 31.3 ps against 58.8 in r17), a grid designed for the slices' real current, scan stitched by placement in 132 chains of at most 582 flops that never leave their group (so no lockup latch exists), and a scripted ECO stage that repairs slew and checks port skew; a fourth mode, capture, timed at both levels; SIGNOFF PASS of both levels in every mode at SS, TT and FF, with the release bars, from one `make signoff` on a clean clone (r14, and r16 at release 1.0), and again on the new top layout (r17, release 1.1); the own checks (four-state run, chain shift in every group, one capture through paths between groups, the scan and asynchronous port proofs, BIST on all 32 SRAMs, shift edge separation, flat timing in every mode at SS and FF, layout targets), each seen to fail once on a planted fault; the flat static IR analysis of the whole block; the top's release run (r15); the hand-off set on sign-off's extraction, every read-back passing, with its manifest (r15); the placed top proved equal to its RTL (r15c), now in every CI run; the rules inside the block that no port shows, checked on the RTL with bound checkers (r16a); the integration notes (`doc/integration.rst`); CI.
 - Open: nothing on the pending list. The items below are known weaknesses, and `doc/integration.rst` lists what the chip team must allow for.
 - Weaknesses seen and not yet mended: the reset skew check mixes whole flops of the register crossing in the RTL and lists them by name, so a metastable flop, a mix inside one flop's input logic, or a flop added later and not listed is not covered; sign-off's mutant check still counts six survivors at the top (3, 6, 93, 101, 103 and 109 of r14) and one at the slice, since none of them changes a port and its bench may not look inside; `make check-rules` states the rules they break with checkers bound into the block and catches six of them on planted copies (r16a), top 101 only on the sweep's margin, and top 109 is equivalent; the top's global route ends with an overflow of 611 gcell-edge tracks on 610 edges in r17 (about 800 in r16, single tracks on M7 over the south slices and along the south edge, which r13b found to cost no detour or timing), and detailed routing clears it; flat timing finds the top's own port registers through a trace on the sign-off helper's internal procedure; the flow's own views of the slice, which the top's layout and sign-off read, are on the router's extraction and timing of gate inputs, and are not the handed-off views (r15a, r15b); no timing model for test mode, because each group's phase is divided inside the block and a Liberty model against `clk_core` would lose its edge offset, so the chip times test mode from the netlist, SPEF and mode SDCs; the top's RTL proof leaves out glitches on clocks and resets, the crossings between the two clocks and shift (r15c); DRC is judged on the windows that sign-off draws, and LVS traces metal to the cells' pins without device extraction, since the kit has no deck; the SRAM's timing and power views are typical only; the top's shift-power run judges power and IR only.
 
@@ -131,15 +137,21 @@ at 6 jobs a run, the layouts ended about 8 minutes after the start, the
 slice's two sign-off runs about 50 minutes later, side by side, and the own
 checks about 1 hour 30 minutes after the layouts. The top's functional-power
 run with the release bars took 3 hours from the slice's functional run, and
-the whole `make -j3 signoff` with the hand-off 4 hours 10 minutes. A top run peaks near 17 GB, so two of
-them side by side with the own checks do not fit in 48 GB: in run r14 a
-second top run started beside the recording run was killed for memory.
+the whole `make -j3 signoff` with the hand-off 4 hours 10 minutes. In run
+r17 the slice's two runs took 35 minutes side by side, the own checks 59
+minutes, and the top's recording run 2 hours 12 minutes, with the release run
+beside it from 32 minutes later (2 hours 13 minutes). A top run's sign-off process holds up to
+about 20 GB, so two of them side by side with the own checks do not fit in
+48 GB: in run r14 a second top run started beside the recording run and the
+own checks was killed for memory, and in r17 the release run was started only
+once the own checks had ended.
 
 `.ci/run` installs what is missing and runs `make test` on a clean clone. A
-clean clone of b5c6328, run with an empty HOME and a bare environment:
-CI PASS in 27 minutes (19:09 to 19:37 UTC), with the rules inside the block
-and the placed top's proof, as on f44bae6 before it. A CI run of 8ee6df3
-failed in its flow step, because the routed slice's GDS merge needs the
-Python that has the layout module (`PYTHON_EXE`), which the bare environment
-does not name; CI now places the top on the placed slice's views (r16a). The
-commits after b5c6328 change only this file.
+clean clone of 5b52c95, run with an empty HOME, a bare environment and
+`CI_JOBS=4` beside the slice's sign-off runs: CI PASS in 41 minutes (08:34 to
+09:15 UTC), with the reset skew check, the rules inside the block and the
+placed top's proof (r17). A CI run of 8ee6df3 failed in its flow step,
+because the routed slice's GDS merge needs the Python that has the layout
+module (`PYTHON_EXE`), which the bare environment does not name; CI places
+the top on the placed slice's views (r16a). The commits after 5b52c95 change
+documents, `tools/README.rst` and `runs/`, which CI does not read.
