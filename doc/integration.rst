@@ -156,7 +156,7 @@ requests again. A start while BIST is pending or running is ignored.
    * - ``STATUS`` bit 2, bit 5
      - BIST busy; tag initialization busy
 
-On the final netlist of run r14, an idle block took 5,419 ``clk_core`` cycles
+On the final netlist of run r17, an idle block took 5,419 ``clk_core`` cycles
 from ``bist_start`` to ``bist_done`` and 5,410 from the ``CTRL`` write, about
 6.4 us at 850 MHz, with every SRAM passing (own check, ``make check-own``).
 Traffic in flight lengthens the wait before the run. BIST mode is timed at
@@ -180,17 +180,17 @@ Power
    * - slice grid
      - M1 and M2 rails, M5 straps, and M6 straps that are its supply pins
    * - power, functional peak workload
-     - slice 25.90 mW; top 216.7 mW, of which the eight slices 207.2 mW (run r14)
+     - slice 25.90 mW; top 216.8 mW, of which the eight slices 207.2 mW (run r17)
    * - power, shift workload
-     - slice 9.19 mW; top 85.2 mW (run r14)
+     - slice 9.19 mW; top 85.2 mW (run r17)
    * - static drop, sign-off, functional workload
-     - top 1.30% VDD, 1.39% VSS against the specification's 1.8%; slice 0.34% VDD, 0.31% VSS against 0.6% (run r14; sign-off judges each level apart, so the two drops add)
+     - top 1.30% VDD, 1.39% VSS against the specification's 1.8%; slice 0.34% VDD, 0.31% VSS against 0.6% (run r17; sign-off judges each level apart, so the two drops add)
    * - static drop, sign-off, shift workload
-     - top 0.46% VDD, 0.50% VSS; slice 0.11% VDD, 0.09% VSS (run r14)
+     - top 0.46% VDD, 0.50% VSS; slice 0.11% VDD, 0.09% VSS (run r17)
    * - power and static drop, BIST from the pin
-     - slice 26.45 mW, 0.34% VDD, 0.31% VSS; top 216.5 mW, 1.33% VDD, 1.42% VSS, the highest of the three modes at the top (sign-off power and IR, run r16b)
+     - slice 26.45 mW, 0.34% VDD, 0.31% VSS; top 216.7 mW, 1.33% VDD, 1.42% VSS, the highest of the three modes at the top (sign-off power and IR, run r17)
    * - static drop, whole block flat, at 1.25 times the workload
-     - function 2.38% VDD, 2.42% VSS; shift 0.65% VDD, 0.58% VSS, against the specification's 3% (own flat analysis, run r14). In function mode 2.12% and 2.07% of that is the top's grid down to the slices' M6 pins
+     - function 2.38% VDD, 2.42% VSS; shift 0.59% VDD, 0.56% VSS, against the specification's 3% (own flat analysis, run r17). In function mode 2.12% and 2.07% of that is the top's grid down to the slices' M6 pins
 
 The flat analysis was not run for BIST mode, for which the specification
 sets no drop. The SRAM's power comes from its abstract model, so every figure
@@ -400,10 +400,10 @@ to fail on a bad input (``make check-bad-handoff-views``, after a hand-off).
    * - model timing
      - at SS and FF, the setup and hold slack of every top port through the timing view is within 15 ps of flat timing of both routed netlists with the extraction that the views were written on, in function mode with every port delay counted from its clock at the port
 
-In run r15 every read-back passed. Through the top's views, port slack
-agreed with flat timing within 2.5 ps at SS (hold at ``scan_out[101]``) and
-1.7 ps at FF, on every one of 1,429 setup and 1,692 hold comparisons, and the
-manifest lists 61 files for commit 75da882.
+In run r17 every read-back passed. Through the top's views, port slack
+agreed with flat timing within 2.4 ps at SS (hold at ``scan_out[59]``) and
+1.8 ps at FF, on every one of 1,429 setup and 1,692 hold comparisons, and the
+manifest lists 61 files for commit ac06ea8.
 
 Setup and hold constraint tables are not compared between corners entry by
 entry, because they are differences of data and clock delays and can change
@@ -430,17 +430,18 @@ What is known to be open or estimated at this hand-off, with its figure:
 - DRC is judged on the windows that sign-off draws, and LVS traces metal to
   the cells' pins without device extraction, since the kit has no deck for
   either at this size.
-- BIST-mode drop is judged by sign-off at each level (run r16b) but not by
+- BIST-mode drop is judged by sign-off at each level (run r17) but not by
   the flat analysis of the whole block.
 - Sign-off proves each level's routed netlist equal to its synthesized
   netlist (with ``scan_en`` low). ``make equiv-slice`` and ``make equiv-top``
   prove each level's placed netlist equal to its RTL, the top with the slices
-  compared at their pins (run r15c). The top's proof runs without the
+  compared at their pins (run r15c, and in every CI run since, the last on
+  r17's RTL). The top's proof runs without the
   equivalence tool's guard on clock and reset pulses, which left it without an
   answer, so glitches on clocks and resets and the crossings between
   ``clk_core`` and ``clk_fabric`` are outside it. Shift is outside both proofs.
 - Sign-off's mutation testing leaves six of the top's mutants and one of the
   slice's alive, since none changes a port. The project's check of the rules
   inside the block catches six of them when each is planted in a copy of the
-  RTL (run r16a), and the seventh is equivalent. The verification note gives
+  RTL (runs r16a and r17), and the seventh is equivalent. The verification note gives
   each rule and its limits.

@@ -181,11 +181,13 @@ Hand-off
       hold on 1692 ports, worst -1.8 ps at scan_out[71]; ...
     HANDOFF MANIFEST: 61 files in build/handoff/manifest.tsv
 
-The manifest names run r17 and commit 34d6251 "with uncommitted changes":
-``README.md`` and ``runs/README.rst`` were being edited while it was written,
-and no file that the set is built from differed from that commit. ``make
-check-bad-handoff-views`` on this set afterwards saw each of its seven bad
-copies fail.
+The first hand-off (11:19 to 11:35) wrote a manifest naming commit 34d6251
+"with uncommitted changes", since ``README.md`` and ``runs/README.rst`` were
+being edited while it ran. ``make handoff HANDOFF_RECORD=r17`` was run once
+more on a clean tree (11:51 to 12:06) and passed with the same read-backs;
+its manifest names run r17 and commit ac06ea8 with no changes. ``make
+check-bad-handoff-views`` on the first set saw each of its seven bad copies
+fail.
 
 CI
 --

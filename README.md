@@ -20,8 +20,9 @@ the AHB-Lite slave took every reset term from one register that samples the
 synchronized fabric reset, with its held bundle loaded whole at each launch
 (commit 1931b57), so that a reset falling between its flops' paths can no
 longer run an earlier transfer again or end a waiting read OKAY with zero
-data. Run r17 laid both levels out again from nothing in the build of commit
-458ec1b and signed them off there (`runs/r17_release.rst`): SIGNOFF PASS with
+data. Run r17 laid both levels out again from nothing (at 1931b57, whose design
+files 458ec1b keeps) and signed them off in that build at commit 458ec1b
+(`runs/r17_release.rst`): SIGNOFF PASS with
 the release bars for the slice in its functional-, shift- and BIST-power runs
 (the slice is unchanged, every recorded figure equals r16's, and its picture
 differs in no pixel); SIGNOFF PASS for the top's new layout in its
@@ -31,7 +32,7 @@ release bars (30 checks, `record` among them); the top's shift-power
 power and IR run; the own checks, among them the new reset skew check
 (`make check-reset-skew`); the flat IR analysis; and the hand-off set
 (HANDOFF PASS, every read-back passing, a manifest of 61 files naming run
-r17). `signoff/pending` is empty.
+r17 and commit ac06ea8). `signoff/pending` is empty.
 
 ## Targets and measured results
 
@@ -75,7 +76,7 @@ are estimates from the macro's abstract model.
 | mutants caught, all modules / control | at least 85% / 70% | slice 100% / 95%; top 93% / 80% (28 of 30, 16 of 20) | r17 | 458ec1b |
 | DRC, routed (windows drawn by sign-off) | no class beyond a stock block's | slice 0 judged; top 0 judged (512 of 2,556 windows; 204,964 markers in 18 rules that stock blocks break too) | r17 | 458ec1b |
 | coverage from the bench, lines / branches | at least 90% | slice 99.6% / 99.2%; top 97.9% / 97.6% | r17 | 458ec1b |
-| hand-off set | complete, read back | HANDOFF PASS: 49 files and a manifest of 61 naming run r17; ports, corners, GDS and scan definition read back; top model port slack within 2.4 ps of flat timing at SS, 1.8 ps at FF (bound 15 ps), views and flat timing both on sign-off's extraction; seven bad copies each seen to fail | r17 | 458ec1b |
+| hand-off set | complete, read back | HANDOFF PASS: 49 files and a manifest of 61 naming run r17 and commit ac06ea8; ports, corners, GDS and scan definition read back; top model port slack within 2.4 ps of flat timing at SS, 1.8 ps at FF (bound 15 ps), views and flat timing both on sign-off's extraction; seven bad copies each seen to fail | r17 | 458ec1b |
 | flat timing on sign-off's extraction, every mode, SS and FF | setup and hold met | on the layout of release 1.0: setup +22.5 ps, hold +14.8 ps, equal to sign-off's (own check on the hand-off SPEF); not run on r17's layout | r15b | 52e63b8 |
 | placed top netlist equal to its RTL | none stated | equivalent, slices compared at their pins, `scan_en` low, without the guard on clock and reset pulses | CI (r17) | 5b52c95 |
 | rules inside the block that no port shows (own check on the RTL) | none stated | six rules pass with every rule exercised; six of the seven mutant survivors, each planted in a copy of the RTL, fail it | r17 | 458ec1b |
