@@ -337,8 +337,8 @@ block's pins and balances its own clock to the views' clock tree path.
 The SPEF files are the extraction that sign-off timed. ASAP7 has a single set
 of extraction rules, so the SS and FF files hold the same extraction. The
 views and the mode SDCs were made on it. Flat timing of both netlists with
-these files gives exactly sign-off's worst slack, +22.5 ps of setup at SS and
-+14.8 ps of hold at FF, and meets every mode at both corners (run r15b).
+these files gives exactly sign-off's worst slack, +9.6 ps of setup at SS and
++6.1 ps of hold at FF, and meets every mode at both corners (run r17).
 
 Supply
 ~~~~~~
@@ -421,7 +421,8 @@ What is known to be open or estimated at this hand-off, with its figure:
   router's extraction, a top port into the slices read up to 104 ps more
   hold than flat timing on sign-off's extraction
   (``scan_in[54]`` at SS). Flat timing of the whole block on that extraction
-  meets every mode at SS and FF, with sign-off's worst slack (run r15b).
+  meets every mode at SS and FF, with sign-off's worst slack (runs r15b and
+  r17).
 - No timing model for test mode. Shift, capture and BIST are timed by the mode
   SDCs on the block's netlist.
 - The SRAM's timing and power views are typical only, so the derates of the

@@ -198,10 +198,27 @@ A clean clone of 5b52c95, run with an empty HOME and a bare environment under
 top proved equal to its RTL. The commits after 5b52c95 change documents,
 ``tools/README.rst`` and ``runs/``, which CI does not read.
 
+Flat timing on sign-off's extraction
+------------------------------------
+
+The own flat timing check was run once more with the hand-off's SPEF files in
+place of the router's, one corner at a time (12:08 to 12:33):
+
+::
+
+    make check-flat-timing CHECK_CORNERS=SS CHECK_FLAT_JOBS=2 CHECK_FLAT_OUT=build/checks/flat_timing_signoff_SS \
+        CHECK_TOP_SPEF=build/handoff/lltlb_top/lltlb_top_SS.spef CHECK_SLICE_SPEF=build/handoff/lltlb_slice/lltlb_slice_SS.spef
+    make check-flat-timing CHECK_CORNERS=FF CHECK_FLAT_JOBS=1 ...   (the FF files)
+
+    CHECK FLAT TIMING PASS: setup and hold met in func shift capture bist at SS
+    CHECK FLAT TIMING PASS: setup and hold met in func shift capture bist at FF
+
+Worst setup +9.6 ps (func and BIST at SS, ``walk_fill_data[77]`` into the fill
+port's skid buffer) and worst hold +6.1 ps (capture at FF), which are
+sign-off's figures. Each session took 3 to 9 minutes and up to 11.6 GB.
+
 Not run
 -------
 
-Flat timing on sign-off's extraction (r15b) was not run on this layout; the
-hand-off's model comparison against flat timing on that extraction was.
 ECO scripts or patches that only the old layout needed: none exist, since
 the flow's ECO stage is part of every layout.

@@ -38,8 +38,7 @@ r17 and commit ac06ea8). `signoff/pending` is empty.
 
 Figures from run r17 in the build of commit 458ec1b (`runs/r17_release.rst`),
 and from the runs named in the table, at SS (0.63 V, 100 C) unless stated.
-Run r15b is on the layout of release 1.0, whose slice r17 rebuilt unchanged
-and whose top RTL differs from r17's only in the slave's reset terms. SRAM power and everything that rests on it
+SRAM power and everything that rests on it
 are estimates from the macro's abstract model.
 
 | target | specification | measured | run | commit |
@@ -77,7 +76,7 @@ are estimates from the macro's abstract model.
 | DRC, routed (windows drawn by sign-off) | no class beyond a stock block's | slice 0 judged; top 0 judged (512 of 2,556 windows; 204,964 markers in 18 rules that stock blocks break too) | r17 | 458ec1b |
 | coverage from the bench, lines / branches | at least 90% | slice 99.6% / 99.2%; top 97.9% / 97.6% | r17 | 458ec1b |
 | hand-off set | complete, read back | HANDOFF PASS: 49 files and a manifest of 61 naming run r17 and commit ac06ea8; ports, corners, GDS and scan definition read back; top model port slack within 2.4 ps of flat timing at SS, 1.8 ps at FF (bound 15 ps), views and flat timing both on sign-off's extraction; seven bad copies each seen to fail | r17 | 458ec1b |
-| flat timing on sign-off's extraction, every mode, SS and FF | setup and hold met | on the layout of release 1.0: setup +22.5 ps, hold +14.8 ps, equal to sign-off's (own check on the hand-off SPEF); not run on r17's layout | r15b | 52e63b8 |
+| flat timing on sign-off's extraction, every mode, SS and FF | setup and hold met | setup +9.6 ps (func and BIST at SS), hold +6.1 ps (capture at FF), equal to sign-off's (own check on the hand-off SPEF) | r17 | 458ec1b |
 | placed top netlist equal to its RTL | none stated | equivalent, slices compared at their pins, `scan_en` low, without the guard on clock and reset pulses | CI (r17) | 5b52c95 |
 | rules inside the block that no port shows (own check on the RTL) | none stated | six rules pass with every rule exercised; six of the seven mutant survivors, each planted in a copy of the RTL, fail it | r17 | 458ec1b |
 | power and static drop, BIST from the pin | none stated | slice 26.45 mW, 0.34% (SIGNOFF PASS with the release bars); top 216.7 mW, 1.33% VDD, 1.42% VSS | r17 | 458ec1b |
