@@ -195,8 +195,9 @@ CI
 A clean clone of 5b52c95, run with an empty HOME and a bare environment under
 ``.ci/run`` with ``CI_JOBS=4``, beside the slice's sign-off runs: CI PASS in
 41 minutes (08:34 to 09:15 UTC), with the new reset skew step and the placed
-top proved equal to its RTL. The commits after 5b52c95 change documents,
-``tools/README.rst`` and ``runs/``, which CI does not read.
+top proved equal to its RTL. A clean clone of cc2dd38, the last commit with
+figures, run the same way on an idle machine without ``CI_JOBS``: CI PASS in
+23 minutes (12:34 to 12:58 UTC).
 
 Flat timing on sign-off's extraction
 ------------------------------------

@@ -147,11 +147,11 @@ own checks was killed for memory, and in r17 the release run was started only
 once the own checks had ended.
 
 `.ci/run` installs what is missing and runs `make test` on a clean clone. A
-clean clone of 5b52c95, run with an empty HOME, a bare environment and
-`CI_JOBS=4` beside the slice's sign-off runs: CI PASS in 41 minutes (08:34 to
-09:15 UTC), with the reset skew check, the rules inside the block and the
-placed top's proof (r17). A CI run of 8ee6df3 failed in its flow step,
+clean clone of cc2dd38, run with an empty HOME and a bare environment on an
+idle machine: CI PASS in 23 minutes (12:34 to 12:58 UTC), with the reset skew
+check, the rules inside the block and the placed top's proof, as on 5b52c95
+(41 minutes at `CI_JOBS=4` beside the slice's sign-off runs of r17). A CI run of 8ee6df3 failed in its flow step,
 because the routed slice's GDS merge needs the Python that has the layout
 module (`PYTHON_EXE`), which the bare environment does not name; CI places
-the top on the placed slice's views (r16a). The commits after 5b52c95 change
-documents, `tools/README.rst` and `runs/`, which CI does not read.
+the top on the placed slice's views (r16a). The commits after cc2dd38 change
+only this file and `runs/`.
