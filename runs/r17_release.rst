@@ -34,8 +34,10 @@ that timing, and all twelve runs and the four-state run pass; the ``ahb`` and
 ``shootdown`` runs pass in the four-state simulator too.
 
 Other places where an asynchronously asserted reset reaches flops as data
-were read in the RTL. The core half of the crossing, the register file and
-BIST control take ``core_rst_n`` as data. A core reset clears all of them, and
+were looked for in the RTL: the core half of the crossing and the top's
+reset wiring were read in full, the register file and BIST control for their
+reset blocks and outputs only. These three take ``core_rst_n`` as data. A
+core reset clears their state, and
 what leaves the core domain is either gated asynchronously (the valid
 outputs) or the acknowledge with its read data, which the core half loads at
 the same edge from values set before the reset, so an acknowledge that

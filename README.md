@@ -100,7 +100,7 @@ the first full pass: the slice is 165.996 x 129.87 um (21,558 um2, routing at
 
 - Closed: the RTL at full size at both levels, reopened only for two cases of the plan's second review (scan capture between groups and the AHB-Lite slave in reset) with the third (completion order without response credit) shown handled by a new bench run, and for the slave's reset terms from one sampled copy of the synchronized fabric reset, with a check that mixes early and late reset arrival over every flop group of the register crossing (r17); the bench's twelve runs; both levels routed to GDS on the frozen outline, with the planned clock trunk, phase nets and group muxes, the top's port registers balanced to one clock arrival in the tree stage (port skew 31.3 ps against 58.8 in r17), a grid designed for the slices' real current, scan stitched by placement in 132 chains of at most 582 flops that never leave their group (so no lockup latch exists), and a scripted ECO stage that repairs slew and checks port skew; a fourth mode, capture, timed at both levels; SIGNOFF PASS of both levels in every mode at SS, TT and FF, with the release bars, from one `make signoff` on a clean clone (r14, and r16 at release 1.0), and again on the new top layout (r17, release 1.1); the own checks (four-state run, chain shift in every group, one capture through paths between groups, the scan and asynchronous port proofs, BIST on all 32 SRAMs, shift edge separation, flat timing in every mode at SS and FF, layout targets), each seen to fail once on a planted fault; the flat static IR analysis of the whole block; the top's release run (r15); the hand-off set on sign-off's extraction, every read-back passing, with its manifest (r15); the placed top proved equal to its RTL (r15c), now in every CI run; the rules inside the block that no port shows, checked on the RTL with bound checkers (r16a); the integration notes (`doc/integration.rst`); CI.
 - Open: nothing on the pending list. The items below are known weaknesses, and `doc/integration.rst` lists what the chip team must allow for.
-- Weaknesses seen and not yet mended: the reset skew check mixes whole flops of the register crossing in the RTL and lists them by name, so a metastable flop, a mix inside one flop's input logic, or a flop added later and not listed is not covered; sign-off's mutant check still counts six survivors at the top (3, 6, 93, 101, 103 and 109 of r14) and one at the slice, since none of them changes a port and its bench may not look inside; `make check-rules` states the rules they break with checkers bound into the block and catches six of them on planted copies (r16a), top 101 only on the sweep's margin, and top 109 is equivalent; the top's global route ends with an overflow of 611 gcell-edge tracks on 610 edges in r17 (about 800 in r16, single tracks on M7 over the south slices and along the south edge, which r13b found to cost no detour or timing), and detailed routing clears it; flat timing finds the top's own port registers through a trace on the sign-off helper's internal procedure; the flow's own views of the slice, which the top's layout and sign-off read, are on the router's extraction and timing of gate inputs, and are not the handed-off views (r15a, r15b); no timing model for test mode, because each group's phase is divided inside the block and a Liberty model against `clk_core` would lose its edge offset, so the chip times test mode from the netlist, SPEF and mode SDCs; the top's RTL proof leaves out glitches on clocks and resets, the crossings between the two clocks and shift (r15c); DRC is judged on the windows that sign-off draws, and LVS traces metal to the cells' pins without device extraction, since the kit has no deck; the SRAM's timing and power views are typical only; the top's shift-power run judges power and IR only.
+- Weaknesses seen and not yet mended: the reset skew check mixes whole flops of the register crossing in the RTL and lists them by name, so a metastable flop, a mix inside one flop's input logic, or a flop added later and not listed is not covered; sign-off's mutant check still counts six survivors at the top (3, 6, 93, 101, 103 and 109 of r14) and one at the slice, since none of them changes a port and its bench may not look inside; `make check-rules` states the rules they break with checkers bound into the block and catches six of them on planted copies (r16a), top 101 only on the sweep's margin, and top 109 is equivalent; the top's global route ends with an overflow of 611 gcell-edge tracks on 610 edges in r17 (about 800 in r16, single tracks on M7 over the south slices and along the south edge, which r13b found to cost no detour or timing), and detailed routing clears it; flat timing finds the top's own port registers through a trace on the sign-off helper's internal procedure; the flow's own views of the slice, which the top's layout and sign-off read, are on the router's extraction and timing of gate inputs, and are not the handed-off views (r15a, r15b); no timing model for test mode, because each group's phase is divided inside the block and a Liberty model against `clk_core` would lose its edge offset, so the chip times test mode from the netlist, SPEF and mode SDCs; the top's RTL proof leaves out glitches on clocks and resets, the crossings between the two clocks and shift (r15c); DRC is judged on the windows that sign-off draws, and LVS traces metal to the cells' pins without device extraction, since the kit has no deck; the SRAM's timing and power views are typical only; the top's shift- and BIST-power runs judge power and IR only.
 
 ## Documents
 
